@@ -1,0 +1,180 @@
+// ----------------------------------------------------------------------------
+// tdpd_apb_bridge.v : APB3 slave, pclk half of the core handshake
+// ----------------------------------------------------------------------------
+
+module tdpd_apb_bridge (
+  input             pclk,
+  input             prst_n,
+
+  input      [11:0] paddr,
+  input             psel,
+  input             penable,
+  input             pwrite,
+  input      [31:0] pwdata,
+  output reg [31:0] prdata,
+  output reg        pready,
+  output reg        pslverr,
+  output reg        irq,
+
+  output reg        req,
+  output reg [11:0] req_addr,
+  output reg        req_write,
+  output reg [31:0] req_wdata,
+  input             ack,
+  input      [31:0] resp_rdata,
+  input             resp_error,
+
+  input             core_rst_n,
+  input             core_busy,
+  input             core_irq
+);
+
+  localparam ERROR_ADDR = 12'h028;
+
+  localparam IDLE = 1'b0;
+  localparam WAIT = 1'b1;
+
+  // ------------------------------------------------------------------------
+  // Synchronizers from core_clk
+  // ------------------------------------------------------------------------
+  wire ack_sync;
+  wire core_up;
+  wire busy_sync;
+  wire irq_sync;
+
+  tdpd_sync_bit #(.RESET_VALUE(1'b0)) u_ack_sync (
+    .clk   (pclk),
+    .rst_n (prst_n),
+    .d     (ack),
+    .q     (ack_sync)
+  );
+
+  // Taken as up after a pclk reset. A core that is in fact in reset drops
+  // it two cycles later, which ends any access launched meanwhile.
+  tdpd_sync_bit #(.RESET_VALUE(1'b1)) u_core_up_sync (
+    .clk   (pclk),
+    .rst_n (prst_n),
+    .d     (core_rst_n),
+    .q     (core_up)
+  );
+
+  tdpd_sync_bit #(.RESET_VALUE(1'b0)) u_busy_sync (
+    .clk   (pclk),
+    .rst_n (prst_n),
+    .d     (core_busy),
+    .q     (busy_sync)
+  );
+
+  tdpd_sync_bit #(.RESET_VALUE(1'b0)) u_irq_sync (
+    .clk   (pclk),
+    .rst_n (prst_n),
+    .d     (core_irq),
+    .q     (irq_sync)
+  );
+
+  // ------------------------------------------------------------------------
+  // Core reset edge and busy history
+  // ------------------------------------------------------------------------
+  // The busy level falls one core cycle after the core reset, so both can
+  // resolve on the same pclk edge. The busy history reaches back two samples
+  // to catch an adaptation that was running when the reset came.
+  reg core_up_d;
+  reg busy_d1;
+  reg busy_d2;
+
+  always @(posedge pclk) begin
+    if (!prst_n) begin
+      core_up_d <= 1'b1;
+      busy_d1   <= 1'b0;
+      busy_d2   <= 1'b0;
+    end else begin
+      core_up_d <= core_up;
+      busy_d1   <= busy_sync;
+      busy_d2   <= busy_d1;
+    end
+  end
+
+  wire core_reset_seen = core_up_d & ~core_up;
+  wire cut_seen        = core_reset_seen & (busy_d1 | busy_d2);
+
+  // ------------------------------------------------------------------------
+  // Transfer
+  // ------------------------------------------------------------------------
+  reg state;
+  reg cut_error;
+
+  // A transfer is taken from its setup phase, so a refusal needs no wait
+  // state.
+  wire access        = psel & ~pready;
+  wire error_clear   = (state == WAIT) & ack_sync & ~resp_error & req_write
+                       & (req_addr == ERROR_ADDR) & req_wdata[7];
+
+  always @(posedge pclk) begin
+    if (!prst_n) begin
+      state     <= IDLE;
+      req       <= 1'b0;
+      req_addr  <= 12'h000;
+      req_write <= 1'b0;
+      req_wdata <= 32'h0000_0000;
+      pready    <= 1'b0;
+      pslverr   <= 1'b0;
+      prdata    <= 32'h0000_0000;
+    end else begin
+      pready <= 1'b0;
+
+      case (state)
+        IDLE: begin
+          if (access) begin
+            if (!core_up) begin
+              pready  <= 1'b1;
+              pslverr <= 1'b1;
+              prdata  <= 32'h0000_0000;
+            end else if (!ack_sync) begin
+              req       <= 1'b1;
+              req_addr  <= paddr;
+              req_write <= pwrite;
+              req_wdata <= pwdata;
+              state     <= WAIT;
+            end
+          end
+        end
+
+        WAIT: begin
+          if (ack_sync) begin
+            req     <= 1'b0;
+            pready  <= 1'b1;
+            pslverr <= resp_error;
+            if (req_addr == ERROR_ADDR && !req_write && !resp_error)
+              prdata <= {resp_rdata[31:8], cut_error, resp_rdata[6:0]};
+            else
+              prdata <= resp_rdata;
+            state   <= IDLE;
+          end else if (!core_up) begin
+            req     <= 1'b0;
+            pready  <= 1'b1;
+            pslverr <= 1'b1;
+            prdata  <= 32'h0000_0000;
+            state   <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Cut adaptation flag and interrupt
+  // ------------------------------------------------------------------------
+  always @(posedge pclk) begin
+    if (!prst_n) begin
+      cut_error <= 1'b0;
+      irq       <= 1'b0;
+    end else begin
+      if (cut_seen)
+        cut_error <= 1'b1;
+      else if (error_clear)
+        cut_error <= 1'b0;
+      irq <= irq_sync | cut_error;
+    end
+  end
+
+endmodule
