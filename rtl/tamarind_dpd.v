@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module tamarind_dpd #(
-  parameter LANES = 8
+  parameter LANES = 5
 ) (
   input         core_clk,
   input         tx_clk,
