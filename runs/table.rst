@@ -1,0 +1,21 @@
+.. ----------------------------------------------------------------------------
+.. table.rst : table of the runs that decided something
+.. ----------------------------------------------------------------------------
+
+==========
+Run table
+==========
+
+Each row is one run of the flow or of sign-off. Slacks are at SS with 5% OCV
+and the specification's uncertainty unless the record says otherwise. A dash
+means that the stage did not produce the figure.
+
+=====  ==========  ========  ======  ===========  ==========  =========  ========  ========  ===========  ====================
+Run    Date        LANES     Cells   Stage        WNS (ps)    TNS (ns)   Hold      Overflow  DRC          Area (um2)
+=====  ==========  ========  ======  ===========  ==========  =========  ========  ========  ===========  ====================
+R01a   2026-12-23  8         96,054  synthesis    -178 (est)  -31.0      -         -         -            22,017 cells
+R01b   2026-12-23  6         86,487  synthesis    -           -          -         -         -            20,132 cells
+R01c   2026-12-23  5         81,649  synthesis    -144 (est)  -          -         -         -            19,134 cells
+=====  ==========  ========  ======  ===========  ==========  =========  ========  ========  ===========  ====================
+
+Records: R01 (r01_first_synthesis.rst).
