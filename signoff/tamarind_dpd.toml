@@ -1,0 +1,58 @@
+# ------------------------------------------------------------------------------
+# tamarind_dpd.toml : sign-off configuration of the block
+# ------------------------------------------------------------------------------
+
+include = "signoff/tamarind_dpd.limits.toml"
+design  = "design.json"
+
+# A full run of the flat block takes most of the machine.
+patience = 3
+
+[files]
+synth = "build/flow/results/asap7/tamarind_dpd/base/1_2_yosys.v"
+def   = "build/flow/results/asap7/tamarind_dpd/base/6_final.def"
+gds   = "build/flow/results/asap7/tamarind_dpd/base/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+# Own models: the platform's regfile model has other ports, fakeram7_128x64 has
+# none, and the fakeram models OR a write into the old word.
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["sim/fakeram7_256x34.v"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.v"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added by the layout flow after the floorplan"
