@@ -29,6 +29,7 @@ module tdpd_apb_bridge (
   input             core_irq
 );
 
+  localparam CTRL_ADDR  = 12'h004;
   localparam ERROR_ADDR = 12'h028;
 
   localparam IDLE = 1'b0;
@@ -81,6 +82,7 @@ module tdpd_apb_bridge (
   reg core_up_d;
   reg busy_d1;
   reg busy_d2;
+  reg start_pending;
 
   always @(posedge pclk) begin
     if (!prst_n) begin
@@ -95,7 +97,6 @@ module tdpd_apb_bridge (
   end
 
   wire core_reset_seen = core_up_d & ~core_up;
-  wire cut_seen        = core_reset_seen & (busy_d1 | busy_d2);
 
   // ------------------------------------------------------------------------
   // Transfer
@@ -108,6 +109,9 @@ module tdpd_apb_bridge (
   wire access        = psel & ~pready;
   wire error_clear   = (state == WAIT) & ack_sync & ~resp_error & req_write
                        & (req_addr == ERROR_ADDR) & req_wdata[7];
+  wire start_taken   = (state == WAIT) & ack_sync & ~resp_error & req_write
+                       & (req_addr == CTRL_ADDR) & (req_wdata[0] | req_wdata[2]);
+  wire cut_seen      = core_reset_seen & (busy_d1 | busy_d2 | start_pending | start_taken);
 
   always @(posedge pclk) begin
     if (!prst_n) begin
@@ -164,6 +168,29 @@ module tdpd_apb_bridge (
   // ------------------------------------------------------------------------
   // Cut adaptation flag and interrupt
   // ------------------------------------------------------------------------
+  // An accepted ARM or SEND counts as running until the synchronized busy
+  // level is seen to rise, so that a core reset inside the synchronizer's
+  // delay is still recorded. A busy level that never looked low ends the
+  // wait when it falls, once the stale level of the last adaptation is gone.
+  reg [1:0] start_age;
+
+  wire busy_rise = busy_d1 & ~busy_d2;
+  wire busy_fall = ~busy_d1 & busy_d2;
+
+  always @(posedge pclk) begin
+    if (!prst_n) begin
+      start_pending <= 1'b0;
+      start_age     <= 2'd0;
+    end else if (start_taken) begin
+      start_pending <= 1'b1;
+      start_age     <= 2'd0;
+    end else if (busy_rise | core_reset_seen | (busy_fall & (start_age == 2'd3))) begin
+      start_pending <= 1'b0;
+    end else if (start_pending && start_age != 2'd3) begin
+      start_age <= start_age + 2'd1;
+    end
+  end
+
   always @(posedge pclk) begin
     if (!prst_n) begin
       cut_error <= 1'b0;
