@@ -96,16 +96,23 @@
     "files": [
       "tests/bench/tamarind_dpd_tb.sv"
     ],
-    "inc": [
-      "tests/bench"
-    ],
+    "inc": [],
     "data": [
       "tests/cases/bench"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=mask_delay",
+      "+test=signals",
+      "+test=valid_gaps",
+      "+test=arm_window",
+      "+test=memory_access",
+      "+test=abort",
+      "+test=send_resets",
+      "+test=resets",
+      "+test=reset_min"
     ]
   },
   "spec": "doc/plan.rst",
