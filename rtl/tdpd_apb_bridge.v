@@ -50,9 +50,9 @@ module tdpd_apb_bridge (
     .q     (ack_sync)
   );
 
-  // Taken as up after a pclk reset. A core that is in fact in reset drops
-  // it two cycles later, which ends any access launched meanwhile.
-  tdpd_sync_bit #(.RESET_VALUE(1'b1)) u_core_up_sync (
+  // Read as down after a pclk reset. Accesses wait until the synchronizer
+  // has sampled the core, so that none is launched toward a core in reset.
+  tdpd_sync_bit #(.RESET_VALUE(1'b0)) u_core_up_sync (
     .clk   (pclk),
     .rst_n (prst_n),
     .d     (core_rst_n),
@@ -80,23 +80,28 @@ module tdpd_apb_bridge (
   // resolve on the same pclk edge. The busy history reaches back two samples
   // to catch an adaptation that was running when the reset came.
   reg core_up_d;
+  reg [1:0] settle;
   reg busy_d1;
   reg busy_d2;
   reg start_pending;
 
   always @(posedge pclk) begin
     if (!prst_n) begin
-      core_up_d <= 1'b1;
+      core_up_d <= 1'b0;
+      settle    <= 2'd0;
       busy_d1   <= 1'b0;
       busy_d2   <= 1'b0;
     end else begin
       core_up_d <= core_up;
+      if (settle != 2'd3)
+        settle <= settle + 2'd1;
       busy_d1   <= busy_sync;
       busy_d2   <= busy_d1;
     end
   end
 
-  wire core_reset_seen = core_up_d & ~core_up;
+  wire core_known      = (settle == 2'd3);
+  wire core_reset_seen = core_known & core_up_d & ~core_up;
 
   // ------------------------------------------------------------------------
   // Transfer
@@ -128,7 +133,7 @@ module tdpd_apb_bridge (
 
       case (state)
         IDLE: begin
-          if (access) begin
+          if (access && core_known) begin
             if (!core_up) begin
               pready  <= 1'b1;
               pslverr <= 1'b1;
