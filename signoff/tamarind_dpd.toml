@@ -56,3 +56,20 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added by the layout flow after the floorplan"
+
+# ------------------------------------------------------------------------------
+# Shift-mode port budgets
+# ------------------------------------------------------------------------------
+# The specification leaves shift-mode budgets to the tester. Scan ports and
+# the functional outputs, which toggle while chains shift, get 3 ns of the
+# 10 ns scan_clk period on each side, a common tester strobe margin.
+
+[[timing.port]]
+name      = ["scan_in"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+
+[[timing.port]]
+name      = ["scan_out", "coef_data", "coef_index", "coef_set", "coef_wr", "prdata", "pready", "pslverr", "irq"]
+modes     = ["shift"]
+output_ns = [0.0, 3.0]
