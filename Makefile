@@ -82,6 +82,23 @@ early:
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out build/signoff/$(DESIGN).early.place
 
 # ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+# Function checks first, then the flow at full size as far as it goes, the
+# early sign-off on the placed layout and the floorplan check.
+
+SIGNOFF_FUNCTION ?= lock,design,bench
+
+.PHONY: ci ci-function ci-unit
+ci: ci-function ci-unit place check-floorplan early
+
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_FUNCTION) --out build/signoff/$(DESIGN).function
+
+ci-unit:
+	$(PINNED) tests/unit/run_all.sh
+
+# ------------------------------------------------------------------------------
 # Housekeeping
 # ------------------------------------------------------------------------------
 
