@@ -10,6 +10,7 @@ lanes=${1:-8}
 cases=${2:-tests/cases/lanes}
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$root/build/lanes/sim_L$lanes
+mkdir -p "$root/build/lanes"
 
 cd "$root"
 
