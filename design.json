@@ -112,7 +112,7 @@
       "+test=abort",
       "+test=send_resets",
       "+test=resets",
-      "+test=reset_min"
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+4"
     ]
   },
   "spec": "doc/plan.rst",

@@ -62,6 +62,31 @@ def observe(signal, pa, gain, cutoff_hz=110e6):
     return signals.receive(amplified, cutoff_hz)
 
 
+def scaled_mask(mask, factor):
+    """The same mask with every tap, h and hy alike, scaled by factor."""
+
+    def part(value):
+        return max(-32768, min(32767, int(round(value * factor))))
+
+    words = []
+    for word in mask:
+        h = front_end.unpack_pair(word & 0xFFFFFFFF)
+        hy = front_end.unpack_pair((word >> 32) & 0xFFFFFFFF)
+        words.append(front_end.mask_word((part(h[0]), part(h[1])),
+                                         (part(hy[0]), part(hy[1]))))
+    return words
+
+
+def impulse_observation_taps(mask, delay):
+    """The same reference taps with hy a unit impulse at tap delay, so that
+    the observation is not weighted by the mask."""
+    words = []
+    for i, word in enumerate(mask):
+        upper = front_end.pack_pair((1 << front_end.TAP_FRACTION_BITS, 0)) if i == delay else 0
+        words.append(upper << 32 | (word & 0xFFFFFFFF))
+    return words
+
+
 def shifted_observation_taps(mask, step):
     """The same mask with the observation taps moved by step samples."""
     hy = [(word >> 32) & 0xFFFFFFFF for word in mask[:8]]
@@ -181,6 +206,22 @@ def cases():
         source=0, iterations=1, gain=inverse, move=(None, 256),
         note="observation taps one sample late: a large correction"))
 
+    # Mask of gain 0.5 in band and a perfect path: with the observation taps
+    # matched to the mask the main coefficient stays at 1, with unweighted
+    # observation taps it is driven to 0
+    half = scaled_mask(mask, 0.5)
+    result.append(Case(
+        "mask_half", reference, ideal, half, target=2, source=0, iterations=1,
+        gain=inverse, move=(16, None),
+        note="mask gain 0.5 in band, g y = x: the main coefficient stays at 1"))
+
+    # Warm start: source set 0 holds the running set, target set 1 is zero
+    warm = signals.multicarrier(CARRIERS, rms=0.16, seed=31)
+    result.append(Case(
+        "warm_start", warm, observe(warm, "memoryless", PA_GAIN), mask, target=1,
+        source=0, iterations=2, gain=inverse, move=(4096, 16),
+        note="source set 0 at 1.0, target set 1 zero: a small correction of set 0"))
+
     # Signals of the review finding on the solver
     cw = signals.tone(20e6, 0.5)
     result.append(Case(
@@ -227,8 +268,21 @@ def main():
         if case.move[1] is not None and (case.outcome.written is None or moved < case.move[1]):
             print("  %s: moved %d, less than %d" % (case.name, moved, case.move[1]))
             failed = True
+        if case.name == "mask_half":
+            failed |= not unweighted_moves(case)
         case.write(args.output)
     return 1 if failed else 0
+
+
+def unweighted_moves(case, least=4096):
+    """The mask_half case tells a weighted observation from an unweighted one
+    only if unweighted taps (hy a unit impulse at D = 4) move the set far."""
+    taps = impulse_observation_taps(case.mask, 4)
+    outcome = tamarind.adapt(case.ref, case.obs, taps, case.config, case.threshold,
+                             case.diag_load, case.gain, case.shift, case.source_set)
+    moved = outcome.moved(case.source_set)
+    print("  %s with unweighted observation taps: moved %d" % (case.name, moved))
+    return moved >= least
 
 
 if __name__ == "__main__":

@@ -636,6 +636,12 @@ module tamarind_dpd_tb;
   realtime     mon_last_wr   = 0.0;
   bit          coef_quiet    = 1'b0;
 
+  // Words that every write of one set must carry, armed by a test around a
+  // SEND whose set the bench knows
+  logic [33:0] word_expect [0:23];
+  bit          word_check    = 1'b0;
+  int          word_set      = 0;
+
   always @(posedge tx_clk) begin
     if (mon_on) begin
       if ($isunknown(coef_wr)) begin
@@ -661,6 +667,11 @@ module tamarind_dpd_tb;
           if (int'(coef_index) != mon_next || int'(coef_set) != mon_set) begin
             fail($sformatf("send of set %0d: index %0d set %0d, expected index %0d",
                            mon_set, coef_index, coef_set, mon_next));
+          end
+          if (word_check && int'(coef_set) == word_set && coef_index < 5'd24
+              && coef_data !== word_expect[coef_index]) begin
+            fail($sformatf("send of set %0d: index %0d carries 0x%09h, expected 0x%09h",
+                           word_set, coef_index, coef_data, word_expect[coef_index]));
           end
           fwd_shadow[coef_set][coef_index] = coef_data;
           mon_next = int'(coef_index) + 1;
@@ -987,6 +998,24 @@ module tamarind_dpd_tb;
     mon_on  = 1'b1;
   endtask
 
+  // Every reset from time zero at its minimum length only, so that the block
+  // starts from whatever state the simulator gives it
+  task automatic power_on_min();
+    core_rst_n = 1'b0;
+    tx_rst_n   = 1'b0;
+    orx_rst_n  = 1'b0;
+    presetn    = 1'b0;
+    fork
+      pulse_reset(D_CORE, reset_min[D_CORE]);
+      pulse_reset(D_TX, reset_min[D_TX]);
+      pulse_reset(D_ORX, reset_min[D_ORX]);
+      pulse_reset(D_APB, reset_min[D_APB]);
+    join
+    #(50.0);
+    x_watch = 1'b1;
+    mon_on  = 1'b1;
+  endtask
+
   // ==========================================================================
   // Bench copy of the coefficient store
   // ==========================================================================
@@ -994,6 +1023,15 @@ module tamarind_dpd_tb;
   bit          stored_known [0:15];
   logic [15:0] stale_expect = 16'hFFFF;
   bit          stale_known  = 1'b1;
+
+  // Arm the per-word check for a send of set from the bench copy
+  task automatic expect_words(input int set);
+    for (int i = 0; i < set_words; i++) begin
+      word_expect[i] = stored[set][i];
+    end
+    word_set   = set;
+    word_check = stored_known[set];
+  endtask
 
   task automatic read_id();
     logic [31:0] id;
@@ -1362,9 +1400,11 @@ module tamarind_dpd_tb;
   task automatic send_set_body(input int set, input string what);
     logic [31:0] status;
     realtime     started;
+    expect_words(set);
     apb_write(ADDR_CTRL, CTRL_SEND | (set << 8));
     started = apb_started;
     wait_sends(1, 2000.0, what);
+    word_check = 1'b0;
     send_latency = mon_first_wr - started;
     check(mon_set == set, $sformatf("%s: set %0d sent instead of %0d", what, mon_set, set));
     check_forward(set, what);
@@ -1907,14 +1947,32 @@ module tamarind_dpd_tb;
     apb_transfer(1'b1, addr, data, 1'b1);
   endtask
 
+  // Main coefficient (index 0, I part) applied by the forward path, held to
+  // a range in LSB of 2^-15
+  task automatic check_main_coefficient(input int set, input int low, input int high,
+                                        input string what);
+    int value;
+    value = int'($signed(fwd_active[set][0][33:17]));
+    note($sformatf("%s: main coefficient of set %0d is %0d / 32768", what, set, value));
+    check(value >= low && value <= high,
+          $sformatf("%s: main coefficient %0d outside %0d to %0d", what, value, low, high));
+  endtask
+
   // ==========================================================================
-  // R1: mask delay
+  // R1: mask delay and observation weighting
   // ==========================================================================
+  // With a mask of gain 0.5 in band and g y = x, the error is zero only if
+  // the observation is filtered by taps matched to the mask. Unweighted
+  // observation taps would drive the main coefficient towards zero.
   task automatic test_mask_delay();
     load_case(0, "mask_d4");
     load_case(1, "mask_off");
+    load_case(2, "mask_half");
     adapt(0, "mask delay D = 4");
     adapt(1, "observation taps one sample off");
+    adapt(2, "mask gain 0.5, observation taps matched");
+    check_main_coefficient(target_of(2), 32768 - 64, 32768 + 64,
+                           "mask gain 0.5, observation taps matched");
   endtask
 
   // ==========================================================================
@@ -1929,6 +1987,37 @@ module tamarind_dpd_tb;
     adapt(0, "saturating gain");
     load_case(0, "breakdown");
     adapt(0, "negative diagonal load");
+    test_warm_start();
+  endtask
+
+  // ==========================================================================
+  // Warm start from the source set
+  // ==========================================================================
+  // Source set 0 runs at 1.0 and target set 1 is zero. The solver must start
+  // from the source set, so the set sent is 1.0 plus a small correction.
+  task automatic test_warm_start();
+    int sends;
+    int target;
+    int source;
+    load_case(0, "warm_start");
+    target = target_of(0);
+    source = source_of(0);
+    prepare(0);
+    apb_write(ADDR_MEM_ADDR, 32'h8000 | (target * 32));
+    for (int i = 0; i < set_words; i++) begin
+      apb_write(ADDR_MEM_DATA_HI, 32'd0);
+      apb_write(ADDR_MEM_DATA_LO, 32'd0);
+      stored[target][i] = 34'd0;
+    end
+    check_set(source, "warm start: source set");
+    check_set(target, "warm start: zero target set");
+    sends = mon_sends;
+    arm();
+    #(200.0);
+    burst(0, 0);
+    wait_idle(adaptation_ns(), 500.0, "warm start");
+    check_outcome(0, sends, 0, "warm start");
+    check_main_coefficient(target, 32768 - 1024, 32768 + 1024, "warm start");
   endtask
 
   // ==========================================================================
@@ -2337,6 +2426,63 @@ module tamarind_dpd_tb;
     end
     mem_read(1'b1, 12 * 32 + 30, word);
     check(word === 64'h2_0F0F_1234, $sformatf("coefficient word at the end reads 0x%016h", word));
+    test_refused_registers();
+    test_abort_in_accumulate();
+  endtask
+
+  // ==========================================================================
+  // Refused register transfers and a set of coefficient memory 1
+  // ==========================================================================
+  task automatic test_refused_registers();
+    logic [31:0] word;
+    apb_write(ADDR_ID, 32'h0, 1'b1);
+    apb_write(ADDR_STATE, 32'h7, 1'b1);
+    apb_write(ADDR_RHO, 32'h1, 1'b1);
+    apb_write(ADDR_STALE, 32'h0, 1'b1);
+    read_id();
+    apb_read(12'h038, word, 1'b1);
+    apb_read(12'h002, word, 1'b1);
+    apb_write(ADDR_CTRL, CTRL_ARM | CTRL_SEND, 1'b1);
+    apb_write(ADDR_CTRL, CTRL_ABORT | CTRL_SEND | (12 << 8), 1'b1);
+    expect_reg(ADDR_STATE, S_IDLE, 32'h7);
+    check_stale("refused register writes");
+    write_sentinel(12);
+    send_set(12, "send of set 12 from coefficient memory 1");
+    check_stale("send of set 12");
+  endtask
+
+  // ==========================================================================
+  // ABORT in Accumulate
+  // ==========================================================================
+  // The capture is accepted, so STATUS[0] is set, and nothing is written or
+  // sent. The CONFIG iteration field is 0 here, which the solver takes as 1,
+  // so the adaptation that follows gives the case's one-iteration result.
+  task automatic test_abort_in_accumulate();
+    logic [31:0] config_word;
+    int          sends;
+    int          target;
+    target = target_of(0);
+    write_sentinel(target);
+    clear_status();
+    config_word = case_word(0, CW_CONFIG)[31:0];
+    config_word[11:8] = 4'd0;
+    apb_write(ADDR_CONFIG, config_word);
+    sends = mon_sends;
+    arm_and_burst(0);
+    #(2000.0);
+    expect_reg(ADDR_STATE, S_ACCUMULATE, 32'h7);
+    apb_write(ADDR_CTRL, CTRL_ABORT);
+    wait_idle(adaptation_ns(), 200.0, "ABORT in Accumulate");
+    expect_reg(ADDR_STATUS, 32'h1);
+    expect_reg(ADDR_ERROR, 32'h0);
+    check(mon_sends == sends, "ABORT in Accumulate: a set was sent");
+    check_set(target, "ABORT in Accumulate");
+    check_stale("ABORT in Accumulate");
+    clear_status();
+    sends = mon_sends;
+    arm_and_burst(0);
+    wait_idle(adaptation_ns(), 500.0, "iteration field 0");
+    check_outcome(0, sends, 0, "iteration field 0");
   endtask
 
   // ==========================================================================
@@ -2551,6 +2697,7 @@ module tamarind_dpd_tb;
     stale_expect[set] = 1'b1;
     sends = mon_sends;
     mon_cut_ok = 1'b1;
+    expect_words(set);
     setup = $realtime + 20.0;
     hit   = setup + SKEW + send_latency + k * core_period;
     fork
@@ -2579,6 +2726,7 @@ module tamarind_dpd_tb;
     #(300.0);
     settle_or_finish(what);
     mon_cut_ok = 1'b0;
+    word_check = 1'b0;
     check(mon_sends <= sends + 1, {what, ": more than one send"});
     if (mon_sends == sends + 1) begin
       check_forward(set, what);
@@ -2655,7 +2803,53 @@ module tamarind_dpd_tb;
                          $sformatf("%s at %0d in a send", domain_name(domain), k));
       end
     end
-    adapt(0, "adaptation after the resets in sends");
+    test_stale_source();
+  endtask
+
+  // ==========================================================================
+  // ARM from a stale source set
+  // ==========================================================================
+  // ARM is refused with ERROR[8] while the source set is stale: after a
+  // send cut by a tx reset and after a write to the set, until a SEND of it
+  // completes. The adaptation that follows starts from that set.
+  task automatic stale_arm(input string what);
+    logic [31:0] error;
+    logic [31:0] status;
+    clear_status();
+    arm(1'b1);
+    apb_read(ADDR_ERROR, error);
+    apb_read(ADDR_STATUS, status);
+    check(error[8:0] === 9'h100, $sformatf("%s: ERROR 0x%08h after the refused ARM", what, error));
+    check(status[3:0] === 4'h8, $sformatf("%s: STATUS 0x%08h after the refused ARM", what, status));
+    expect_reg(ADDR_STATE, 32'h0, 32'h7);
+    check(irq === 1'b1, {what, ": irq low after the refused ARM"});
+    clear_status();
+    check_irq(1'b0, what);
+  endtask
+
+  task automatic test_stale_source();
+    int          set;
+    int          sends;
+    logic [31:0] stale;
+    set = source_of(0);
+    configure(0);
+    send_reset_trial(D_TX, 30, 0, set, "tx reset cutting a send of the source set");
+    apb_read(ADDR_STALE, stale);
+    check(stale[set] === 1'b1, $sformatf("send cut by a tx reset: STALE 0x%08h", stale));
+    stale_arm("source set after a cut send");
+    send_set(set, "source set sent again");
+    mem_write(1'b1, set * 32 + 5, {30'd0, stored[set][5]});
+    stale_expect[set] = 1'b1;
+    check_stale("source set written after its send");
+    stale_arm("source set written but not sent");
+    send_set(set, "source set sent after the write");
+    check_stale("source set sent after the write");
+    sends = mon_sends;
+    arm();
+    #(200.0);
+    burst(0, 0);
+    wait_idle(adaptation_ns(), 500.0, "adaptation after the stale ARMs");
+    check_outcome(0, sends, 0, "adaptation after the stale ARMs");
   endtask
 
   // ==========================================================================
@@ -2664,6 +2858,7 @@ module tamarind_dpd_tb;
   // Reads of STATE go on until stop_polls is set, so that a reset finds an
   // APB transfer under way
   bit stop_polls = 1'b0;
+  int polled_state = -1;
 
   task automatic background_polls();
     logic [31:0] word;
@@ -2671,6 +2866,9 @@ module tamarind_dpd_tb;
     while (!stop_polls) begin
       if (presetn === 1'b1) begin
         read_any(ADDR_STATE, word, refused);
+        if (!apb_cut && refused === 1'b0) begin
+          polled_state = int'(word[2:0]);
+        end
       end else begin
         pclk_tick();
       end
@@ -2683,6 +2881,7 @@ module tamarind_dpd_tb;
   int first_cycle_access_domain;
   string first_cycle_access_what;
   bit   first_cycle_access_pending = 1'b0;
+  bit   first_cycle_whole = 1'b0;
 
   task automatic first_cycle_access_body(input int domain, input string what);
     logic [31:0] word;
@@ -2704,12 +2903,26 @@ module tamarind_dpd_tb;
         check(!apb_cut && (apb_error === 1'b1 && apb_rdata === 32'd0
                            || apb_error === 1'b0 && apb_rdata[31:4] === 28'h5444501),
               $sformatf("%s: first read gives 0x%08h, pslverr %b", what, apb_rdata, apb_error));
+        // The pclk domain leaves reset on the fourth edge after the release
+        // and only then takes the transfer, which with its three wait states
+        // and the sampled pready makes 11 pclk cycles from the setup phase.
+        check(apb_ended - apb_started > 10.5 * 10.0,
+              $sformatf("%s: first read ends %0.0f ns after its setup, before the pclk domain can leave reset",
+                        what, apb_ended - apb_started));
       end
       D_TX: begin
-        start_ref(0, 64, 0, $realtime);
+        if (first_cycle_whole) begin
+          start_ref(1, 2048, 0, $realtime + 6 * tx_period);
+        end else begin
+          start_ref(0, 64, 0, $realtime);
+        end
       end
       default: begin
-        start_obs(0, 64, 0, $realtime);
+        if (first_cycle_whole) begin
+          start_obs(1, 1024, 0, $realtime + 6 * orx_period);
+        end else begin
+          start_obs(0, 64, 0, $realtime);
+        end
       end
     endcase
   endtask
@@ -2781,7 +2994,9 @@ module tamarind_dpd_tb;
               #(1500.0);
             end else begin
               @(burst_done);
-              if (phase == P_ACCUMULATE) begin
+              if (phase == P_ACCUMULATE && (domain == D_TX || domain == D_ORX)) begin
+                #(1000.0);
+              end else if (phase == P_ACCUMULATE) begin
                 #(10000.0);
               end else begin
                 hit = obs_last_ns + send_after_obs + 20 * core_period;
@@ -2789,6 +3004,10 @@ module tamarind_dpd_tb;
               end
             end
             note({what, ": reset"});
+            if (phase == P_ACCUMULATE) begin
+              check(polled_state == S_ACCUMULATE,
+                    $sformatf("%s: state %0d at the reset, not Accumulate", what, polled_state));
+            end
             set_reset(domain, 1'b0);
             quiet_coefficients(domain);
             mon_cut_ok = 1'b1;
@@ -2802,6 +3021,7 @@ module tamarind_dpd_tb;
               end
             end
             set_reset(domain, 1'b1);
+            first_cycle_whole = phase == P_ACCUMULATE;
             first_cycle_access(domain, what);
           end
         join
@@ -2914,9 +3134,14 @@ module tamarind_dpd_tb;
     end
   end
 
+  // A tx or orx reset in Accumulate is followed by a whole burst of another
+  // capture, which starts after six low cycles and so is a burst start. Were
+  // the reset to arm its side again, that burst would overwrite the samples
+  // that the front end has not read yet.
   task automatic test_resets();
     int sends;
     load_case(0, "burst_a");
+    load_case(1, "burst_b");
     prepare(0);
     sends = mon_sends;
     arm_and_burst(0);
@@ -3157,9 +3382,49 @@ module tamarind_dpd_tb;
     end
   end
 
+  // The first adaptation after the power-on resets at their minimum length.
+  // A unit left in a stale state by a reset that missed its clock branch
+  // would write a set early or wrongly, so a spare set is checked as well.
+  task automatic first_adaptation();
+    int sends;
+    expect_reg(ADDR_STATUS, 32'h0);
+    expect_reg(ADDR_ERROR, 32'h0);
+    expect_reg(ADDR_STATE, 32'h0);
+    check_stale("after the power-on resets");
+    check(irq === 1'b0, "irq high after the power-on resets");
+    check(mon_words == 0, "coef_wr high after the power-on resets");
+    prepare(0);
+    write_sentinel(9);
+    sends = mon_sends;
+    arm();
+    #(200.0);
+    burst(0, 0);
+    wait_idle(adaptation_ns(), 500.0, "first adaptation after the power-on resets");
+    check_outcome(0, sends, 0, "first adaptation after the power-on resets");
+    check_set(9, "spare set after the first adaptation");
+  endtask
+
+  // Every memory word that the random traffic can reach is written first,
+  // also those that a refused MEM_ADDR write or an increment lead to, so that
+  // no read returns a word that was never written.
+  task automatic fill_traffic_words();
+    apb_write(ADDR_MEM_ADDR, 32'h0);
+    for (int address = 0; address < 5 * mask_taps; address++) begin
+      apb_write(ADDR_MEM_DATA_HI, mask_pattern(address, 2)[63:32]);
+      apb_write(ADDR_MEM_DATA_LO, mask_pattern(address, 2)[31:0]);
+    end
+    apb_write(ADDR_MEM_ADDR, 32'h8000 | 32'(set_words));
+    for (int i = set_words; i < 33; i++) begin
+      apb_write(ADDR_MEM_DATA_HI, 32'd0);
+      apb_write(ADDR_MEM_DATA_LO, 32'd0);
+    end
+  endtask
+
   task automatic test_reset_min();
     load_case(0, "burst_a");
-    prepare(0);
+    first_adaptation();
+    fill_traffic_words();
+    write_mask(target_of(0), 0);
     for (int domain = D_CORE; domain < reset_domains; domain++) begin
       reset_from_random_state(4'(1 << domain), {domain_name(domain), " alone at minimum length"});
     end
@@ -3279,7 +3544,11 @@ module tamarind_dpd_tb;
     reset_min[D_TX]   = 4;
     reset_min[D_ORX]  = 4;
     reset_min[D_APB]  = 4;
-    power_on();
+    if (test_name == "reset_min") begin
+      power_on_min();
+    end else begin
+      power_on();
+    end
     read_id();
 
     case (test_name)
