@@ -39,7 +39,7 @@ the test or run that covers it. Bench runs are named by their plusargs.
        the mask's delay of D observation samples, so the error is formed in
        the mask's band and at its delay. The lanes accumulate samples 11 to
        1023.
-     - RUN_R1
+     - Bench run test=mask_delay: a symmetric mask with D = 4 and a memoryless amplifier leave the correction at the rounding floor, and observation taps one sample off do not.
    * - R2
      - The arm reached tx_clk in two core cycles and orx_clk 8 to 12 ns later.
        A burst in that window was taken by the reference side and missed by the
@@ -47,14 +47,14 @@ the test or run that covers it. Bench runs are named by their plusargs.
      - high
      - Each side's start is time-stamped on core_clk. The capture is accepted
        only when the stamps agree, else both sides re-arm up to a retry limit.
-     - RUN_R2
+     - Bench run test=arm_window: a burst in each tx cycle across the arm window, and an observation burst one burst late, end in an alignment error and retry, never in an accepted capture.
    * - R3
      - A one-cycle gap in ref_valid at sample 600 paired 724 observation
        samples with a reference 2.03 ns off.
      - high
      - A capture needs 2,048 and 1,024 consecutive valid samples. A gap is a
        valid-gap error with status and interrupt.
-     - RUN_R3
+     - Bench run test=valid_gaps: a one-cycle gap in each stream at the first, a middle and the last sample.
    * - R4
      - The mask memory was on a branch stopped in Idle and Armed. A write was
        lost and a read left pready low for ever.
@@ -62,21 +62,21 @@ the test or run that covers it. Bench runs are named by their plusargs.
      - An access to a memory opens its branch for the access. A mask access in
        Accumulate, or a coefficient access in Solve, Write or Send, ends with
        pslverr and changes nothing.
-     - RUN_R4
+     - Bench run test=memory_access: every mask word written and read back in Idle and Armed, and an access in each busy state ending with pslverr.
    * - R5
      - ABORT or a reset in Write or Send left a mixed set in memory or in the
        forward path.
      - high
      - ABORT takes effect when Write or Send ends. The forward path applies a
        set at index 23. Handoff registers change only on clock edges.
-     - RUN_R5
+     - Bench runs test=abort (ABORT in each cycle of Write and in Send) and test=send_resets (core and tx resets in each cycle of Send).
    * - R6
      - A tx or orx reset alone during a capture was taken as good data, or left
        the engine in Armed for ever.
      - high
      - A tx or orx reset in Armed or a capture ends the adaptation with an
        error. The arm is a level, high only in Armed, so no reset can make one.
-     - RUN_R6
+     - Bench run test=resets: each reset alone in mid-capture, mid-accumulate and mid-send, then a full adaptation.
    * - R7
      - The solver had no outcome for a p^H q at or below zero (CW tone, all-zero
        capture).
@@ -84,20 +84,20 @@ the test or run that covers it. Bench runs are named by their plusargs.
      - rho is compared with the threshold before every iteration. A p^H q at or
        below zero is a breakdown that writes nothing. A diagonal load is added
        at conversion.
-     - RUN_R7
+     - Bench run test=signals: a CW tone, an all-zero capture, a breakdown and a saturating gain.
    * - R8
      - OBS0 to OBS3 as one east column are 146.4 um tall with halos, against a
        core of 142.8 to 150.2 um. The floorplan failed for LANES below 7.
      - high
      - OBS as two back-to-back pairs, about 71 um tall, centred on the east
        edge. The floorplan check holds a minimum core height.
-     - RUN_R8
+     - The floorplan check in CI (minimum core height from the tallest macro stack) and placement run R02 at LANES = 5.
 
 Three items were noted but not counted as serious. The minimum core reset
 length covers the APB handshake, so a pending write cannot complete while the
-master sees pslverr (RUN_NOTE1). Solve starts after the last write-back of the
-lanes (RUN_NOTE2). Insertion delay, hold-buffer area and density are measured
-at every layout (RUN_NOTE3).
+master sees pslverr (bench run test=reset_min and the APB bridge's unit test, which starts a core reset in 40 phases of a write). Solve starts after the last write-back of the
+lanes (the lanes' unit test checks that no bank is written once lanes_idle is high). Insertion delay, hold-buffer area and density are measured
+at every layout by the project's own clock-tree and hold-buffer checks, recorded in the run table.
 
 3. Cases of the second reading
 ==============================
@@ -117,33 +117,33 @@ The table gives each case, what was done and the test that shows it.
        band and a perfect path, the main coefficient was driven from 1 to 0.
      - Fixed. The observation is filtered by eight taps matched to the mask,
        kept in the spare half of each mask word.
-     - RUN_C1
+     - Bench run test=mask_delay, case of mask gain 0.5 with a perfect path: the main coefficient stays at 1.0.
    * - C2
      - Nothing said which set gave the warm start. Reading the target set when
        it differs from the running set sends a near-zero set.
      - Fixed. A source-set field names the set running in the forward path,
        and the warm start reads it.
-     - RUN_C2
+     - Bench run test=signals, warm-start case: the set sent is the source set plus the correction.
    * - C3
      - Synchronous resets could not reach branches whose root gates were closed,
        so the solver's flops kept power-up values.
      - Fixed. The three root gates are forced open while the core reset is
        active, and the minimum reset length counts their edges.
-     - RUN_C3
+     - Bench run test=reset_min from a random start state, followed by a full adaptation.
    * - C4
      - An orx reset during Accumulate made a false arm from a toggle, and a new
        burst overwrote the samples being read.
      - Fixed. The arm is a level, high only in Armed.
-     - RUN_C4
+     - Bench run test=resets: an orx or tx reset in Accumulate followed by a stray burst leaves the first capture's result.
    * - C5
      - A reset synchronizer's asynchronous assertion reached synchronous reset
        logic, so a coefficient write could escape half reset.
      - Fixed. Each synchronizer ends in two flops without asynchronous reset,
        so assertion is also clocked.
-     - RUN_C5
+     - Bench run test=send_resets: tx and core resets in each core cycle around the first write of a send, every applied word checked.
    * - C6
      - A set written but not sent made the next adaptation apply its correction
        twice.
      - Fixed. Conversion is checked before any write, and ARM from a set that
        was written but not completely sent ends with pslverr.
-     - RUN_C6
+     - Bench runs test=send_resets (ARM refused after a cut send until SEND completes) and test=signals (a saturating conversion leaves the stored set unchanged).

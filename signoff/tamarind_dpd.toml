@@ -58,6 +58,14 @@ stage  = "layout"
 reason = "scan flops and chains are added by the layout flow after the floorplan"
 
 # ------------------------------------------------------------------------------
+# Mutants
+# ------------------------------------------------------------------------------
+
+[[mutants.keep]]
+module = "tdpd_basis"
+reason = "the mutant netlist writes this module's indexed part-select stores as selects with a negative base, which the bench simulator reads as zero, so every run failed with no mutant on; the module is simulated as written"
+
+# ------------------------------------------------------------------------------
 # Shift-mode port budgets
 # ------------------------------------------------------------------------------
 # The specification leaves shift-mode budgets to the tester. Scan ports and
