@@ -19,4 +19,6 @@ R01c   2026-12-23  5         81,649  synthesis    -144 (est)  -          -      
 R02    2026-12-23  5         93,921  placement    +15.0       0          +29.7     -         -            63.4% of 33,102 core
 =====  ==========  ========  ======  ===========  ==========  =========  ========  ========  ===========  ====================
 
+The function checks of sign-off are recorded in R03 (r03_function_checks.rst).
+
 Records: R01 (r01_first_synthesis.rst), R02 (r02_trial_placement.rst).
