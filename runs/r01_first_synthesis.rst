@@ -22,12 +22,13 @@ Solver                     24,905   four 24-bit multipliers, seven adders
 Front end                  24,778   three complex MACs, observation filter, basis
 Control plane               3,774   bridge, registers, sequencer, coefficient path
 Capture plane               3,249   both captures with their wrappers, alignment
-Flat top (run R01a)        96,054   area 22,017 um2, 19,012 registers
+Flat top (run R01a)        96,054   area 22,017 um2 with macros, 19,012 registers
 =========================  =======  =============================================
 
 The specification plans about 82,000 cells, and LANES (3 to 8) is the only
 lever. Each lane costs about 4,650 cells, so the top was synthesized again at
-six and five lanes. The figures are given in the table below.
+six and five lanes. The figures are given in the table below, with the area
+of the synthesis report, which counts the macros too.
 
 ======  =======  ===========  ======================================
 LANES   Cells    Area (um2)   Cycles per observation sample
