@@ -25,3 +25,17 @@ SYNTH_RUN = SYNTH_TOP=$(DESIGN) SYNTH_SOURCES="$(abspath $(RTL_FILES))" \
 
 PNR_EXE ?= /usr/local/bin/laypnr
 export OPENROAD_EXE = $(PNR_EXE)
+
+# Clock tree options of the layout tool. Branches behind the root gates are
+# balanced against the ungated branch by the tree builder itself. Skew is
+# bounded to the specification's 60 ps. Strong SLVT buffers and a slew aim
+# of 60 ps at SS, about 45 ps at TT against sign-off's 60 ps, keep the
+# levels few and the insertion delay short.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -root_buf BUFx12_ASAP7_75t_SL \
+                  -buf_list {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} \
+                  -max_skew 60 -max_slew 60
+
+# The layout tool evens out the clock trees again after the tree hook has
+# moved leaves into the lane fences and hung the macro clock pins.
+export CLOCK_TREE_EVEN_TCL = $(PROJECT_DIR)/tools/clock_even.tcl
