@@ -82,6 +82,8 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     read_spef [check_file $::env(CHECK_SPEF)]
     set parasitics "spef"
 } else {
+    # Clock nets are routed on M5 and above, as the flow built them.
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
     set parasitics "placement estimate"
 }

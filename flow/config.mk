@@ -32,7 +32,11 @@ export GDS_ALLOW_EMPTY                   = fake.*
 # Netlist and constraints
 # ------------------------------------------------------------------------------
 
-export SDC_FILE                          = $(PROJECT_DIR)/constraints/func.sdc
+# One constraint set holds both modes for repair. The tree step reads it
+# again under its own name, because the flow clears SDC_FILE by then.
+export CONSTRAINTS_DIR                   = $(PROJECT_DIR)/constraints
+export SDC_FILE                          = $(CONSTRAINTS_DIR)/flow.sdc
+export FLOW_SDC                          = $(CONSTRAINTS_DIR)/flow.sdc
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -64,10 +68,37 @@ export PDN_TCL                           = $(FLOW_DIR)/pdn.tcl
 # ------------------------------------------------------------------------------
 
 export PLACE_DENSITY                     = 0.68
-export PRE_RESIZE_TCL                    = $(FLOW_DIR)/resize_pre.tcl
+export POST_GLOBAL_PLACE_TCL             = $(FLOW_DIR)/scan_stitch.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/repair_post.tcl
 export GPL_TIMING_DRIVEN                 = 1
 export GPL_ROUTABILITY_DRIVEN            = 1
 export HOLD_SLACK_MARGIN                 = 10
 export SETUP_SLACK_MARGIN                = 0
 export TNS_END_PERCENT                   = 100
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# The port budgets follow the built tree, so repair after the tree runs in the
+# post hook once the constraints are read again. The tree builder's own
+# options are in the tools' make include.
+
+export PRE_CTS_TCL                       = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL                      = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING            = 1
+
+# ------------------------------------------------------------------------------
+# Routing and finish
+# ------------------------------------------------------------------------------
+# The fake macros have no layout, so the GDS merge leaves them empty.
+
+export PRE_GLOBAL_ROUTE_TCL              = $(FLOW_DIR)/route_pre.tcl
+export PRE_FINAL_REPORT_TCL              = $(FLOW_DIR)/final_pre.tcl
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+# test_mode selects the clock ahead of the port budgets' reference pins, and
+# the flow's metric reports then never end.
+
+export SKIP_REPORT_METRICS               = 1

@@ -242,6 +242,13 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     set slot [expr {$north ? $lane : $lane - $north_lanes}]
     set slot_x [expr {$lanes_west + $slot * $slot_w}]
     set bank_x [expr {$slot_x + $slot_w - $halo - $bank_w}]
+    # The bank's pins are 24 nm squares at its west edge on M4. At some
+    # offsets from the M3 and M5 tracks the router ran the pin wires into the
+    # macro's M4 supply rails, so every bank takes one offset, 45 nm past a
+    # 144 nm step of the die, at which the banks routed clean.
+    set bank_die_nm [expr {round(($core_x + $bank_x) * 1000)}]
+    set bank_die_nm [expr {($bank_die_nm - 45) / 144 * 144 + 45}]
+    set bank_x [expr {$bank_die_nm / 1000.0 - $core_x}]
     if {$north} {
         set bank_y [expr {$core_h - $bank_h}]
         set pins_box  [list $slot_x [expr {$middle + $band}] [expr {$bank_x - $halo}] $core_h]

@@ -424,23 +424,31 @@ namespace eval scan_stitch {
         lappend tree_order $next
     }
 
-    set order {}
+    # A chain never passes from one clock to another. In functional mode such
+    # a link would be timed between the two clocks, from a lockup on one edge
+    # of the first to the next edge of the second, though it never carries
+    # data there. Each clock therefore gets chains of its own.
+    proc tree_family {tree} {
+        return [lindex [split $tree /] 0]
+    }
+
+    set family_order {}
     foreach tree $tree_order {
+        set family [tree_family $tree]
         set run [lmap item [lsort -integer -index 0 [dict get $members $tree]] { lindex $item 1 }]
-        if {[llength $order] > 0} {
-            set last [dict get $location [lindex $order end]]
+        if {[dict exists $family_order $family]} {
+            set last [dict get $location [lindex [dict get $family_order $family] end]]
             if {[distance [dict get $location [lindex $run end]] $last] < [distance [dict get $location [lindex $run 0]] $last]} {
                 set run [lreverse $run]
             }
         }
-        lappend order {*}$run
+        dict lappend family_order $family {*}$run
     }
 
     # ==========================================================================
     # Chains
     # ==========================================================================
-    # The order is cut into chains whose lengths differ by one flop at most. Each
-    # chain runs from its end nearer the scan inputs to its end nearer the scan
+    # Each chain runs from its end nearer the scan inputs to its end nearer the scan
     # outputs, and chains take the scan ports in the order of their first flop.
 
     proc port_center {name} {
@@ -471,22 +479,44 @@ namespace eval scan_stitch {
     set inputs_center  [mean_point [lmap name $scan_inputs { port_center $name }]]
     set outputs_center [mean_point [lmap name $scan_outputs { port_center $name }]]
 
-    set total [llength $order]
-    set short_length [expr {$total / $chain_count}]
-    set long_chains  [expr {$total % $chain_count}]
+    # Each small family takes chains in proportion to its flops, one at least,
+    # and the largest family takes the rest. Within a family the chain lengths
+    # differ by one flop at most.
+    set total 0
+    dict for {family list} $family_order {
+        incr total [llength $list]
+    }
+    set sizes [lmap family [dict keys $family_order] { list $family [llength [dict get $family_order $family]] }]
+    set families [lmap item [lsort -integer -index 1 $sizes] { lindex $item 0 }]
+    set chain_share {}
+    set left $chain_count
+    foreach family [lrange $families 0 end-1] {
+        set share [expr {max(1, int(round(double([llength [dict get $family_order $family]]) / $total * $chain_count)))}]
+        dict set chain_share $family $share
+        incr left -$share
+    }
+    dict set chain_share [lindex $families end] $left
+
     set chains {}
-    set start 0
-    for {set k 0} {$k < $chain_count} {incr k} {
-        set length [expr {$short_length + ($k < $long_chains)}]
-        set chain [lrange $order $start [expr {$start + $length - 1}]]
-        incr start $length
-        set head [dict get $location [lindex $chain 0]]
-        set tail [dict get $location [lindex $chain end]]
-        if {[distance $tail $inputs_center] + [distance $head $outputs_center] <
-            [distance $head $inputs_center] + [distance $tail $outputs_center]} {
-            set chain [lreverse $chain]
+    foreach family $families {
+        set order [dict get $family_order $family]
+        set count [dict get $chain_share $family]
+        set short_length [expr {[llength $order] / $count}]
+        set long_chains  [expr {[llength $order] % $count}]
+        set start 0
+        for {set k 0} {$k < $count} {incr k} {
+            set length [expr {$short_length + ($k < $long_chains)}]
+            set chain [lrange $order $start [expr {$start + $length - 1}]]
+            incr start $length
+            set head [dict get $location [lindex $chain 0]]
+            set tail [dict get $location [lindex $chain end]]
+            if {[distance $tail $inputs_center] + [distance $head $outputs_center] <
+                [distance $head $inputs_center] + [distance $tail $outputs_center]} {
+                set chain [lreverse $chain]
+            }
+            lappend chains $chain
         }
-        lappend chains $chain
+        utl::info FLW 932 "[llength $order] flops of $family on $count chains"
     }
 
     # Wire length within a chain: a pass of 2-opt over short windows reverses any

@@ -9,7 +9,7 @@ design  = "design.json"
 patience = 3
 
 [files]
-synth = "build/flow/results/asap7/tamarind_dpd/base/1_2_yosys.v"
+synth = "build/flow/synth/tamarind_dpd.v"
 def   = "build/flow/results/asap7/tamarind_dpd/base/6_final.def"
 gds   = "build/flow/results/asap7/tamarind_dpd/base/6_final.gds"
 
@@ -56,6 +56,29 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added by the layout flow after the floorplan"
+
+# A chain passes from one clock branch to another through a latch that is
+# open while the launching clock is low.
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clock branches"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "tx_rst_n", "orx_rst_n", "presetn"]
+modes  = ["func"]
+reason = "each reset port clears only the first two stages of its own domain's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "tx_rst_n", "orx_rst_n", "presetn"]
+modes  = ["shift"]
+reason = "test_mode holds every reset synchronizer output inactive, so no reset port reaches a register that shifts"
 
 # ------------------------------------------------------------------------------
 # Mutants

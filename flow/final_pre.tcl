@@ -1,0 +1,9 @@
+# ------------------------------------------------------------------------------
+# final_pre.tcl : resistance of the top power layers
+# ------------------------------------------------------------------------------
+
+# M8 and M9 resistance
+# The platform gives M8 and M9 no resistance, which stops the grid's drop
+# analysis. The values are those of the kit's extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
