@@ -1,0 +1,78 @@
+# ------------------------------------------------------------------------------
+# views.mk : hand-off views of the final layout
+# ------------------------------------------------------------------------------
+
+VIEWS_DIR     := build/views
+VIEWS_STAGE   ?= 6_final
+VIEWS_ODB      = $(RESULTS_DIR)/$(VIEWS_STAGE).odb
+VIEWS_CPUS    ?= 12-14
+VIEWS_RUN      = taskset -c $(VIEWS_CPUS) $(PNR_EXE) -exit -threads 3
+VIEWS_CORNERS := SS TT FF
+VIEWS_MODES   := func shift
+VIEWS_RULES   := $(PLATFORM_DIR)/rcx_patterns.rules
+VIEWS_ESTIMATE ?= 0
+
+# ------------------------------------------------------------------------------
+# Libraries by corner
+# ------------------------------------------------------------------------------
+# The SRAM views are typical only and serve every corner.
+
+VIEWS_LIB_DIR   := $(PLATFORM_DIR)/lib/NLDM
+VIEWS_MACRO_LIBS = $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeram7_256x34 fakeram7_128x64,$(VIEWS_LIB_DIR)/$(macro).lib)
+
+views_libs = $(foreach vt,LVT SLVT, \
+                 $(VIEWS_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                 $(VIEWS_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                 $(VIEWS_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                 $(VIEWS_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+                 $(VIEWS_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+             $(VIEWS_MACRO_LIBS)
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+VIEWS_FILES := $(VIEWS_DIR)/$(DESIGN).gds \
+               $(VIEWS_DIR)/$(DESIGN).lef \
+               $(VIEWS_DIR)/$(DESIGN).v \
+               $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
+               $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
+
+.PHONY: views
+views: $(VIEWS_FILES)
+	cd $(VIEWS_DIR) && ls -l $(notdir $(VIEWS_FILES))
+
+# Every view depends on a marker of the stage it was built from, so that a
+# change of VIEWS_STAGE rebuilds them all.
+VIEWS_MARKER := $(VIEWS_DIR)/stage.$(VIEWS_STAGE)
+
+$(VIEWS_MARKER):
+	mkdir -p $(VIEWS_DIR)
+	rm -f $(VIEWS_DIR)/stage.*
+	touch $@
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(RESULTS_DIR)/$(VIEWS_STAGE).gds $(VIEWS_MARKER)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: $(VIEWS_ODB) tools/views_block.tcl $(VIEWS_MARKER)
+	VIEWS_DESIGN=$(DESIGN) VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_OUT=$(abspath $(VIEWS_DIR)) \
+	    $(VIEWS_RUN) tools/views_block.tcl > $(VIEWS_DIR)/block.log 2>&1
+
+# The models are written from the functional constraints without the driving
+# cell of the inputs, which would count the slow library's buffer into every
+# arc of the block.
+$(VIEWS_DIR)/func_model.sdc: $(FUNC_SDC) $(VIEWS_MARKER)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+	! grep -q set_driving_cell $@
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_ODB) $(VIEWS_DIR)/func_model.sdc tools/views_corner.tcl $(VIEWS_MARKER)
+	VIEWS_DESIGN=$(DESIGN) VIEWS_CORNER=$* VIEWS_LIBS="$(call views_libs,$*)" VIEWS_RULES=$(VIEWS_RULES) \
+	VIEWS_ESTIMATE=$(VIEWS_ESTIMATE) PLATFORM_DIR=$(PLATFORM_DIR) \
+	VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_SDC=$(abspath $(VIEWS_DIR)/func_model.sdc) VIEWS_OUT=$(abspath $(VIEWS_DIR)) \
+	    $(VIEWS_RUN) tools/views_corner.tcl > $(VIEWS_DIR)/corner_$*.log 2>&1
+
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc $(VIEWS_DIR)/$(DESIGN)_SS.lib tools/views_mode.tcl
+	VIEWS_LIBS="$(call views_libs,SS)" VIEWS_ODB=$(abspath $(VIEWS_ODB)) \
+	VIEWS_ESTIMATE=$(VIEWS_ESTIMATE) PLATFORM_DIR=$(PLATFORM_DIR) \
+	VIEWS_SPEF=$(abspath $(VIEWS_DIR)/$(DESIGN)_SS.spef) VIEWS_SDC=$(abspath $<) VIEWS_OUT_SDC=$(abspath $@) \
+	    $(VIEWS_RUN) tools/views_mode.tcl > $(VIEWS_DIR)/mode_$*.log 2>&1
