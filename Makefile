@@ -224,3 +224,9 @@ ci-unit:
 .PHONY: clean
 clean:
 	rm -rf $(BUILD_DIR)
+
+# ------------------------------------------------------------------------------
+# Equivalence and hand-off views
+# ------------------------------------------------------------------------------
+
+include tools/eqcheck.mk tools/views.mk
