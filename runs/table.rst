@@ -17,8 +17,9 @@ R01a   2026-12-23  8         96,054  synthesis    -178 (est)  -31.0      -      
 R01b   2026-12-23  6         86,487  synthesis    -           -          -         -         -            20,132 cells
 R01c   2026-12-23  5         81,649  synthesis    -144 (est)  -          -         -         -            19,134 cells
 R02    2026-12-23  5         93,921  placement    +15.0       0          +29.7     -         -            63.4% of 33,102 core
+R04    2026-12-24  5         96,358  routed       +16.4       0          +5.5      0         0            67% of 33,102 core
 =====  ==========  ========  ======  ===========  ==========  =========  ========  ========  ===========  ====================
 
 The function checks of sign-off are recorded in R03 (r03_function_checks.rst).
 
-Records: R01 (r01_first_synthesis.rst), R02 (r02_trial_placement.rst).
+Records: R01 (r01_first_synthesis.rst), R02 (r02_trial_placement.rst), R04 (r04_routed.rst).
