@@ -9,37 +9,40 @@ to the forward path. It is built in ASAP7 for 1474.56 MHz at SS (0.63 V,
 100 C), in two modes, `func` and `shift`. LANES is 5, set from the first
 synthesis (run R01), so the block has 17 SRAM macros.
 
-![Placed layout](doc/layout_place.png)
+![Routed layout](doc/layout.png)
 
-The picture shows the trial placement of run R02. **The block is not signed
-off.** The design has been placed, but it has not yet gone through a clock
-tree, routing and a whole `signoff` run.
+The picture shows the routed layout of run R04 (227.232 x 152.82 um die).
+**The block is not signed off.** The layout is routed with no router DRC or
+antenna violation, and sign-off's slack check passes in every mode and
+corner, but the core_clk tree misses its skew and insertion targets, idle
+power and the equivalence proof are not yet settled, and a whole `signoff`
+run has not yet passed. Every miss stands in `signoff/pending` with its
+figure.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest figure
-and the run that gave it. Figures from placement use ideal clocks.
+and the run that gave it.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup at SS, 5% OCV, both modes | slack >= 0 | +15.0 ps in func at placement, ideal clocks | run R02 |
-| Hold at SS, TT, FF | slack >= 0 | +29.7 ps at placement, fast corner | run R02 |
-| Clock skew per domain | <= 60 ps | not measured yet (no clock tree) | - |
-| core_clk insertion delay | <= 380 ps | not measured yet | - |
-| tx_clk against core_clk at the crossing registers | <= 60 ps | not measured yet | - |
-| Hold buffers | < 7% of cell area | not measured yet (after the clock tree) | - |
-| Idle power, armed against accumulating | <= 15% | not measured yet (needs the routed netlist) | - |
-| SLVT share | <= 25% of cells | 17% | run R02 |
-| Static IR drop | <= 3% per rail | not measured yet | - |
+| Setup at SS, 5% OCV, both modes | slack >= 0 | +16.4 ps in func, routed and extracted | run R04 |
+| Hold at SS, TT, FF, both modes | slack >= 0 | +5.5 ps worst | run R04 |
+| Clock skew per domain | <= 60 ps | core_clk 74.2 ps (miss); tx 7.9, orx 24.3, pclk 1.4 ps | run R04 |
+| core_clk insertion delay | <= 380 ps | 409 ps (miss) | run R04 |
+| tx_clk against core_clk at the crossing registers | <= 60 ps | 32.6 ps | run R04 |
+| Hold buffers | < 7% of cell area | 4.39% | run R04 |
+| Idle power, armed against accumulating | <= 15% | not measured yet | - |
+| SLVT share | <= 25% of cells | 16.47% | run R04 |
+| Static IR drop | <= 3% per rail | not yet judged | - |
 | Throughput | ceil(324 / LANES) cycles per sample | 65 at LANES = 5 | bench, test=workload |
-| Size | about 82,000 cells | 81,649 | run R01c |
-| Outline | 1.5:1 at 62% starting utilization | 222.912 x 148.5 um core, 63.4% placed | run R02 |
+| Size | about 82,000 cells | 81,649 synthesized | run R01c |
+| Outline | 1.5:1 at 62% starting utilization | 222.912 x 148.5 um core, 67% after routing | runs R02, R04 |
 
-What is closed: the specification, the reference model, the RTL with every
-macro, the testbench with its ten runs passing, the constraints of both modes,
-and a placed full-size layout within the timing target. What is open is kept
-in `signoff/pending` with its figure. The figures above come from commit
-FIGURE_COMMIT.
+What is closed: the specification, the reference model, the RTL with all 17
+macros, the testbench with its ten runs passing, the constraints of both
+modes, and a routed full-size layout with setup and hold met. The RTL is not
+frozen yet. The figures above come from the RTL and scripts of commit b2f1873.
 
 ## Repository
 
@@ -65,8 +68,10 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the lock, design, bench and mutant checks of `signoff`, every unit
 test suite, the flow at full size through placement, the floorplan check and
-`signoff run --early` on the placed layout. On this machine it takes about
-ten minutes at four threads without the mutant check.
+`signoff run --early` on the placed layout. On this machine it took 17
+minutes at four threads. `make signoff` builds the layout through GDS and
+runs the whole `signoff` and the project's own checks, and `make views`
+writes the hand-off views.
 
 ## Tools needed
 
@@ -85,6 +90,8 @@ listed in `tools/README.rst`.
   base, which the bench simulator reads as zero.
 - The ten bench runs take about 20 s alone and 38 s on a loaded machine,
   close to the 40 s that sign-off allows.
-- Twelve scan_en pins were over the 320 ps slew limit at placement.
+- The equivalence proof of the final netlist against the RTL gave no
+  verdict within its budget, so it is not part of CI yet.
+- scan_out has no output delay in func mode since the chains were stitched.
 - The multicycle paths of the two tx/core hand-overs rest on assertions in
   the capture and control unit tests, not on a proof.
