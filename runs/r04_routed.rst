@@ -39,6 +39,7 @@ tx_clk, orx_clk, pclk skew at SS           7.9, 24.3, 1.4 ps
 tx/core window at the crossing registers   32.6 ps
 Global route overflow                      0
 Router DRC violations, antennas            0, 0
+Scan shift on the final netlist            24 chains, 3,840 bits, 0 wrong
 Hold buffers                               8,115 cells, 649 um2, 4.39% of cell area
 SLVT share                                 16.47% of 96,358 cells
 Utilization after routing                  67%
