@@ -37,7 +37,7 @@ Slack items of sign-off                    42 of 42 pass
 core_clk skew / insertion at SS            74.2 ps / 409.0 ps (miss)
 tx_clk, orx_clk, pclk skew at SS           7.9, 24.3, 1.4 ps
 tx/core window at the crossing registers   32.6 ps
-Global route overflow                      0
+Global route overflow                      113 gcell edges over the adjusted capacity by 116 tracks
 Router DRC violations, antennas            0, 0
 Scan shift on the final netlist            24 chains, 3,840 bits, 0 wrong
 Hold buffers                               8,115 cells, 649 um2, 4.39% of cell area

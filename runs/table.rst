@@ -13,11 +13,11 @@ means that the stage did not produce the figure.
 =====  ==========  ========  ======  ===========  ==========  =========  ========  ========  ===========  ====================
 Run    Date        LANES     Cells   Stage        WNS (ps)    TNS (ns)   Hold      Overflow  DRC          Area (um2)
 =====  ==========  ========  ======  ===========  ==========  =========  ========  ========  ===========  ====================
-R01a   2026-12-23  8         96,054  synthesis    -178 (est)  -31.0      -         -         -            22,017 cells
-R01b   2026-12-23  6         86,487  synthesis    -           -          -         -         -            20,132 cells
-R01c   2026-12-23  5         81,649  synthesis    -144 (est)  -          -         -         -            19,134 cells
+R01a   2026-12-23  8         96,054  synthesis    -178 (est)  -31.0      -         -         -            22,017 with macros
+R01b   2026-12-23  6         86,487  synthesis    -           -          -         -         -            20,132 with macros
+R01c   2026-12-23  5         81,649  synthesis    -144 (est)  -          -         -         -            19,134 with macros
 R02    2026-12-23  5         93,921  placement    +15.0       0          +29.7     -         -            63.4% of 33,102 core
-R04    2026-12-24  5         96,358  routed       +16.4       0          +5.5      0         0            67% of 33,102 core
+R04    2026-12-24  5         96,358  routed       +16.4       0          +5.5      113 edg.  0            67% of 33,102 core
 =====  ==========  ========  ======  ===========  ==========  =========  ========  ========  ===========  ====================
 
 The function checks of sign-off are recorded in R03 (r03_function_checks.rst).
