@@ -6,7 +6,8 @@
 Run table
 ==========
 
-Each row is one run of the flow or of sign-off. Slacks are at SS with 5% OCV
+Each row is one run of the flow or of sign-off. Overflow counts gcell edges over
+the adjusted capacity. Slacks are at SS with 5% OCV
 and the specification's uncertainty unless the record says otherwise. A dash
 means that the stage did not produce the figure.
 
@@ -17,7 +18,7 @@ R01a   2026-12-23  8         96,054  synthesis    -178 (est)  -31.0      -      
 R01b   2026-12-23  6         86,487  synthesis    -           -          -         -         -            20,132 with macros
 R01c   2026-12-23  5         81,649  synthesis    -144 (est)  -          -         -         -            19,134 with macros
 R02    2026-12-23  5         93,921  placement    +15.0       0          +29.7     -         -            63.4% of 33,102 core
-R04    2026-12-24  5         96,358  routed       +16.4       0          +5.5      113 edg.  0            67% of 33,102 core
+R04    2026-12-24  5         96,358  routed       +16.4       0          +5.5      113       0            67% of 33,102 core
 =====  ==========  ========  ======  ===========  ==========  =========  ========  ========  ===========  ====================
 
 The function checks of sign-off are recorded in R03 (r03_function_checks.rst).
