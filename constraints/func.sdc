@@ -126,7 +126,10 @@ set_false_path -hold -from [get_ports presetn]
 # ------------------------------------------------------------------------------
 
 # In functional mode the scan outputs carry the last flop of each chain, which
-# nothing outside reads. They are timed in shift mode.
+# nothing outside reads (interface specification, scan_out). They get an
+# output delay so that they are endpoints like every output, and a false path
+# takes them out of timing. They are timed in shift mode.
+set_output_delay 0.0 -clock core_clk [get_ports scan_out[*]]
 set_false_path -to [get_ports scan_out[*]]
 
 # ------------------------------------------------------------------------------
