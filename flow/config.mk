@@ -41,13 +41,14 @@ export FLOW_SDC                          = $(CONSTRAINTS_DIR)/flow.sdc
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# Core of 1.5:1 at 62% utilization from the first full synthesis at
-# LANES = 5: 12,143 um2 of cells, 1,252 um2 more for the scan flops and
-# 7,151 um2 of macros give 33,137 um2, taken on whole sites and rows. A ring
-# of 2.16 um round the core holds the pins.
+# Outline fixed at RTL freeze: 1.5:1 at 62% starting utilization from the
+# frozen netlist at LANES = 5. Its 12,222.5 um2 of cells, 1,252.3 um2 more for
+# the 17,179 scan flops and 7,150.5 um2 of macros need 33,267 um2 of core,
+# taken up to whole sites and rows (61.95%). A ring of 2.16 um round the core
+# holds the pins.
 
-CORE_WIDTH  ?= 222.912
-CORE_HEIGHT ?= 148.500
+CORE_WIDTH  ?= 223.398
+CORE_HEIGHT ?= 149.040
 CORE_MARGIN_UM = 2.16
 
 export DIE_AREA  = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN_UM)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN_UM)" | bc)
@@ -90,9 +91,12 @@ export SKIP_CTS_REPAIR_TIMING            = 1
 # ------------------------------------------------------------------------------
 # Routing and finish
 # ------------------------------------------------------------------------------
-# The fake macros have no layout, so the GDS merge leaves them empty.
+# The fake macros have no layout, so the GDS merge leaves them empty. After
+# detailed routing an ECO retunes the macro clock buffers on the extracted
+# tree.
 
 export PRE_GLOBAL_ROUTE_TCL              = $(FLOW_DIR)/route_pre.tcl
+export POST_DETAIL_ROUTE_TCL             = $(FLOW_DIR)/clock_trim.tcl
 export PRE_FINAL_REPORT_TCL              = $(FLOW_DIR)/final_pre.tcl
 
 # ------------------------------------------------------------------------------
