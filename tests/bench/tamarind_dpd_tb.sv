@@ -694,6 +694,61 @@ module tamarind_dpd_tb;
     end
   end
 
+  // coef_data, coef_index and coef_set hold their last value while coef_wr
+  // is low. A tx reset zeroes them, so the check waits eight tx_clk edges
+  // after every fall of tx_rst_n.
+  logic [42:0] coef_held     = 43'd0;
+  int          tx_up_edges   = 0;
+
+  always @(negedge tx_rst_n) begin
+    tx_up_edges = 0;
+  end
+
+  always @(posedge tx_clk) begin
+    if (tx_rst_n !== 1'b1) begin
+      tx_up_edges = 0;
+    end else if (tx_up_edges < 8) begin
+      tx_up_edges++;
+    end
+    if (mon_on && tx_up_edges >= 8 && coef_wr === 1'b0
+        && {coef_data, coef_index, coef_set} !== coef_held) begin
+      fail($sformatf("coefficient outputs changed with coef_wr low: index %0d set %0d data 0x%09h, held index %0d set %0d data 0x%09h",
+                     coef_index, coef_set, coef_data, coef_held[8:4], coef_held[3:0],
+                     coef_held[42:9]));
+    end
+    coef_held = {coef_data, coef_index, coef_set};
+  end
+
+  // pready is high for exactly one pclk cycle, and prdata and pslverr change
+  // only with it. The check waits eight pclk edges after every fall of
+  // presetn, which clears them.
+  logic [32:0] response_held  = 33'd0;
+  bit          ready_before   = 1'b0;
+  int          apb_up_edges   = 0;
+
+  always @(negedge presetn) begin
+    apb_up_edges = 0;
+  end
+
+  always @(posedge pclk) begin
+    if (presetn !== 1'b1) begin
+      apb_up_edges = 0;
+    end else if (apb_up_edges < 8) begin
+      apb_up_edges++;
+    end
+    if (mon_on && apb_up_edges >= 8) begin
+      if (pready === 1'b1 && ready_before) begin
+        fail("pready high in two consecutive pclk cycles");
+      end
+      if (pready !== 1'b1 && {pslverr, prdata} !== response_held) begin
+        fail($sformatf("prdata 0x%08h and pslverr %b changed with pready low, held 0x%08h and %b",
+                       prdata, pslverr, response_held[31:0], response_held[32]));
+      end
+    end
+    ready_before  = (pready === 1'b1);
+    response_held = {pslverr, prdata};
+  end
+
   // Unknown values on the control outputs once the resets have acted
   bit x_watch = 1'b0;
 
@@ -2168,6 +2223,98 @@ module tamarind_dpd_tb;
     end
   end
 
+  // ==========================================================================
+  // Reference burst restarted after its last sample
+  // ==========================================================================
+  // The reference restarts with a new burst four low cycles after its 2048th
+  // sample, and the observation burst trails by up to 4.6 ns, so the
+  // reference side finishes first. A mask read placed around the end of the
+  // capture holds Armed a few cycles longer whenever the capture completes
+  // under it. The restarted burst comes after the last sample and must be
+  // ignored, so every trial gives the model's set of the first burst.
+  realtime tail_ref_edge;
+  realtime tail_obs_edge;
+  int      tail_first = -4;
+  int      tail_last  = 2;
+
+  // Latest orx_clk rising edge at or before t
+  function automatic realtime orx_edge_before(input realtime t);
+    realtime first;
+    int      n;
+    first = orx_phase_ps / 1000.0;
+    n = int'($floor((t - first) / orx_period + 1.0e-6));
+    return first + n * orx_period;
+  endfunction
+
+  // Place both bursts after t, with the observation sample 0 registered at
+  // most 4.6 ns after reference sample 0, as late as the two tx_clk phases
+  // of the orx_clk grid allow
+  task automatic tail_edges(input realtime t);
+    realtime ref_edge;
+    realtime obs_edge;
+    realtime lateness;
+    realtime latest;
+    latest = -1.0;
+    for (int k = 0; k < 2; k++) begin
+      ref_edge = tx_edge_after(t) + k * tx_period;
+      obs_edge = orx_edge_before(ref_edge + tx_period + 4.6 - orx_period);
+      lateness = obs_edge + orx_period - ref_edge - tx_period;
+      if (lateness > latest) begin
+        latest        = lateness;
+        tail_ref_edge = ref_edge;
+        tail_obs_edge = obs_edge;
+      end
+    end
+  endtask
+
+  task automatic tail_trial(input realtime read_offset, input string what);
+    int          sends;
+    int          target;
+    realtime     ref_end;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] address;
+    bit          served;
+    string       outcome;
+    sends  = mon_sends;
+    target = target_of(0);
+    apb_write(ADDR_MEM_ADDR, target * 16 + 5);
+    arm();
+    #(300.0);
+    tail_edges($realtime + 20.0);
+    ref_end = tail_ref_edge + 2048 * tx_period;
+    fork
+      begin
+        start_obs(0, 1024, 0, tail_obs_edge);
+        start_ref(0, 2048, 0, tail_ref_edge);
+        @(ref_finished);
+        start_ref(1, 16, 0, $realtime + 4 * tx_period);
+        while (ref_run || obs_run) begin
+          @(ref_finished or obs_finished);
+        end
+      end
+      begin
+        pclk_rise_at(ref_end + read_offset);
+        apb_transfer(1'b0, ADDR_MEM_DATA_LO, 32'd0, 1'b1);
+        served = (apb_error === 1'b0);
+        low    = apb_rdata;
+      end
+    join
+    apb_read(ADDR_MEM_DATA_HI, high);
+    apb_read(ADDR_MEM_ADDR, address);
+    outcome = "refused in Accumulate";
+    if (served) begin
+      outcome = "served";
+      check({high, low} === case_word(0, CW_MASK + 5),
+            $sformatf("%s: mask read gives 0x%08h_%08h", what, high, low));
+    end
+    check(address[8:0] === 9'(target * 16 + 5 + (served ? 1 : 0)),
+          $sformatf("%s: MEM_ADDR 0x%08h after a mask read %s", what, address, outcome));
+    note($sformatf("%s: mask read %s", what, outcome));
+    wait_idle(adaptation_ns(), 500.0, what);
+    check_outcome(0, sends, 0, what);
+  endtask
+
   task automatic test_arm_window();
     int          first;
     int          last;
@@ -2183,6 +2330,8 @@ module tamarind_dpd_tb;
     if (!$value$plusargs("last=%d", last)) begin
       last = 16;
     end
+    void'($value$plusargs("tail_first=%d", tail_first));
+    void'($value$plusargs("tail_last=%d", tail_last));
     window_taken_first = 1'b0;
     window_taken_later = 1'b0;
     for (int offset = first; offset <= last; offset++) begin
@@ -2223,6 +2372,12 @@ module tamarind_dpd_tb;
     burst(1, 1);
     wait_idle(adaptation_ns(), 500.0, "late burst with one retry");
     check_outcome(1, sends, 1, "late burst with one retry");
+
+    for (int offset = tail_first; offset <= tail_last; offset += 2) begin
+      tail_trial(offset * core_period,
+                 $sformatf("reference restarted, mask read %0d core cycles from its last sample",
+                           offset));
+    end
   endtask
 
   // ==========================================================================
