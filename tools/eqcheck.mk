@@ -4,10 +4,10 @@
 
 EQCHECK_EXE     ?= eqcheck
 EQCHECK_DIR     := build/eqcheck
-EQCHECK_CPUS    ?= 12-14
-EQCHECK_THREADS ?= 3
+EQCHECK_CPUS    ?= 11-14
+EQCHECK_THREADS ?= 4
 EQCHECK_PINNED   = taskset -c $(EQCHECK_CPUS)
-EQCHECK_WALL    ?= 5400
+EQCHECK_WALL    ?= 1800
 
 # eqcheck refuses a path through a symbolic link, and build/ is one. It also
 # refuses inputs in its own folder, so they lie one folder below it.
@@ -18,6 +18,7 @@ EQCHECK_IN_DIR   = $(EQCHECK_RUN_DIR)/in
 EQCHECK_CLOCKS   := core_clk tx_clk orx_clk pclk scan_clk
 EQCHECK_RESETS   := core_rst_n tx_rst_n orx_rst_n presetn
 EQCHECK_REMOVED  := scan_out
+EQCHECK_MUXES    := 4
 EQCHECK_RESET_CYCLES ?= 24
 
 EQCHECK_LIB_DIR  := $(PLATFORM_DIR)/lib/NLDM
@@ -79,6 +80,14 @@ $(EQCHECK_REF): $(RTL_FILES)
 # The flow writes a netlist only at its last stage. For an earlier stage the
 # layout tool writes one from the stage's database.
 #
+# The scan clock muxes at the four domain roots are fixed to their functional
+# clock in copies of both sides, which is exact under the held test_mode = 0.
+# eqcheck does not carry that constant through a mux, so the root clock gates
+# behind it are not plain and the inferred gates below them cannot stand for
+# enables. The hints then fail at the macro pins and the search runs out its
+# budget with no verdict. With the muxes fixed every stage links and both the
+# synthesized and the final netlist prove in under a minute.
+#
 # The reference holds x from a constant and an index past the end of a vector
 # (ref/findings.txt), so an x of the RTL may take any value. The hints name the
 # other keys that the job needs. Several clocks turn the control rule off.
@@ -104,8 +113,12 @@ eqcheck: $(EQCHECK_HINTS)/hints.lec $(EQCHECK_REF)
 	        $(EQCHECK_PINNED) $(PNR_EXE) -exit -threads 1 tools/eqcheck_netlist.tcl > $(EQCHECK_RUN_DIR)/netlist.log 2>&1; \
 	fi
 	python3 tools/eqcheck_ports.py --top $(DESIGN) $(addprefix --remove-port ,$(EQCHECK_REMOVED)) \
-	    $(EQCHECK_IN_DIR)/layout.v $(EQCHECK_IN_DIR)/$(DESIGN).v
-	cp $(EQCHECK_REF) $(EQCHECK_REF).boxes $(EQCHECK_IN_DIR)/
+	    $(EQCHECK_IN_DIR)/layout.v $(EQCHECK_IN_DIR)/ports.v
+	python3 tools/eqcheck_clock_mux.py --expect $(EQCHECK_MUXES) \
+	    $(EQCHECK_IN_DIR)/ports.v $(EQCHECK_IN_DIR)/$(DESIGN).v > $(EQCHECK_RUN_DIR)/clock_mux.log
+	python3 tools/eqcheck_clock_mux.py --expect $(EQCHECK_MUXES) \
+	    $(EQCHECK_REF) $(EQCHECK_IN_DIR)/$(DESIGN)_ref.v >> $(EQCHECK_RUN_DIR)/clock_mux.log
+	cp $(EQCHECK_REF).boxes $(EQCHECK_IN_DIR)/
 	cp -r $(EQCHECK_HINTS) $(EQCHECK_IN_DIR)/hints
 	echo $(EQCHECK_STAGE) > $(EQCHECK_RUN_DIR)/stage.txt
 	{ echo "input_paths:"; \
@@ -126,6 +139,7 @@ eqcheck: $(EQCHECK_HINTS)/hints.lec $(EQCHECK_REF)
 	  echo "threads: $(EQCHECK_THREADS)"; \
 	  echo "budget_wall_s: $(EQCHECK_WALL)"; \
 	  echo "report_json: report.json"; \
+	  echo "trace_vcd: difference.vcd"; \
 	  sed -n 's/^# the job needs //p' $(EQCHECK_HINTS)/hints.lec; \
 	} > $(EQCHECK_JOB)
 	cd $(EQCHECK_RUN_DIR) && /usr/bin/time -f "wall %e s, peak %M kB" \
