@@ -34,10 +34,25 @@ include tools/tools.mk
 # Synthesis
 # ------------------------------------------------------------------------------
 
-.PHONY: synth
+# Stages are redone when the content of their inputs changes. A stamp holds
+# the inputs' checksums and is rewritten only when they differ, so a file that
+# is only touched, as in a fresh checkout, redoes nothing.
+SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
+SYNTH_STAMP  := $(SYNTH_DIR)/inputs.sha1
+
+define update_stamp
+	mkdir -p $(dir $(1))
+	sha1sum $(2) > $(1).new
+	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: synth FORCE
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
+$(SYNTH_STAMP): FORCE
+	$(call update_stamp,$@,$(SYNTH_INPUTS))
+
+$(SYNTH_NETLIST): $(SYNTH_STAMP)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN)
 
@@ -50,19 +65,33 @@ FLOW_VARIANT ?= base
 RESULTS_DIR  := $(BUILD_DIR)/results/asap7/$(DESIGN)/$(FLOW_VARIANT)
 
 # The flow copies the netlist and constraints into its results on every call
-# and then redoes every stage. Copies no older than the netlist are kept.
-FLOW_INPUTS = $(foreach file,1_2_yosys.v 1_2_yosys.sdc,$(if $(shell test -e $(RESULTS_DIR)/$(file) && ! test $(RESULTS_DIR)/$(file) -ot $(SYNTH_NETLIST) && echo kept),-o $(abspath $(RESULTS_DIR)/$(file))))
+# and then redoes every stage. Copies equal to their sources are kept.
+FLOW_INPUTS = $(if $(shell cmp -s $(RESULTS_DIR)/1_2_yosys.v $(SYNTH_NETLIST) && echo kept),-o $(abspath $(RESULTS_DIR)/1_2_yosys.v)) \
+              $(if $(shell cmp -s $(RESULTS_DIR)/1_2_yosys.sdc constraints/flow.sdc && echo kept),-o $(abspath $(RESULTS_DIR)/1_2_yosys.sdc))
 
 ORFS = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(FLOW_INPUTS) \
        DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(abspath $(BUILD_DIR)) FLOW_VARIANT=$(FLOW_VARIANT) \
        SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) NUM_CORES=$(THREADS) \
        DONT_USE_CELLS="$(LAYOUT_DONT_USE_CELLS)"
 
+# A change to any layout script, setting or constraint redoes the layout from
+# the floorplan on, since the flow tracks only its own results.
+LAYOUT_INPUTS := $(SYNTH_NETLIST) $(wildcard flow/*.tcl) flow/config.mk $(wildcard constraints/*.sdc) \
+                 tools/tools.mk tools/clock_even.tcl
+LAYOUT_STAMP  := $(RESULTS_DIR)/inputs.sha1
+
+layout-inputs: $(SYNTH_NETLIST)
+	mkdir -p $(RESULTS_DIR)
+	sha1sum $(LAYOUT_INPUTS) > $(LAYOUT_STAMP).new
+	echo "CTS_MAX_SKEW=$(CTS_MAX_SKEW) THREADS=$(THREADS)" >> $(LAYOUT_STAMP).new
+	if cmp -s $(LAYOUT_STAMP).new $(LAYOUT_STAMP); then rm $(LAYOUT_STAMP).new; \
+	else rm -f $(RESULTS_DIR)/[2-6]_*; mv $(LAYOUT_STAMP).new $(LAYOUT_STAMP); fi
+
 FLOORPLAN_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
 PLACE_STAGES     := 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_6_place_repair_timing
 
-.PHONY: floorplan place
-floorplan: $(SYNTH_NETLIST)
+.PHONY: floorplan place layout-inputs
+floorplan: layout-inputs
 	$(ORFS) floorplan
 	$(ORFS) $(addsuffix .odb.def,$(FLOORPLAN_STAGES))
 
@@ -92,6 +121,13 @@ final: route
 # ------------------------------------------------------------------------------
 
 PLACED_DEF := $(RESULTS_DIR)/3_6_place_repair_timing.odb.def
+
+# Picture of the final layout for the README
+.PHONY: picture
+picture:
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(RESULTS_DIR)/6_final.def \
+	    PICTURE_PNG=$(abspath doc/layout.png) PICTURE_WIDTH=800 \
+	    $(PINNED) openroad -exit flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
 
 .PHONY: check-floorplan early report-place
 report-place:
@@ -155,23 +191,31 @@ check-hold:
 check-slvt:
 	python3 checks/slvt_share.py $(CHECK_DEF)
 
-# The workload runs on the netlist of the final layout. POWER_SIM, from
-# tools/tools.mk, writes POWER_VCD and the log with the FIGURE lines.
+# The workload runs on the netlist of the final layout, once whole for its
+# checks and window times, and then once for each window with the block
+# dumped into a VCD of its own, since the timer reads a VCD whole and a dump
+# of the whole run is about 25 GB. POWER_SIM is in tools/tools.mk.
 POWER_DIR     := build/power
 POWER_NETLIST ?= $(RESULTS_DIR)/6_final.v
 POWER_FILES   := $(POWER_DIR)/files.f
-POWER_VCD     := $(POWER_DIR)/workload.vcd
 POWER_LOG     := $(POWER_DIR)/workload.log
+POWER_WINDOWS ?= $(POWER_LOG)
 
 check-power:
 	$(if $(POWER_SIM),,$(error POWER_SIM is not defined in tools/tools.mk))
 	checks/netlist_cells.sh $(POWER_DIR)/cells
 	cat $(POWER_DIR)/cells/cells.f > $(POWER_FILES)
 	ls $(abspath sim)/*.v >> $(POWER_FILES)
-	echo $(abspath $(POWER_NETLIST)) $(abspath tests/bench/tamarind_dpd_tb.sv) | tr ' ' '\n' >> $(POWER_FILES)
-	$(POWER_SIM)
-	python3 checks/idle_power.py --log $(POWER_LOG) --vcd $(POWER_VCD) --scope tamarind_dpd_tb/dut \
-	    --def $(CHECK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --out $(CHECK_DIR)/idle_power
+	echo $(abspath $(POWER_NETLIST) tests/bench/tamarind_dpd_tb.sv checks/idle_power_window.sv) | tr ' ' '\n' >> $(POWER_FILES)
+	$(call POWER_SIM,tamarind_dpd_tb,,$(POWER_LOG))
+	for window in armed accumulate; do \
+	    start=$$(sed -n "s/^FIGURE $${window}_start_ns //p" $(POWER_WINDOWS)); \
+	    end=$$(sed -n "s/^FIGURE $${window}_end_ns //p" $(POWER_WINDOWS)); \
+	    $(call POWER_SIM,idle_power_window,+window_vcd=$(POWER_DIR)/$$window.vcd +window_start_ns=$$start +window_end_ns=$$end,$(POWER_DIR)/$$window.log) || exit 1; \
+	done
+	taskset -c $(CHECK_CPUS) python3 checks/idle_power.py --log $(POWER_WINDOWS) --vcd-dir $(POWER_DIR) \
+	    --scope idle_power_window/bench/dut --def $(CHECK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
+	    --out $(CHECK_DIR)/idle_power
 
 XCHECK_NETLIST ?= $(RESULTS_DIR)/6_final.v
 SCAN_NETLIST   ?= $(RESULTS_DIR)/6_final.v
@@ -203,19 +247,27 @@ signoff: final
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-# Function checks first, then the flow at full size as far as it goes, the
-# early sign-off on the placed layout and the floorplan check.
+# Function checks, the unit tests, the flow at full size through the final
+# layout with the floorplan check, the early sign-off of the placed layout
+# (unconstrained endpoints and exceptions that match nothing), the sign-off
+# checks of the routed layout that CI must see (taps and legality, macros,
+# supplies, router DRC and opens, slack), and the equivalence proof of the
+# final netlist. Misses listed in signoff/pending pass.
 
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
+SIGNOFF_LAYOUT   ?= placement,macros,grid,routing,slack
 
-.PHONY: ci ci-function ci-unit
-ci: ci-function ci-unit place check-floorplan early
+.PHONY: ci ci-function ci-unit ci-layout
+ci: ci-function ci-unit final check-floorplan early ci-layout eqcheck
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_FUNCTION) --out build/signoff/$(DESIGN).function
 
 ci-unit:
 	$(PINNED) tests/unit/run_all.sh
+
+ci-layout: final
+	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_LAYOUT) -j 2 --out build/signoff/$(DESIGN).layout
 
 # ------------------------------------------------------------------------------
 # Housekeeping

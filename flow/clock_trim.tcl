@@ -29,7 +29,7 @@ proc net_driver {net} {
 # drives it. Names are compared without escapes, as the timer gives them.
 proc core_leaves {} {
     set leaves [dict create]
-    set root [$::block findInst u_clock_reset.u_core_mux.u_ao]
+    set root [[ord::get_db_block] findInst u_clock_reset.u_core_mux.u_ao]
     set pending [list [[$root findITerm Y] getNet]]
     while {[llength $pending] > 0} {
         set net [lindex $pending end]

@@ -706,6 +706,7 @@ namespace eval scan_stitch {
     # out first, so that the tree starts from the port. Every load must see
     # scan_en itself, not its complement.
     set enable_net [[$block findBTerm scan_en] getNet]
+    unset_dont_touch [get_nets -of_objects [get_ports scan_en]]
     set loads {}
     set old_buffers {}
     set pending [list [list $enable_net 0]]

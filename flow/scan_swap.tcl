@@ -55,3 +55,8 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 913 "$gates clock gates given scan_en as test enable"
+
+# Timing-driven placement may buffer scan_en with inverter pairs and hang a
+# scan flop between them, which the stitching step refuses. The net is kept
+# as it is until the stitching step builds its tree.
+set_dont_touch [get_nets -of_objects [get_ports scan_en]]
