@@ -74,18 +74,30 @@ ORFS = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(FLOW_IN
        SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) NUM_CORES=$(THREADS) \
        DONT_USE_CELLS="$(LAYOUT_DONT_USE_CELLS)"
 
-# A change to any layout script, setting or constraint redoes the layout from
-# the floorplan on, since the flow tracks only its own results.
-LAYOUT_INPUTS := $(SYNTH_NETLIST) $(wildcard flow/*.tcl) flow/config.mk $(wildcard constraints/*.sdc) \
-                 tools/tools.mk tools/clock_even.tcl
-LAYOUT_STAMP  := $(RESULTS_DIR)/inputs.sha1
+# A change to a layout script, setting or constraint redoes the layout from
+# the first stage that reads it, since the flow tracks only its own results.
+# Each stage number has a stamp with the checksums of its inputs.
+LAYOUT_INPUTS_2 := $(SYNTH_NETLIST) flow/config.mk flow/pins.tcl flow/macros.tcl flow/pdn.tcl \
+                   flow/scan_swap.tcl $(wildcard constraints/*.sdc) tools/tools.mk
+LAYOUT_INPUTS_3 := flow/scan_stitch.tcl flow/repair_post.tcl
+LAYOUT_INPUTS_4 := flow/cts_pre.tcl flow/cts_post.tcl tools/clock_even.tcl
+LAYOUT_INPUTS_5 := flow/route_pre.tcl flow/clock_trim.tcl
+LAYOUT_INPUTS_6 := flow/final_pre.tcl
+LAYOUT_SETTINGS := THREADS=$(THREADS) CTS_MAX_SKEW=$(CTS_MAX_SKEW)
 
 layout-inputs: $(SYNTH_NETLIST)
 	mkdir -p $(RESULTS_DIR)
-	sha1sum $(LAYOUT_INPUTS) > $(LAYOUT_STAMP).new
-	echo "CTS_MAX_SKEW=$(CTS_MAX_SKEW) THREADS=$(THREADS)" >> $(LAYOUT_STAMP).new
-	if cmp -s $(LAYOUT_STAMP).new $(LAYOUT_STAMP); then rm $(LAYOUT_STAMP).new; \
-	else rm -f $(RESULTS_DIR)/[2-6]_*; mv $(LAYOUT_STAMP).new $(LAYOUT_STAMP); fi
+	for stage in 2 3 4 5 6; do \
+	    case $$stage in \
+	        2) files="$(LAYOUT_INPUTS_2)" ;; 3) files="$(LAYOUT_INPUTS_3)" ;; \
+	        4) files="$(LAYOUT_INPUTS_4)" ;; 5) files="$(LAYOUT_INPUTS_5)" ;; \
+	        *) files="$(LAYOUT_INPUTS_6)" ;; \
+	    esac; \
+	    stamp=$(RESULTS_DIR)/inputs_$$stage.sha1; \
+	    { sha1sum $$files; echo "$(LAYOUT_SETTINGS)"; } > $$stamp.new; \
+	    if cmp -s $$stamp.new $$stamp; then rm $$stamp.new; \
+	    else rm -f $(RESULTS_DIR)/[$$stage-6]_*; mv $$stamp.new $$stamp; fi; \
+	done
 
 FLOORPLAN_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
 PLACE_STAGES     := 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_6_place_repair_timing
@@ -237,10 +249,14 @@ check-xcheck:
 
 OWN_CHECKS := check-clocks check-slew check-hold check-slvt check-scan check-xcheck check-power
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
+# main figures.
+SIGNOFF_ARGS ?=
+
 .PHONY: signoff
 signoff: final
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j 4 --out build/signoff/$(DESIGN) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j 4 $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 

@@ -1994,9 +1994,29 @@ single destination. scan_en is distributed by a buffer tree.
 
 The outline is a rectangle 1.5 times wider than tall. Its core area is set by
 a starting utilization of 62%, taken as (cell area + macro area) / core area
-with the scan-inserted standard-cell area of the first full synthesis, and it
-is fixed at RTL freeze. The core lies on whole sites and rows, inside a 2.16 um
-ring that holds the pins and the end caps. Section 11.6 gives the formula.
+with the scan-inserted standard-cell area, and it is fixed at RTL freeze. The
+core lies on whole sites and rows, inside a 2.16 um ring that holds the pins
+and the end caps. Section 11.6 gives the formula.
+
+The RTL is frozen at commit 22ed2bc (rtl/ and sim/ at LANES = 5). A later RTL
+change needs a reason from a report, a review or a failing test, and is
+recorded in the run table. The outline fixed from the frozen netlist is given
+in the table below.
+
+.. table:: Outline at RTL freeze
+
+   ==============================  ==========================
+   Quantity                        Value
+   ==============================  ==========================
+   Standard cells, synthesized     12,222.5 um2 (82,242 cells)
+   Scan flops, added               1,252.3 um2 (17,179 flops)
+   Macros                          7,150.5 um2 (17 macros)
+   Core                            223.398 x 149.040 um
+   Core area                       33,295.2 um2
+   Starting utilization            61.95%
+   Die                             227.718 x 153.360 um
+   Die area                        34,922.8 um2
+   ==============================  ==========================
 
 10.2 Pin edges
 --------------

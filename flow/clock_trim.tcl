@@ -6,10 +6,13 @@
 # core_clk, so that it alone sets the domain's skew. This ECO reads the
 # extracted arrivals at the slow corner, without derates, and steps the size
 # of each macro clock buffer whose pin arrives ahead of the registers down
-# (or behind them up) until it lies inside, then routes the touched nets
-# again. It runs after detailed routing.
+# (or behind them up) until it lies inside, routes the touched nets again and
+# repairs hold. It runs after detailed routing.
 
 set trim_rounds 3
+
+# The flow's HOLD_SLACK_MARGIN, which the routing stage does not keep
+set hold_margin 10.0
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -129,10 +132,22 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
     detailed_route -verbose 0
 }
 
-# Slack with the derates of the constraints again
+# Hold repair
+# A macro clock that now arrives later takes hold margin from the paths into
+# its pins, so hold is repaired again on the extracted layout at both corners,
+# with the derates of the constraints, and the new buffers are routed.
 unset_case_analysis [get_ports test_mode]
+set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+report_worst_slack -min
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+detailed_route -verbose 0
+
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 report_worst_slack -max
 report_worst_slack -min

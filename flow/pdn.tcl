@@ -20,8 +20,12 @@ define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4  -offset 0.3
-add_pdn_stripe -grid core_grid -layer M8 -width 1.6  -spacing 1.6   -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core_grid -layer M9 -width 1.6  -spacing 1.6   -pitch 21.6 -offset 5.4
+
+# The mesh pitch puts three M8 straps of each supply over every regfile. At
+# twice the pitch an observation regfile hung on a single via stack, and its
+# static drop was 9% of the supply.
+add_pdn_stripe -grid core_grid -layer M8 -width 1.6  -spacing 1.6   -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core_grid -layer M9 -width 1.6  -spacing 1.6   -pitch 10.8 -offset 5.4
 
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}
@@ -34,8 +38,9 @@ add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch {0.114 0.114}
 # ------------------------------------------------------------------------------
 # Macro grid
 # ------------------------------------------------------------------------------
-# The macros' supply pins are M4 bars across their width. M5 straps at the
-# core grid's pitch run over them and land on every bar.
+# The macros' supply pins are M4 bars across their width. M5 straps at half
+# the core grid's pitch run over them and land on every bar, so that the
+# 8.36 um regfiles get two strap pairs.
 
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -46,6 +51,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 define_pdn_grid -name macro_grid -voltage_domains CORE -macro -cells [lsort -unique $macro_masters] \
     -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
 
-add_pdn_stripe -grid macro_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid macro_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid macro_grid -layers {M4 M5}
 add_pdn_connect -grid macro_grid -layers {M5 M8} -cut_pitch {0.078 0.078}
