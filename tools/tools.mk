@@ -27,15 +27,27 @@ PNR_EXE ?= /usr/local/bin/laypnr
 export OPENROAD_EXE = $(PNR_EXE)
 
 # Clock tree options of the layout tool. Branches behind the root gates are
-# balanced against the ungated branch by the tree builder itself. Skew is
-# bounded to the specification's 60 ps. Strong SLVT buffers and a slew aim
-# of 60 ps at SS, about 45 ps at TT against sign-off's 60 ps, keep the
-# levels few and the insertion delay short.
+# balanced against the ungated branch by the tree builder itself. The skew
+# bound, which includes the builder's reserve for routing, is CTS_MAX_SKEW.
+# Strong SLVT buffers and a slew aim of 60 ps at SS, about 45 ps at TT
+# against sign-off's 60 ps, keep the levels few and the insertion delay short.
+CTS_MAX_SKEW ?= 60
+export CTS_MAX_SKEW
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -root_buf BUFx12_ASAP7_75t_SL \
                   -buf_list {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} \
-                  -max_skew 60 -max_slew 60
+                  -max_skew $(CTS_MAX_SKEW) -max_slew 60
 
 # The layout tool evens out the clock trees again after the tree hook has
 # moved leaves into the lane fences and hung the macro clock pins.
 export CLOCK_TREE_EVEN_TCL = $(PROJECT_DIR)/tools/clock_even.tcl
+
+# ------------------------------------------------------------------------------
+# Power simulation
+# ------------------------------------------------------------------------------
+# $(call POWER_SIM,TOP,PLUSARGS,LOG) runs the workload on the final netlist,
+# from X, with the kit's cell models and without cell delays.
+
+POWER_EXE ?= poppy
+POWER_SIM  = taskset -c $(CHECK_CPUS) $(POWER_EXE) sim -f $(POWER_FILES) --top $(1) -nospecify --threads 2 \
+             +test=workload +seed=1 $(2) > $(3) 2>&1
