@@ -5,17 +5,11 @@
 """Compares standard-cell power in the armed window with the accumulation window.
 
 The windows come from the FIGURE lines of the workload's log
-(armed_start_ns, armed_end_ns, accumulate_start_ns, accumulate_end_ns). The
-VCD of the netlist that the layout holds is cut into the two windows, and
-checks/idle_power.tcl gives the power of each in openroad. Exits 1 when the
-armed power is over the limit and 2 when an input cannot be read.
-
-The VCD must come from a simulation of the netlist written from the same
-layout (write_verilog of the DEF given here), so that its net and instance
-names match, and must span both windows. The workload run of the top-level
-testbench on that netlist gives both the VCD and the FIGURE lines. Any other
-netlist simulation serves while that run does not exist, with a log that
-gives the four figures.
+(armed_start_ns, armed_end_ns, accumulate_start_ns, accumulate_end_ns). Each
+window has a VCD of its own, WINDOW.vcd in the given folder, dumped from the
+netlist that the layout holds over exactly that window, and
+checks/idle_power.tcl gives its power in openroad. Exits 1 when the armed
+power is over the limit and 2 when an input cannot be read.
 """
 
 import argparse
@@ -58,86 +52,52 @@ def read_windows(path):
 # ------------------------------------------------------------------------------
 # VCD windows
 # ------------------------------------------------------------------------------
-# Each window starts with a dump of every value at its start time, so the
-# timer sees the state that the window opens with. Times are rebased to zero.
+# The timer takes a VCD's activity over its span, from the first time stamp
+# to the last, so each file must begin and end on its window's bounds.
 
-def cut_vcd(path, windows, folder):
-    with open(path) as vcd:
-        header = []
+def vcd_span(path):
+    with open(path, "rb") as vcd:
+        timescale = ""
         for line in vcd:
-            header.append(line)
-            if "$enddefinitions" in line:
+            if line.startswith(b"#"):
+                first = int(line[1:])
                 break
+            if line.lstrip().startswith(b"$timescale") or (timescale and "$end" not in timescale):
+                timescale += line.decode(errors="replace")
         else:
-            raise ReadError("%s: no $enddefinitions" % path)
-        scale = re.search(r"\$timescale\s+(\d+)\s*(\w+)\s+\$end", " ".join(header))
+            raise ReadError("%s: no time stamp" % path)
+        scale = re.search(r"\$timescale\s+(\d+)\s*(\w+)\s+\$end", timescale)
         if not scale or scale.group(2) not in UNITS:
             raise ReadError("%s: cannot read $timescale" % path)
         tick_ns = int(scale.group(1)) * UNITS[scale.group(2)]
 
-        bounds = {w: (round(s / tick_ns), round(e / tick_ns)) for w, (s, e) in windows.items()}
-        outputs = {w: open(os.path.join(folder, w + ".vcd"), "w") for w in windows}
-        for output in outputs.values():
-            output.writelines(header)
-        state = {w: "before" for w in windows}
-        values = {}
-        time = 0
+        size = vcd.seek(0, os.SEEK_END)
+        tail = 1 << 16
+        while True:
+            vcd.seek(max(0, size - tail))
+            stamps = re.findall(rb"^#(\d+)\s*$", vcd.read(), re.M)
+            if stamps or tail >= size:
+                break
+            tail *= 4
+        last = int(stamps[-1])
+    return first * tick_ns, last * tick_ns, tick_ns
 
-        def open_window(window):
-            output = outputs[window]
-            output.write("#0\n$dumpvars\n")
-            output.writelines(values.values())
-            output.write("$end\n")
-            state[window] = "open"
 
-        for line in vcd:
-            if line.startswith("#"):
-                time = int(line[1:])
-                for window, (start, end) in bounds.items():
-                    if state[window] == "before" and time >= start:
-                        open_window(window)
-                    if state[window] == "open":
-                        if time > end:
-                            outputs[window].write("#%d\n" % (end - start))
-                            state[window] = "closed"
-                        else:
-                            outputs[window].write("#%d\n" % (time - start))
-                if all(s == "closed" for s in state.values()):
-                    break
-                continue
-            text = line.strip()
-            if not text or text.startswith("$"):
-                continue
-            if text[0] in "bBrR":
-                parts = text.split()
-                if len(parts) != 2:
-                    raise ReadError("%s: unparsed value change: %s" % (path, text[:60]))
-                key = parts[1]
-            elif text[0] in "01xXzZ":
-                key = text[1:]
-            else:
-                raise ReadError("%s: unparsed line: %s" % (path, text[:60]))
-            values[key] = line if line.endswith("\n") else line + "\n"
-            for window in windows:
-                if state[window] == "open":
-                    outputs[window].write(values[key])
-
-        for output in outputs.values():
-            output.close()
-        for window, (start, end) in bounds.items():
-            if state[window] != "closed" and time < end:
-                raise ReadError("%s ends at %g ns, before the %s window ends at %g ns"
-                                % (path, time * tick_ns, window, end * tick_ns))
+def check_span(path, window, bounds):
+    first, last, tick_ns = vcd_span(path)
+    start, end = bounds
+    if abs(first - start) > tick_ns or abs(last - end) > tick_ns:
+        raise ReadError("%s spans %g to %g ns, not the %s window of %g to %g ns"
+                        % (path, first, last, window, start, end))
 
 
 # ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 
-def window_power(args, window, folder):
+def window_power(args, window, vcd, folder):
     environment = dict(os.environ, CHECK_DEF=args.def_path, CHECK_CORNER=args.corner, CHECK_SDC=args.sdc,
-                       CHECK_SPEF=args.spef or "", CHECK_SCOPE=args.scope,
-                       CHECK_VCD=os.path.join(folder, window + ".vcd"))
+                       CHECK_SPEF=args.spef or "", CHECK_SCOPE=args.scope, CHECK_VCD=vcd)
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "idle_power.tcl")
     log_path = os.path.join(folder, window + ".log")
     with open(log_path, "w") as log:
@@ -155,8 +115,8 @@ def window_power(args, window, folder):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--log", required=True, help="workload log with the FIGURE lines")
-    parser.add_argument("--vcd", required=True, help="VCD of the netlist over both windows")
-    parser.add_argument("--scope", required=True, help="instance path of the block in the VCD, e.g. tb/dut")
+    parser.add_argument("--vcd-dir", required=True, help="folder with armed.vcd and accumulate.vcd")
+    parser.add_argument("--scope", required=True, help="instance path of the block in the VCDs, e.g. tb/dut")
     parser.add_argument("--def", dest="def_path", required=True, help="layout whose netlist was simulated")
     parser.add_argument("--spef", help="extracted parasitics; placement estimates without")
     parser.add_argument("--sdc", default="constraints/func.sdc")
@@ -169,8 +129,11 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     try:
         windows = read_windows(args.log)
-        cut_vcd(args.vcd, windows, args.out)
-        power = {window: window_power(args, window, args.out) for window in WINDOWS}
+        power = {}
+        for window in WINDOWS:
+            vcd = os.path.join(args.vcd_dir, window + ".vcd")
+            check_span(vcd, window, windows[window])
+            power[window] = window_power(args, window, vcd, args.out)
     except (OSError, ReadError) as error:
         print("FAIL: %s" % error)
         return 2
