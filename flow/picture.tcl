@@ -12,7 +12,12 @@ foreach macro {fakeram_256x64 fakeregfile_128x64 fakeram7_256x34 fakeram7_128x64
 }
 read_def $::env(PICTURE_DEF)
 
-# Power straps hide the cells, so only the signal routing is drawn.
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
+# Power straps hide the cells, so they are taken out of this session's copy
+# of the layout and only the signal routing is drawn.
+set block [ord::get_db_block]
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        odb::dbSWire_destroy $swire
+    }
+}
 save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
