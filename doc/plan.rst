@@ -1872,9 +1872,13 @@ branches carry one more cell than the ungated one. The tree builder balances
 the gated and ungated branches to 60 ps of skew within the 380 ps insertion
 limit. Macro clock pins are taken off the builder's macro tree and joined to
 the register tree of their own branch, because the clock latency of a macro
-against the flops around it decides hold at the fast corner. Clock gates that
-synthesis infers inside units sit below the root gates and take scan_en as
-their test enable too.
+against the flops around it decides hold at the fast corner. Each macro pin
+gets a buffer of its own, hung on the tree net whose estimated arrival comes
+nearest the median of its branch's registers. After detailed routing an ECO
+reads the extracted arrivals at SS, steps each macro clock buffer whose pin
+lies outside the registers' window down or up in size, and repairs hold
+again. Clock gates that synthesis infers inside units sit below the root
+gates and take scan_en as their test enable too.
 
 9.3 tx_clk and core_clk
 -----------------------
@@ -2109,7 +2113,22 @@ to M4 only, so M5 to M7 route over them. The power grid has M1 and M2 rails
 under the rows, M5 straps over the core and over the macros to their M4 supply
 pins, and an M8 and M9 mesh fed from the block's M9 pins. M6 and M7 carry no
 straps and stay free for signals, and the M5 straps reach M8 through via
-stacks.
+stacks. The grid's pitches are given in the table below. The mesh pitch puts
+three M8 straps of each supply over every 8.36 um regfile, and the macro
+straps give it two strap pairs, because a regfile on a single via stack
+dropped 9% of the supply.
+
+.. table:: Power grid
+
+   =======  ===========  ==========  =====================================
+   Layer    Width (um)   Pitch (um)  Use
+   =======  ===========  ==========  =====================================
+   M1, M2   0.018        0.54        rails under the rows
+   M5       0.12         5.4         straps over the core
+   M5       0.12         2.7         straps over the macros, to their M4 pins
+   M8       1.6          10.8        mesh
+   M9       1.6          10.8        mesh and block pins
+   =======  ===========  ==========  =====================================
 
 Static IR drop is at most 3% of each rail, 18.9 mV at 0.63 V. The analysis
 takes 2 mW for each single-port macro and 3 mW for each two-clock macro, that
