@@ -11,13 +11,20 @@ synthesis (run R01), so the block has 17 SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed layout of run R04 (227.232 x 152.82 um die).
-**The block is not signed off.** The layout is routed with no router DRC or
-antenna violation, and sign-off's slack check passes in every mode and
-corner, but the core_clk tree misses its skew and insertion targets, idle
-power and the equivalence proof are not yet settled, and a whole `signoff`
-run has not yet passed. Every miss stands in `signoff/pending` with its
-figure.
+The picture shows the routed layout of run R05 (227.718 x 153.36 um die),
+drawn without its power straps.
+
+**Status: not signed off.** Run R05 took the frozen design through the
+whole `signoff` run in both modes. Every check passed except drc, which
+found two rules broken in the power grid's M5-to-M8 via stacks (M6.W.2, 275
+markers, and V7.M7.EN.1, 44 markers), and mutants (24 of 30 against 26),
+the miss carried from earlier runs. Both stand in `signoff/pending` with
+their figures, and the project's own checks pass.
+
+The RTL is frozen at commit 22ed2bc (`rtl/` and `sim/`). The outline was
+fixed from the frozen scan-inserted netlist at 62% starting utilization and
+1.5:1: core 223.398 x 149.04 um, die 227.718 x 153.36 um (34,922.8 um2). A
+later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -26,23 +33,25 @@ and the run that gave it.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup at SS, 5% OCV, both modes | slack >= 0 | +16.4 ps in func, routed and extracted | run R04 |
-| Hold at SS, TT, FF, both modes | slack >= 0 | +5.5 ps worst | run R04 |
-| Clock skew per domain | <= 60 ps | core_clk 74.2 ps (miss); tx 7.9, orx 24.3, pclk 1.4 ps | run R04 |
-| core_clk insertion delay | <= 380 ps | 409 ps (miss) | run R04 |
-| tx_clk against core_clk at the crossing registers | <= 60 ps | 32.6 ps | run R04 |
-| Hold buffers | < 7% of cell area | 4.39% | run R04 |
-| Idle power, armed against accumulating | <= 15% | not measured yet | - |
-| SLVT share | <= 25% of cells | 16.47% | run R04 |
-| Static IR drop | <= 3% per rail | not yet judged | - |
+| Setup at SS, 5% OCV, both modes | slack >= 0 | +12.4 ps in func at SS; shift +4.49 ns | run R05, sign-off |
+| Hold at SS, TT, FF, both modes | slack >= 0 | +9.7 ps worst (func and shift, FF) | run R05, sign-off |
+| Clock skew per domain, every corner and mode | <= 60 ps | core_clk 45.0 ps at SS; tx 8.4, orx 22.0, pclk 2.9 ps | run R05, own check |
+| core_clk insertion delay | <= 380 ps | 364.9 ps at SS | run R05, own check |
+| tx_clk against core_clk at the crossing registers | <= 60 ps | 11.7 ps at SS | run R05, own check |
+| Hold buffers | < 7% of cell area | 5.13% | run R05, own check |
+| Idle power, armed against accumulating | <= 15% | 8.5% (3.39 of 39.77 mW, TT, extracted) | run R05, own check |
+| SLVT share | <= 25% of cells | 16.49% | run R05, own check |
+| Static IR drop | <= 3% per rail | 1.39% VDD (9.7 mV), 1.35% VSS, at 170.8 mW | run R05, sign-off |
 | Throughput | ceil(324 / LANES) cycles per sample | 65 at LANES = 5 | bench, test=workload |
-| Size | about 82,000 cells | 81,649 synthesized | run R01c |
-| Outline | 1.5:1 at 62% starting utilization | 222.912 x 148.5 um core, 67% after routing | runs R02, R04 |
+| Size | about 82,000 cells | 81,946 synthesized | run R05, sign-off |
+| Outline | 1.5:1 at 62% starting utilization | 223.398 x 149.04 um core, 61.95% | RTL freeze |
 
-What is closed: the specification, the reference model, the RTL with all 17
-macros, the testbench with its ten runs passing, the constraints of both
-modes, and a routed full-size layout with setup and hold met. The RTL is not
-frozen yet. The figures above come from the RTL and scripts of commit b2f1873.
+The layout routes with no router DRC violation. The global router leaves 16
+gcell edges over its reduced track reserve, every one with free tracks. The
+scan chains shift 3,840 bits through 24 chains on the final netlist with no
+wrong bit, and a four-state simulation of the final netlist leaves no control
+output unknown after the minimum resets. eqcheck proves the final netlist
+equal to the RTL.
 
 ## Repository
 
@@ -52,13 +61,13 @@ frozen yet. The figures above come from the RTL and scripts of commit b2f1873.
 | `sim/` | simulation models of the four SRAM macros |
 | `model/` | Python reference model and the vector generator |
 | `tests/` | top-level testbench (`bench/`), unit tests (`unit/`), vectors (`cases/`) |
-| `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | floorplan, macro, pin, power-grid, scan and placement scripts |
-| `tools/` | synthesis, place-and-route and simulator set-up, see `tools/README.rst` |
+| `constraints/` | SDC of the `func` and `shift` modes, and the flow's own |
+| `flow/` | floorplan, macro, pin, power-grid, scan, clock and ECO scripts |
+| `tools/` | synthesis, place-and-route, simulator and equivalence set-up, see `tools/README.rst` |
 | `checks/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review |
-| `runs/` | run table (`table.rst`) and run records |
+| `runs/` | run table (`table.rst`), run records and `signoff.csv` |
 
 ## Test
 
@@ -66,32 +75,53 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the lock, design, bench and mutant checks of `signoff`, every unit
-test suite, the flow at full size through placement, the floorplan check and
-`signoff run --early` on the placed layout. On this machine it took 17
-minutes at four threads. `make signoff` builds the layout through GDS and
-runs the whole `signoff` and the project's own checks, and `make views`
-writes the hand-off views.
+It runs the lock, design, bench, mutant and coverage checks of `signoff`,
+every unit test suite, the flow at full size through the final layout, the
+floorplan check, `signoff run --early` on the placed layout, the placement,
+macro, grid, routing and slack checks of `signoff` on the routed layout, and
+the equivalence proof of the final netlist. A miss listed in
+`signoff/pending` does not fail it. On this machine a clean checkout took 34 minutes at eight threads while other work ran.
+
+`make signoff` rebuilds the layout through GDS from a clean checkout, runs
+the whole `signoff` and then the project's own checks (clock trees, clock
+slew, hold buffers, SLVT share, scan shift, reset X-check, idle power).
+`make views` writes the hand-off views (GDS, LEF, Liberty and SPEF for SS,
+TT and FF, the scan-inserted netlist and the SDC of both modes) into
+`build/views`.
 
 ## Tools needed
 
 `signoff` (the sign-off command, version 1.6d), OpenROAD-flow-scripts with the
-ASAP7 platform, Yosys, OpenROAD, Verilator, Python 3, and the team's
-synthesis, place-and-route and simulation tools, whose versions and roles are
-listed in `tools/README.rst`.
+ASAP7 platform, Yosys, OpenROAD, KLayout, Verilator, Python 3, and the team's
+synthesis, place-and-route, simulation and equivalence tools, whose versions
+and roles are listed in `tools/README.rst`.
 
 ## Known weaknesses
 
+- drc fails two rules in the power grid's M5-to-M8 via stacks: the M6
+  landing shapes span the 1.6 um M8 straps (1.536 um tall against 0.64 um,
+  rule M6.W.2), and under one M8 strap the M7 shapes enclose V7 by under
+  11 nm (rule V7.M7.EN.1). The grid must bound those stacks before hand-off.
 - The mutant check catches 24 of 30 mutants over all modules against a bar
-  of 26. The survivors are equivalent or reach no port, and each is listed
-  with its reason in `tests/bench/README.rst`, section 5.
+  of 26 (control logic 16 of 20 against 14). The survivors are equivalent,
+  reach no port or change only power, and each is listed with its reason in
+  `tests/bench/README.rst`, section 5.
 - The basis generator is simulated without mutants, because the mutant
   netlist writes its indexed part-select stores as selects with a negative
   base, which the bench simulator reads as zero.
-- The ten bench runs take about 20 s alone and 38 s on a loaded machine,
-  close to the 40 s that sign-off allows.
-- The equivalence proof of the final netlist against the RTL gave no
-  verdict within its budget, so it is not part of CI yet.
-- scan_out has no output delay in func mode since the chains were stitched.
+- The ten bench runs take 27.5 s alone; on a loaded machine they took 51 s,
+  over the 40 s that sign-off asks for, though the check passed.
+- The global router leaves 16 gcell edges over its reserve, all with free
+  tracks, after the reserve was cut to 20% on M2 and 10% on M4 and M6
+  (357 edges at the platform's 25%). Detailed routing is clean.
+- The clock trim after routing inserts about 2,300 hold buffers for about
+  100 endpoints into the REF macros. The hold-buffer share stays at 5.13%.
 - The multicycle paths of the two tx/core hand-overs rest on assertions in
   the capture and control unit tests, not on a proof.
+- The idle-power figure is at TT, as sign-off's power check; it was not
+  measured at SS on this layout.
+- The equivalence proof covers functional mode only: the scan clock
+  multiplexers are fixed to their functional clock in eqcheck's copies, and
+  glitches and crossings are not checked there.
+- The SRAM views are typical only, so every path that touches a macro is an
+  estimate at SS and FF.
