@@ -98,7 +98,11 @@ $(EQCHECK_REF): $(RTL_FILES)
 EQCHECK_JOB = $(EQCHECK_RUN_DIR)/job.yaml
 EQCHECK_LOG = $(EQCHECK_RUN_DIR)/eqcheck.log
 
-.PHONY: eqcheck eqcheck-synth eqcheck-ref
+.PHONY: eqcheck eqcheck-synth eqcheck-ref equivalence
+
+# The project's name for the proof, used by CI
+equivalence: eqcheck
+
 eqcheck-synth: $(EQCHECK_HINTS)/hints.lec
 eqcheck-ref: $(EQCHECK_REF)
 
