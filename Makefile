@@ -274,7 +274,7 @@ SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
 SIGNOFF_LAYOUT   ?= placement,macros,grid,routing,slack
 
 .PHONY: ci ci-function ci-unit ci-layout
-ci: ci-function ci-unit final check-floorplan early ci-layout eqcheck
+ci: ci-function ci-unit final check-floorplan early ci-layout equivalence
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_FUNCTION) --out build/signoff/$(DESIGN).function
@@ -297,4 +297,4 @@ clean:
 # Equivalence and hand-off views
 # ------------------------------------------------------------------------------
 
-include tools/eqcheck.mk tools/views.mk
+include $(filter-out tools/tools.mk,$(sort $(wildcard tools/*.mk)))

@@ -102,7 +102,7 @@ final layout with its SPEF.
    Router DRC violations                      0
    Scan shift on the final netlist            24 chains, 3,840 bits, 0 wrong
    Reset X-check, final netlist               no unknown control output
-   Equivalence, final netlist against RTL     proved (eqcheck exit 0, 41 s)
+   Equivalence, final netlist against RTL     proved in 41 s
    Core / die                                 223.398 x 149.04 / 227.718 x 153.36 um
    =========================================  =================================
 

@@ -50,8 +50,8 @@ The layout routes with no router DRC violation. The global router leaves 16
 gcell edges over its reduced track reserve, every one with free tracks. The
 scan chains shift 3,840 bits through 24 chains on the final netlist with no
 wrong bit, and a four-state simulation of the final netlist leaves no control
-output unknown after the minimum resets. eqcheck proves the final netlist
-equal to the RTL.
+output unknown after the minimum resets. The equivalence checker proves the
+final netlist equal to the RTL.
 
 ## Repository
 
@@ -121,7 +121,7 @@ and roles are listed in `tools/README.rst`.
 - The idle-power figure is at TT, as sign-off's power check; it was not
   measured at SS on this layout.
 - The equivalence proof covers functional mode only: the scan clock
-  multiplexers are fixed to their functional clock in eqcheck's copies, and
+  multiplexers are fixed to their functional clock in the copies that the equivalence checker reads, and
   glitches and crossings are not checked there.
 - The SRAM views are typical only, so every path that touches a macro is an
   estimate at SS and FF.
