@@ -32,7 +32,10 @@ add_pdn_connect -grid core_grid -layers {M2 M5}
 
 # Cut pitches set wider than pdngen's own, whose V6 and V8 arrays break the
 # kit's cut spacing.
-add_pdn_connect -grid core_grid -layers {M5 M8} -cut_pitch {0.078 0.078}
+# Eight rows of cuts keep the M6 landing of each M5-to-M8 stack under the
+# kit's 0.64 um height limit, and give V7 the same rows as V6, so that M7
+# encloses the end cuts.
+add_pdn_connect -grid core_grid -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
 add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ------------------------------------------------------------------------------
@@ -53,4 +56,4 @@ define_pdn_grid -name macro_grid -voltage_domains CORE -macro -cells [lsort -uni
 
 add_pdn_stripe -grid macro_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid macro_grid -layers {M4 M5}
-add_pdn_connect -grid macro_grid -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid macro_grid -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8

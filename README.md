@@ -11,15 +11,18 @@ synthesis (run R01), so the block has 17 SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed layout of run R05 (227.718 x 153.36 um die),
+The picture shows the routed layout of run R06 (227.718 x 153.36 um die),
 drawn without its power straps.
 
 **Status: not signed off.** Run R05 took the frozen design through the
-whole `signoff` run in both modes. Every check passed except drc, which
-found two rules broken in the power grid's M5-to-M8 via stacks (M6.W.2, 275
-markers, and V7.M7.EN.1, 44 markers), and mutants (24 of 30 against 26),
-the miss carried from earlier runs. Both stand in `signoff/pending` with
-their figures, and the project's own checks pass.
+whole `signoff` run in both modes: every check passed except drc, two rules
+in the power grid's M5-to-M8 via stacks, and mutants (24 of 30 against 26).
+Run R06 bounded those stacks to eight rows of cuts and passed every layout,
+timing and logic check of sign-off that it ran, drc included. The function
+checks read only the RTL and stand from R05, and gatesim and rtl were not run
+again on the R06 netlist. Open are the mutant score and, from the project's
+own checks, the scan_clk skew in shift mode (60.0 ps across all trees at
+SS). Both stand in `signoff/pending` with their figures.
 
 The RTL is frozen at commit 22ed2bc (`rtl/` and `sim/`). The outline was
 fixed from the frozen scan-inserted netlist at 62% starting utilization and
@@ -33,20 +36,20 @@ and the run that gave it.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup at SS, 5% OCV, both modes | slack >= 0 | +12.4 ps in func at SS; shift +4.49 ns | run R05, sign-off |
-| Hold at SS, TT, FF, both modes | slack >= 0 | +9.7 ps worst (func and shift, FF) | run R05, sign-off |
-| Clock skew per domain, every corner and mode | <= 60 ps | core_clk 45.0 ps at SS; tx 8.4, orx 22.0, pclk 2.9 ps | run R05, own check |
-| core_clk insertion delay | <= 380 ps | 364.9 ps at SS | run R05, own check |
-| tx_clk against core_clk at the crossing registers | <= 60 ps | 11.7 ps at SS | run R05, own check |
-| Hold buffers | < 7% of cell area | 5.13% | run R05, own check |
-| Idle power, armed against accumulating | <= 15% | 8.5% (3.39 of 39.77 mW, TT, extracted) | run R05, own check |
-| SLVT share | <= 25% of cells | 16.49% | run R05, own check |
-| Static IR drop | <= 3% per rail | 1.39% VDD (9.7 mV), 1.35% VSS, at 170.8 mW | run R05, sign-off |
+| Setup at SS, 5% OCV, both modes | slack >= 0 | +15.4 ps in func at SS; shift +4.50 ns | run R06, sign-off |
+| Hold at SS, TT, FF, both modes | slack >= 0 | +9.8 ps worst (func and shift, FF) | run R06, sign-off |
+| Clock skew per domain, every corner and mode | <= 60 ps | core_clk 56.5 ps at SS; tx 11.7, orx 19.3, pclk 3.2 ps; scan_clk in shift 60.0 ps across all trees (miss) | run R06, own check |
+| core_clk insertion delay | <= 380 ps | 365.2 ps at SS | run R06, own check |
+| tx_clk against core_clk at the crossing registers | <= 60 ps | 23.5 ps at SS | run R06, own check |
+| Hold buffers | < 7% of cell area | 5.44% | run R06, own check |
+| Idle power, armed against accumulating | <= 15% | 8.1% (3.28 of 40.55 mW, TT, extracted) | run R06, own check |
+| SLVT share | <= 25% of cells | 17.27% | run R06, own check |
+| Static IR drop | <= 3% per rail | 2.08% VDD (14.5 mV), 2.17% VSS (15.2 mV) | run R06, sign-off |
 | Throughput | ceil(324 / LANES) cycles per sample | 65 at LANES = 5 | bench, test=workload |
 | Size | about 82,000 cells | 81,946 synthesized | run R05, sign-off |
 | Outline | 1.5:1 at 62% starting utilization | 223.398 x 149.04 um core, 61.95% | RTL freeze |
 
-The layout routes with no router DRC violation. The global router leaves 16
+The layout routes with no router DRC violation. The global router leaves 18
 gcell edges over its reduced track reserve, every one with free tracks. The
 scan chains shift 3,840 bits through 24 chains on the final netlist with no
 wrong bit, and a four-state simulation of the final netlist leaves no control
@@ -98,10 +101,13 @@ and roles are listed in `tools/README.rst`.
 
 ## Known weaknesses
 
-- drc fails two rules in the power grid's M5-to-M8 via stacks: the M6
-  landing shapes span the 1.6 um M8 straps (1.536 um tall against 0.64 um,
-  rule M6.W.2), and under one M8 strap the M7 shapes enclose V7 by under
-  11 nm (rule V7.M7.EN.1). The grid must bound those stacks before hand-off.
+- In shift mode scan_clk reaches the tx_clk tree's registers from 326.0 ps
+  and the core_clk tree's up to 386.0 ps at SS, 60.0 ps apart against 60.
+  Each tree alone is within 56.5 ps, and the chains cross trees through
+  lockup latches. R05's tree spanned 45.0 ps.
+- R06 was not taken through a whole sign-off run: the bench, coverage and
+  mutant checks stand from R05, whose RTL is the same, and gatesim and rtl
+  were not run on the R06 netlist.
 - The mutant check catches 24 of 30 mutants over all modules against a bar
   of 26 (control logic 16 of 20 against 14). The survivors are equivalent,
   reach no port or change only power, and each is listed with its reason in
@@ -111,11 +117,12 @@ and roles are listed in `tools/README.rst`.
   base, which the bench simulator reads as zero.
 - The ten bench runs take 27.5 s alone; on a loaded machine they took 51 s,
   over the 40 s that sign-off asks for, though the check passed.
-- The global router leaves 16 gcell edges over its reserve, all with free
+- The global router leaves 18 gcell edges over its reserve, all with free
   tracks, after the reserve was cut to 20% on M2 and 10% on M4 and M6
   (357 edges at the platform's 25%). Detailed routing is clean.
-- The clock trim after routing inserts about 2,300 hold buffers for about
-  100 endpoints into the REF macros. The hold-buffer share stays at 5.13%.
+- The hold repair after routing inserts about 2,300 hold buffers for 55 to
+  100 endpoints, most of them into the REF macros. The hold-buffer share is
+  5.44%.
 - The multicycle paths of the two tx/core hand-overs rest on assertions in
   the capture and control unit tests, not on a proof.
 - The idle-power figure is at TT, as sign-off's power check; it was not
