@@ -100,3 +100,11 @@ macro_mw.fakeregfile_128x64 = 3.0
 figure = "cycles_over_ideal"
 value  = "bench_cycles_per_sample - 324 / bench_lanes"
 max    = 0.99
+
+# Outline fixed at RTL freeze: the frozen scan-inserted netlist and its
+# macros at 62% starting utilization, 1.5:1, give a 223.398 x 149.040 um core
+# and a 227.718 x 153.360 um die.
+
+[[goal]]
+figure = "die_area_um2"
+max    = 34923.0
