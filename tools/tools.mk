@@ -42,6 +42,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # moved leaves into the lane fences and hung the macro clock pins.
 export CLOCK_TREE_EVEN_TCL = $(PROJECT_DIR)/tools/clock_even.tcl
 
+# Timing repair of every stage leaves hold ends that meet the margin as they
+# are. The placement repair reads the script as its own hook, the other
+# stages from the layout hooks that precede their repair.
+export TIMING_REPAIR_TCL                = $(PROJECT_DIR)/tools/repair_hold.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TIMING_REPAIR_TCL)
+
 # ------------------------------------------------------------------------------
 # Power simulation
 # ------------------------------------------------------------------------------
