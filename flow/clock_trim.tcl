@@ -9,6 +9,11 @@
 # (or behind them up) until it lies inside, routes the touched nets again and
 # repairs hold. It runs after detailed routing.
 
+# Timing repair settings of the tools
+if {[info exists ::env(TIMING_REPAIR_TCL)] && $::env(TIMING_REPAIR_TCL) ne ""} {
+    source $::env(TIMING_REPAIR_TCL)
+}
+
 set trim_rounds 3
 
 # The flow's HOLD_SLACK_MARGIN, which the routing stage does not keep

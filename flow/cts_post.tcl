@@ -194,21 +194,20 @@ source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 # ==============================================================================
-# tx_clk against core_clk
+# Root delays and the scan clock entry
 # ==============================================================================
-# The tx/core handoff registers need tx_clk and core_clk to arrive together,
-# but the tx tree is far shallower than the gated core tree. Buffers go on
-# tx_clk ahead of its root multiplexer until the mean arrivals at the
-# handoff registers agree. They sit on the functional input alone, so
-# scan_clk keeps the balance that the tree builder gave it.
+# The shallow trees of tx_clk, orx_clk and pclk are brought level with the
+# gated core tree by buffers behind their root multiplexers, so that the same
+# delay serves the functional clock and scan_clk. scan_clk then enters every
+# multiplexer from one net, and the trees keep in shift mode the relation that
+# they have in func mode. tx_clk is matched to core_clk at the handoff
+# registers, orx_clk and pclk to the mean arrival of the core tree in shift
+# mode, where the four trees must lie within one skew limit.
 
-proc mean_arrival {clock} {
+proc mean_arrival {pins} {
     set sum 0.0
     set count 0
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        if {![string match {u_ref_capture.*} [get_full_name $pin]] && ![string match {u_coef_out.*} [get_full_name $pin]]} {
-            continue
-        }
+    foreach pin $pins {
         set arrival [get_property $pin arrival_max_rise]
         if {$arrival eq "" || abs($arrival) > 1e9} {
             continue
@@ -217,9 +216,19 @@ proc mean_arrival {clock} {
         incr count
     }
     if {$count == 0} {
-        utl::error FLW 942 "no handoff register on $clock"
+        utl::error FLW 942 "no clock arrival at the registers of a tree"
     }
     return [expr {$sum / $count}]
+}
+
+proc handoff_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[string match {u_ref_capture.*} [get_full_name $pin]] || [string match {u_coef_out.*} [get_full_name $pin]]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
 }
 
 # The port behind a net, through buffers.
@@ -239,41 +248,134 @@ proc port_behind {net} {
     return [[lindex [$net getBTerms] 0] getName]
 }
 
-set tx_mux [$block findInst u_clock_reset.u_tx_mux.u_ao]
-set tx_input ""
-foreach iterm [$tx_mux getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [port_behind [$iterm getNet]] eq "tx_clk"} {
-        set tx_input $iterm
+# One more buffer between a root multiplexer and its tree.
+proc delay_root {mux name} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    set net [odb::dbNet_create $block "${name}_y"]
+    $net setSigType CLOCK
+    set root [[$mux findITerm Y] getNet]
+    foreach iterm [$root getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $net
+        }
     }
-}
-if {$tx_input eq ""} {
-    utl::error FLW 943 "tx_clk does not reach its root multiplexer"
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm Y] connect $net
+    set box [$mux getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
 }
 
-set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
-set mux_box [$tx_mux getBBox]
+# Multiplexer input that a port reaches
+proc mux_input {mux port} {
+    foreach iterm [$mux getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [port_behind [$iterm getNet]] eq $port} {
+            return $iterm
+        }
+    }
+    utl::error FLW 943 "$port does not reach [$mux getName]"
+}
+
+set roots {core core_clk tx tx_clk orx orx_clk pclk pclk}
+set muxes [dict create]
+dict for {root clock} $roots {
+    dict set muxes $root [$block findInst u_clock_reset.u_${root}_mux.u_ao]
+}
+
+# Scan clock entry
+# The tree builder balanced scan_clk against the trees behind the
+# multiplexers with a chain of buffers. The chain is removed, and every
+# multiplexer takes scan_clk from the port buffer, which stands beside them.
+set scan_inputs [dict values [dict map {root mux} $muxes { mux_input $mux scan_clk }]]
+set entry_net ""
+foreach iterm [[[$block findBTerm scan_clk] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [tree_cell [$iterm getInst]]} {
+        set entry_net [[[$iterm getInst] findITerm Y] getNet]
+    }
+}
+if {$entry_net eq ""} {
+    utl::error FLW 948 "scan_clk has no port buffer"
+}
+set chain {}
+foreach iterm $scan_inputs {
+    set net [$iterm getNet]
+    while {$net ne $entry_net} {
+        set driver [driver_pin $net]
+        lappend chain [$driver getInst]
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    $iterm disconnect
+    $iterm connect $entry_net
+}
+set chain [lsort -unique [lmap inst $chain { $inst getName }]]
+set removed 0
+set pending 1
+while {$pending} {
+    set pending 0
+    foreach name $chain {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        set loads [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads] == 0} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            incr removed
+            set pending 1
+        }
+    }
+}
+utl::info FLW 946 "scan_clk enters the root multiplexers from one net, $removed chain buffers removed"
+
+# Registers of each tree
 set_case_analysis 0 [get_ports test_mode]
+set tree_pins [dict create]
+dict for {root clock} $roots {
+    dict set tree_pins $root [all_registers -clock $clock -clock_pins]
+}
+
+# tx_clk against core_clk at the handoff registers
 estimate_parasitics -placement
-set gap [expr {[mean_arrival core_clk] - [mean_arrival tx_clk]}]
+set gap [expr {[mean_arrival [handoff_pins core_clk]] - [mean_arrival [handoff_pins tx_clk]]}]
 utl::info FLW 944 [format "handoff arrivals: core_clk %.1f ps after tx_clk" $gap]
 set delay_count 0
 while {$gap > 10.0 && $delay_count < 40} {
-    set name "tx_clock_delay_[incr delay_count]"
-    set buffer [odb::dbInst_create $block $delay_master $name]
-    set net [odb::dbNet_create $block "${name}_y"]
-    $net setSigType CLOCK
-    set source [$tx_input getNet]
-    $tx_input disconnect
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm Y] connect $net
-    $tx_input connect $net
-    $buffer setLocation [$mux_box xMin] [$mux_box yMin]
-    $buffer setPlacementStatus PLACED
+    delay_root [dict get $muxes tx] "tx_clock_delay_[incr delay_count]"
     estimate_parasitics -placement
-    set gap [expr {[mean_arrival core_clk] - [mean_arrival tx_clk]}]
+    set gap [expr {[mean_arrival [handoff_pins core_clk]] - [mean_arrival [handoff_pins tx_clk]]}]
+}
+utl::info FLW 945 [format "%d buffers behind the tx_clk multiplexer, core_clk now %.1f ps after tx_clk" $delay_count $gap]
+
+# orx_clk and pclk against the core tree in shift mode
+set_case_analysis 1 [get_ports test_mode]
+foreach root {orx pclk} {
+    estimate_parasitics -placement
+    set gap [expr {[mean_arrival [dict get $tree_pins core]] - [mean_arrival [dict get $tree_pins $root]]}]
+    utl::info FLW 950 [format "shift mode: core tree %.1f ps after the %s tree" $gap $root]
+    set delay_count 0
+    while {$gap > 10.0 && $delay_count < 40} {
+        delay_root [dict get $muxes $root] "${root}_clock_delay_[incr delay_count]"
+        estimate_parasitics -placement
+        set gap [expr {[mean_arrival [dict get $tree_pins core]] - [mean_arrival [dict get $tree_pins $root]]}]
+    }
+    utl::info FLW 951 [format "%d buffers behind the %s multiplexer, core tree now %.1f ps after it" $delay_count $root $gap]
+}
+foreach root {core tx orx pclk} {
+    set arrivals {}
+    foreach pin [dict get $tree_pins $root] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && abs($arrival) < 1e9} {
+            lappend arrivals $arrival
+        }
+    }
+    set arrivals [lsort -real $arrivals]
+    utl::info FLW 952 [format "shift mode: %s tree %.1f to %.1f ps" $root [lindex $arrivals 0] [lindex $arrivals end]]
 }
 unset_case_analysis [get_ports test_mode]
-utl::info FLW 945 [format "%d buffers ahead of the tx_clk multiplexer, core_clk now %.1f ps after tx_clk" $delay_count $gap]
 
 # ==============================================================================
 # Input port buffers

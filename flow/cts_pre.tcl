@@ -2,6 +2,11 @@
 # cts_pre.tcl : clock wire model and macro clock pins off
 # ------------------------------------------------------------------------------
 
+# Timing repair settings of the tools
+if {[info exists ::env(TIMING_REPAIR_TCL)] && $::env(TIMING_REPAIR_TCL) ne ""} {
+    source $::env(TIMING_REPAIR_TCL)
+}
+
 # Clock wire model
 # The tree is routed on M5 to M7, so it is built with M5's resistance rather
 # than the platform's mean of every layer, and its trunks are priced on the

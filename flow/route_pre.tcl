@@ -2,6 +2,11 @@
 # route_pre.tcl : clock nets on M5 and above
 # ------------------------------------------------------------------------------
 
+# Timing repair settings of the tools
+if {[info exists ::env(TIMING_REPAIR_TCL)] && $::env(TIMING_REPAIR_TCL) ne ""} {
+    source $::env(TIMING_REPAIR_TCL)
+}
+
 # Clock layers
 # The tree was built with M5's resistance, so its nets are routed on M5 to
 # M7, clear of the crowded lower layers.
