@@ -276,7 +276,7 @@ module tb_abort_at_drain;
     if (errors == 0)
       $display("PASS tb_abort_at_drain");
     else
-      $display("FAIL tb_abort_at_drain: %0d trials lost the ABORT", lost);
+      $fatal(1, "FAIL tb_abort_at_drain: %0d trials lost the ABORT", lost);
     $finish;
   end
 
