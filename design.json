@@ -110,6 +110,7 @@
       "+test=arm_window",
       "+test=memory_access",
       "+test=abort",
+      "+test=source_written_armed",
       "+test=send_resets",
       "+test=resets",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+4"

@@ -348,6 +348,8 @@ pslverr low.
    (mask)
    MEM_DATA_LO access with MEM_ADDR[15] = 1       the state is Solve, Write or Send
    (coefficient)
+   MEM_DATA_LO write to the source set            the state is not Idle
+   (MEM_ADDR[8:5] equal to CONFIG[7:4])
    ============================================== ===========================================
 
 The state is taken when the core domain decodes the transfer. ABORT is
@@ -682,10 +684,10 @@ memory. The outcome in each state is given in the table below.
    State               APB access to a coefficient set
    ==================  ===============================================================
    Idle                served
-   Armed, Accumulate   served. The solver reads the source set at the start of
-                       Solve, so a write to it here changes the warm start, and a
-                       successful solve overwrites the target set. Accumulate and
-                       Solve begin only after the access ends.
+   Armed, Accumulate   served, except a write to the source set, which is refused
+                       because the solver reads that set at the start of Solve as
+                       its warm start. A successful solve overwrites the target
+                       set. Accumulate and Solve begin only after the access ends.
    Solve, Write        refused, the solver owns the memories
    Send                refused, the send reader owns the memories
    ==================  ===============================================================

@@ -107,7 +107,7 @@ module tdpd_control #(
 
       S_ACCUMULATE: begin
         if (drain_over)
-          next_state = drain_abort ? S_IDLE : S_SOLVE;
+          next_state = (drain_abort || cmd_abort) ? S_IDLE : S_SOLVE;
       end
 
       S_SOLVE: begin
@@ -253,7 +253,7 @@ module tdpd_control #(
   // ------------------------------------------------------------------------
   // Solve and abort
   // ------------------------------------------------------------------------
-  // An abort in Solve holds sol_abort for two cycles. If the solver has
+  // An abort in Solve holds sol_abort for three cycles. If the solver has
   // begun writing by then, the write completes and the send is skipped.
   always @(posedge clk) begin
     if (!rst_n) begin

@@ -236,6 +236,8 @@ module tdpd_core_regs #(
     end else if (word == A_MEM_DATA_LO) begin
       if (mem_select ? coef_refused : mask_refused)
         refused = 1'b1;
+      else if (write_q && mem_select && !idle && mem_addr[8:5] == config_reg[7:4])
+        refused = 1'b1;
     end
   end
 

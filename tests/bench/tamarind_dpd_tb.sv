@@ -3664,34 +3664,27 @@ module tamarind_dpd_tb;
   // ==========================================================================
   // Source set written after ARM
   // ==========================================================================
-  // The warm start must be the set that the forward path runs, so a source
-  // set that is stale when Solve starts must not lead to a written and sent
-  // target set. One word of the source set is rewritten in Armed.
+  // The warm start must be the set that the forward path runs, so a write to
+  // the source set after ARM must be refused and leave the set fresh. One
+  // word of the source set is written in Armed, and the adaptation must then
+  // end as the model's case says.
   task automatic test_source_written_armed();
     int          source;
     int          sends;
     logic [31:0] stale;
-    logic [31:0] status;
-    logic [31:0] error;
     load_case(0, "workload");
     prepare(0);
     source = source_of(0);
     sends  = mon_sends;
     arm();
     expect_reg(ADDR_STATE, S_ARMED, 32'h7);
-    mem_write(1'b1, source * 32, {30'd0, 34'h0_8000_0000});
-    stored[source][0] = 34'h0_8000_0000;
+    mem_write(1'b1, source * 32, {30'd0, 34'h0_8000_0000}, 1'b1);
     apb_read(ADDR_STALE, stale);
-    check(stale[source] === 1'b1, "source written in Armed: STALE not set");
+    check(stale[source] === 1'b0, "source written in Armed: the refused write set STALE");
     #(200.0);
     burst(0, 0);
     wait_idle(adaptation_ns(), 500.0, "source written in Armed");
-    apb_read(ADDR_STATUS, status);
-    apb_read(ADDR_ERROR, error);
-    $display("source written in Armed: STATUS 0x%08h ERROR 0x%08h sends %0d",
-             status, error, mon_sends - sends);
-    check(mon_sends == sends,
-          "source written in Armed: a solve warm-started from a stale source set was sent");
+    check_outcome(0, sends, 0, "source written in Armed");
   endtask
 
   // ==========================================================================

@@ -2,13 +2,13 @@
 # ------------------------------------------------------------------------------
 # run.sh : build and run the control-plane unit testbenches
 # ------------------------------------------------------------------------------
-# Usage: run.sh [testbench ...]   (default: all five)
+# Usage: run.sh [testbench ...]   (default: all six)
 
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build=${BUILD:-$root/build/control}
-tests=${*:-"tb_apb_bridge tb_core_regs tb_control tb_coef_out tb_top_smoke"}
+tests=${*:-"tb_apb_bridge tb_core_regs tb_control tb_abort_at_drain tb_coef_out tb_top_smoke"}
 
 rtl="$root/rtl/tdpd_apb_bridge.v $root/rtl/tdpd_core_regs.v $root/rtl/tdpd_control.v
      $root/rtl/tdpd_coef_store.v $root/rtl/tdpd_coef_out.v $root/rtl/tdpd_sync_bit.v
