@@ -1574,7 +1574,9 @@ sent. A core reset sets every flag, because the memories keep their contents
 while the sets running in the forward path are then unknown. ARM is refused
 while the source set is stale, because the warm start must be the set that
 the forward path runs. Software must therefore send the source set after a
-core reset, and after writing it, before ARM.
+core reset, and after writing it, before ARM. For the same reason an APB
+write to the source set is refused from ARM until the adaptation ends, so the
+set cannot become stale between ARM and the start of Solve.
 
 7.5 APB bridge
 --------------
@@ -1971,8 +1973,9 @@ within a mode.
 In shift mode the root multiplexer of each domain selects scan_clk, so
 scan_clk reaches every flop through its own domain's tree, and every clock
 gate, at the root or inside a unit, is open through its test enable. test_mode
-holds every reset synchronizer output inactive, so no flop is reset while the
-chains shift, whatever the reset pins do.
+holds every reset synchronizer output inactive. The reset pins clear only
+the first two stages of each synchronizer, which are not scan flops, so no
+flop of a chain is reset while the chains shift, whatever the reset pins do.
 
 9.6 Scan chains
 ---------------
