@@ -135,12 +135,26 @@ module tdpd_basis (
                                     shift_saturate(sample_pair[47:32], shift[3:0])};
         end
 
-        if (result && (result_group != 3'd0)) begin
-            if (result_next)
-                next_words[32 * result_group +: 32] <= {word_i, word_q};
-            else
-                current_words[32 * result_group +: 32] <= {word_i, word_q};
-        end
+        // Orders 1 to 5
+        // Each order writes a fixed slice. Yosys writes an indexed store as a
+        // shift by a negative amount, which Verilator reads as zero.
+        if (result && result_next)
+            case (result_group)
+                3'd1: next_words[63:32]   <= {word_i, word_q};
+                3'd2: next_words[95:64]   <= {word_i, word_q};
+                3'd3: next_words[127:96]  <= {word_i, word_q};
+                3'd4: next_words[159:128] <= {word_i, word_q};
+                3'd5: next_words[191:160] <= {word_i, word_q};
+            endcase
+
+        if (result && !result_next)
+            case (result_group)
+                3'd1: current_words[63:32]   <= {word_i, word_q};
+                3'd2: current_words[95:64]   <= {word_i, word_q};
+                3'd3: current_words[127:96]  <= {word_i, word_q};
+                3'd4: current_words[159:128] <= {word_i, word_q};
+                3'd5: current_words[191:160] <= {word_i, word_q};
+            endcase
     end
 
 endmodule

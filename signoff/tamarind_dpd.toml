@@ -150,14 +150,6 @@ to     = ["scan_out*"]
 reason = "scan_out is not used in functional mode, so the flops of other domains that end chains reach no receiver outside the block there"
 
 # ------------------------------------------------------------------------------
-# Mutants
-# ------------------------------------------------------------------------------
-
-[[mutants.keep]]
-module = "tdpd_basis"
-reason = "the mutant netlist writes this module's indexed part-select stores as selects with a negative base, which the bench simulator reads as zero, so every run failed with no mutant on; the module is simulated as written"
-
-# ------------------------------------------------------------------------------
 # Shift-mode port budgets
 # ------------------------------------------------------------------------------
 # The specification leaves shift-mode budgets to the tester. Scan ports and
