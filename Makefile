@@ -233,8 +233,11 @@ XCHECK_NETLIST ?= $(RESULTS_DIR)/6_final.v
 SCAN_NETLIST   ?= $(RESULTS_DIR)/6_final.v
 
 check-scan:
-	taskset -c $(CHECK_CPUS) python3 checks/scan_shift.py --netlist $(SCAN_NETLIST) \
-	    --chains $(RESULTS_DIR)/scan_chains.json --jobs 2
+	for level in high low; do \
+	    taskset -c $(CHECK_CPUS) python3 checks/scan_shift.py --netlist $(SCAN_NETLIST) \
+	        --chains $(RESULTS_DIR)/scan_chains.json --jobs 2 --resets $$level \
+	        --build build/scan/shift_resets_$$level || exit 1; \
+	done
 
 check-xcheck:
 	tools/reset_xcheck.sh rtl

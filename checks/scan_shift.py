@@ -182,6 +182,8 @@ def main():
     parser.add_argument("--build", default=ROOT / "build/scan/shift", type=Path)
     parser.add_argument("--jobs", default=2, type=int)
     parser.add_argument("--seed", default=1, type=int)
+    parser.add_argument("--resets", choices=("high", "low"), default="high",
+                        help="level of the four reset pins while the chains shift")
     args = parser.parse_args()
 
     for path in (args.netlist, args.chains):
@@ -220,7 +222,8 @@ def main():
             fail(f"Verilator build failed, see {build / 'build.log'}", 2)
 
     simulation = subprocess.run(
-        [str(build / "obj/sim"), "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}"],
+        [str(build / "obj/sim"), "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}",
+         *(["+resets_low"] if args.resets == "low" else [])],
         capture_output=True, text=True, cwd=build)
     (build / "sim.log").write_text(simulation.stdout + simulation.stderr)
     lines = simulation.stdout.splitlines()

@@ -21,15 +21,19 @@ module tb_scan_shift;
     int          compared = 0;
     int          max_length;
 
+    // Reset pins, held low with +resets_low
+    logic        reset_n = 1'b1;
+    initial if ($test$plusargs("resets_low")) reset_n = 1'b0;
+
     tamarind_dpd dut (
         .core_clk   (1'b0),
         .tx_clk     (1'b0),
         .orx_clk    (1'b0),
         .pclk       (1'b0),
         .scan_clk   (scan_clk),
-        .core_rst_n (1'b1),
-        .tx_rst_n   (1'b1),
-        .orx_rst_n  (1'b1),
+        .core_rst_n (reset_n),
+        .tx_rst_n   (reset_n),
+        .orx_rst_n  (reset_n),
         .ref_data   (32'h0),
         .ref_valid  (1'b0),
         .coef_data  (),
@@ -38,7 +42,7 @@ module tb_scan_shift;
         .coef_wr    (),
         .orx_data   (32'h0),
         .orx_valid  (1'b0),
-        .presetn    (1'b1),
+        .presetn    (reset_n),
         .paddr      (12'h0),
         .psel       (1'b0),
         .penable    (1'b0),
