@@ -149,7 +149,7 @@ report-place:
 	grep -A1 "^worst slack\|^tns" $(BUILD_DIR)/report_place.log
 
 check-floorplan:
-	python3 checks/floorplan_check.py -v --def $(PLACED_DEF) --config flow/config.mk \
+	taskset -c $(CHECK_CPUS) python3 checks/floorplan_check.py -v --def $(PLACED_DEF) --config flow/config.mk \
 	    --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	    --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	    $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeram7_256x34 fakeram7_128x64,--lef $(PLATFORM_DIR)/lef/$(macro).lef)
@@ -174,15 +174,20 @@ CHECK_LEFS   := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 CHECK_RUN     = taskset -c $(CHECK_CPUS) openroad -exit -no_init -threads 2
 
 # Runs one clock script at every corner and mode and keeps going after a
-# failure, so that the table is complete.
+# failure, so that the table is complete. A narrower set of corners and modes,
+# or constraints from another folder, serve the checks' own fault tests.
+CLOCK_CORNERS ?= SS TT FF
+CLOCK_MODES   ?= func shift
+CLOCK_SDC_DIR ?= constraints
+
 define clock_check
 	mkdir -p $(CHECK_DIR)
 	rm -f $(CHECK_DIR)/$(1).csv
 	status=0; \
-	for corner in SS TT FF; do for mode in func shift; do \
+	for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
 	    log=$(CHECK_DIR)/$(1)_$${mode}_$$corner.log; \
 	    CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=$$corner CHECK_MODE=$$mode \
-	    CHECK_SDC=constraints/$$mode.sdc CHECK_CSV=$(CHECK_DIR)/$(1).csv \
+	    CHECK_SDC=$(CLOCK_SDC_DIR)/$$mode.sdc CHECK_CSV=$(CHECK_DIR)/$(1).csv \
 	        $(CHECK_RUN) checks/$(1).tcl > $$log 2>&1 || status=1; \
 	    awk '/^(Clock tree|Clock-path slew),/ { table = 1 } table || /^(FAIL|PASS)/' $$log; \
 	done; done; \
@@ -198,16 +203,19 @@ check-slew:
 	$(call clock_check,clock_slew)
 
 check-hold:
-	python3 checks/hold_buffers.py --def $(CHECK_DEF) $(addprefix --lef ,$(CHECK_LEFS))
+	taskset -c $(CHECK_CPUS) python3 checks/hold_buffers.py --def $(CHECK_DEF) $(addprefix --lef ,$(CHECK_LEFS))
 
 check-slvt:
-	python3 checks/slvt_share.py $(CHECK_DEF)
+	taskset -c $(CHECK_CPUS) python3 checks/slvt_share.py $(CHECK_DEF)
 
 # The workload runs on the netlist of the final layout, once whole for its
 # checks and window times, and then once for each window with the block
 # dumped into a VCD of its own, since the timer reads a VCD whole and a dump
-# of the whole run is about 25 GB. POWER_SIM is in tools/tools.mk.
+# of the whole run is about 25 GB. Power is then taken from the same VCDs at
+# each corner of POWER_CORNERS, in sessions side by side. POWER_SIM is in
+# tools/tools.mk.
 POWER_DIR     := build/power
+POWER_CORNERS ?= TT SS FF
 POWER_NETLIST ?= $(RESULTS_DIR)/6_final.v
 POWER_FILES   := $(POWER_DIR)/files.f
 POWER_LOG     := $(POWER_DIR)/workload.log
@@ -227,7 +235,7 @@ check-power:
 	done
 	taskset -c $(CHECK_CPUS) python3 checks/idle_power.py --log $(POWER_WINDOWS) --vcd-dir $(POWER_DIR) \
 	    --scope idle_power_window/bench/dut --def $(CHECK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
-	    --out $(CHECK_DIR)/idle_power
+	    $(addprefix --corner ,$(POWER_CORNERS)) --jobs $(words $(POWER_CORNERS)) --out $(CHECK_DIR)/idle_power
 
 XCHECK_NETLIST ?= $(RESULTS_DIR)/6_final.v
 SCAN_NETLIST   ?= $(RESULTS_DIR)/6_final.v
@@ -237,8 +245,8 @@ check-scan:
 	    --chains $(RESULTS_DIR)/scan_chains.json --jobs 2
 
 check-xcheck:
-	tools/reset_xcheck.sh rtl
-	tools/reset_xcheck.sh netlist $(XCHECK_NETLIST)
+	taskset -c $(CHECK_CPUS) tools/reset_xcheck.sh rtl
+	taskset -c $(CHECK_CPUS) tools/reset_xcheck.sh netlist $(XCHECK_NETLIST)
 
 # ------------------------------------------------------------------------------
 # Sign-off

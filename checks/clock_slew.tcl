@@ -47,10 +47,6 @@ set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
 if {[llength $clocks] == 0} {
     check_fail "the constraints of $mode create no clock"
 }
-if {[dict size $limits] == 0} {
-    puts "PASS: the constraints of $mode set no clock-path transition limit (set_max_transition -clock_path), so there is nothing to hold"
-    exit 0
-}
 
 # ------------------------------------------------------------------------------
 # Clock-tree pins
@@ -65,11 +61,11 @@ set rows {}
 set failed 0
 
 foreach clock $clocks {
-    if {![dict exists $limits $clock]} {
-        puts "Clock $clock has no clock-path transition limit"
-        continue
+    # A clock without a limit is still measured, for the record.
+    set limit ""
+    if {[dict exists $limits $clock]} {
+        set limit [dict get $limits $clock]
     }
-    set limit [dict get $limits $clock]
     set stack {}
     foreach source [get_property [get_clocks $clock] sources] {
         set bterm [$block findBTerm [get_full_name $source]]
@@ -106,7 +102,7 @@ foreach clock $clocks {
                 set worst $slew
                 set worst_pin $pin_name
             }
-            if {$slew > $limit} {
+            if {$limit ne "" && $slew > $limit} {
                 incr over
                 if {$over <= 10} {
                     puts [format "  over: %-60s %8.1f ps" $pin_name $slew]
@@ -128,7 +124,7 @@ foreach clock $clocks {
     if {$count == 0} {
         check_fail "clock $clock reaches no pin"
     }
-    set verdict [expr {$over == 0 ? "pass" : "FAIL"}]
+    set verdict [expr {$limit eq "" ? "info" : ($over == 0 ? "pass" : "FAIL")}]
     if {$over > 0} {
         set failed 1
     }
@@ -144,7 +140,8 @@ puts "Clock-path slew, mode $mode, corner $corner, $parasitics (ps)"
 puts [format "%-10s %7s %9s %7s %6s %-8s %s" Clock Pins Worst Limit Over Verdict "Worst pin"]
 foreach row $rows {
     lassign $row clock count worst worst_pin limit over verdict
-    puts [format "%-10s %7d %9.1f %7.1f %6d %-8s %s" $clock $count $worst $limit $over $verdict $worst_pin]
+    set limit_text [expr {$limit eq "" ? "-" : [format %.1f $limit]}]
+    puts [format "%-10s %7d %9.1f %7s %6d %-8s %s" $clock $count $worst $limit_text $over $verdict $worst_pin]
 }
 
 set new_file [expr {![file exists $csv_path]}]
@@ -161,6 +158,10 @@ close $csv
 if {$failed} {
     puts "FAIL: clock-path slew over the limit in $mode at $corner"
     exit 1
+}
+if {[dict size $limits] == 0} {
+    puts "PASS: the constraints of $mode set no clock-path transition limit (set_max_transition -clock_path), so the slews above are not judged"
+    exit 0
 }
 puts "PASS: clock-path slew within the limit in $mode at $corner"
 exit 0

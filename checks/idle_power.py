@@ -8,11 +8,13 @@ The windows come from the FIGURE lines of the workload's log
 (armed_start_ns, armed_end_ns, accumulate_start_ns, accumulate_end_ns). Each
 window has a VCD of its own, WINDOW.vcd in the given folder, dumped from the
 netlist that the layout holds over exactly that window, and
-checks/idle_power.tcl gives its power in openroad. Exits 1 when the armed
-power is over the limit and 2 when an input cannot be read.
+checks/idle_power.tcl gives its power in openroad, at each corner asked for.
+Exits 1 when the armed power is over the limit at any corner and 2 when an
+input cannot be read.
 """
 
 import argparse
+import concurrent.futures
 import os
 import re
 import subprocess
@@ -95,10 +97,12 @@ def check_span(path, window, bounds):
 # Power
 # ------------------------------------------------------------------------------
 
-def window_power(args, window, vcd, folder):
-    environment = dict(os.environ, CHECK_DEF=args.def_path, CHECK_CORNER=args.corner, CHECK_SDC=args.sdc,
+def window_power(args, corner, window, vcd):
+    environment = dict(os.environ, CHECK_DEF=args.def_path, CHECK_CORNER=corner, CHECK_SDC=args.sdc,
                        CHECK_SPEF=args.spef or "", CHECK_SCOPE=args.scope, CHECK_VCD=vcd)
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "idle_power.tcl")
+    folder = os.path.join(args.out, corner)
+    os.makedirs(folder, exist_ok=True)
     log_path = os.path.join(folder, window + ".log")
     with open(log_path, "w") as log:
         result = subprocess.run([args.openroad, "-exit", "-no_init", "-threads", str(args.threads), script],
@@ -108,7 +112,7 @@ def window_power(args, window, vcd, folder):
     match = re.search(r"^POWER window_mw (\S+)$", text, re.M)
     if result.returncode != 0 or not match:
         failures = re.findall(r"^(?:FAIL|Error).*$", text, re.M)
-        raise ReadError("%s window: %s (see %s)" % (window, "; ".join(failures) or "no power", log_path))
+        raise ReadError("%s window at %s: %s (see %s)" % (window, corner, "; ".join(failures) or "no power", log_path))
     return float(match.group(1))
 
 
@@ -120,35 +124,60 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="layout whose netlist was simulated")
     parser.add_argument("--spef", help="extracted parasitics; placement estimates without")
     parser.add_argument("--sdc", default="constraints/func.sdc")
-    parser.add_argument("--corner", default="TT", choices=("SS", "TT", "FF"))
+    parser.add_argument("--corner", action="append", choices=("SS", "TT", "FF"),
+                        help="corner of the power analysis (repeat); TT when none is given")
+    parser.add_argument("--jobs", type=int, default=3, help="openroad sessions side by side")
     parser.add_argument("--out", default="build/checks/idle_power")
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--threads", type=int, default=2)
     args = parser.parse_args()
+    corners = list(dict.fromkeys(args.corner or ["TT"]))
 
     os.makedirs(args.out, exist_ok=True)
     try:
         windows = read_windows(args.log)
-        power = {}
+        vcds = {}
         for window in WINDOWS:
-            vcd = os.path.join(args.vcd_dir, window + ".vcd")
-            check_span(vcd, window, windows[window])
-            power[window] = window_power(args, window, vcd, args.out)
+            vcds[window] = os.path.join(args.vcd_dir, window + ".vcd")
+            check_span(vcds[window], window, windows[window])
     except (OSError, ReadError) as error:
         print("FAIL: %s" % error)
         return 2
-    if power["accumulate"] <= 0.0:
-        print("FAIL: no accumulation power")
+
+    # The accumulation VCD is by far the larger, so its sessions start first.
+    tasks = [(corner, window) for window in reversed(WINDOWS) for corner in corners]
+    power, errors = {}, []
+    with concurrent.futures.ThreadPoolExecutor(max(1, args.jobs)) as pool:
+        futures = {pool.submit(window_power, args, corner, window, vcds[window]): (corner, window)
+                   for corner, window in tasks}
+        for future in concurrent.futures.as_completed(futures):
+            try:
+                power[futures[future]] = future.result()
+            except (OSError, ReadError) as error:
+                errors.append(str(error))
+    if errors:
+        for error in sorted(errors):
+            print("FAIL: %s" % error)
         return 2
 
-    print("%-12s %10s %10s %12s" % ("Window", "Start ns", "End ns", "Cells mW"))
-    for window in WINDOWS:
-        print("%-12s %10g %10g %12.4f" % (window, windows[window][0], windows[window][1], power[window]))
-    share = 100.0 * power["armed"] / power["accumulate"]
-    verdict = "PASS" if share <= LIMIT_PCT else "FAIL"
-    print("%s: armed standard-cell power is %.1f%% of accumulation (limit %.0f%%), corner %s, %s"
-          % (verdict, share, LIMIT_PCT, args.corner, "SPEF" if args.spef else "placement estimate"))
-    return 0 if verdict == "PASS" else 1
+    print("%-8s %-12s %10s %10s %12s" % ("Corner", "Window", "Start ns", "End ns", "Cells mW"))
+    for corner in corners:
+        for window in WINDOWS:
+            print("%-8s %-12s %10g %10g %12.4f" % (corner, window, windows[window][0], windows[window][1],
+                                                  power[corner, window]))
+    status = 0
+    for corner in corners:
+        if power[corner, "accumulate"] <= 0.0:
+            print("FAIL: no accumulation power at %s" % corner)
+            status = 2
+            continue
+        share = 100.0 * power[corner, "armed"] / power[corner, "accumulate"]
+        verdict = "PASS" if share <= LIMIT_PCT else "FAIL"
+        print("%s: armed standard-cell power is %.1f%% of accumulation (limit %.0f%%), corner %s, %s"
+              % (verdict, share, LIMIT_PCT, corner, "SPEF" if args.spef else "placement estimate"))
+        if verdict == "FAIL" and status == 0:
+            status = 1
+    return status
 
 
 if __name__ == "__main__":
