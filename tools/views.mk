@@ -5,8 +5,9 @@
 VIEWS_DIR     := build/views
 VIEWS_STAGE   ?= 6_final
 VIEWS_ODB      = $(RESULTS_DIR)/$(VIEWS_STAGE).odb
-VIEWS_CPUS    ?= 12-14
-VIEWS_RUN      = taskset -c $(VIEWS_CPUS) $(PNR_EXE) -exit -threads 3
+VIEWS_CPUS    ?= 12,14
+VIEWS_THREADS ?= 2
+VIEWS_RUN      = taskset -c $(VIEWS_CPUS) $(PNR_EXE) -exit -threads $(VIEWS_THREADS)
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES   := func shift
 VIEWS_RULES   := $(PLATFORM_DIR)/rcx_patterns.rules
@@ -65,11 +66,21 @@ $(VIEWS_DIR)/func_model.sdc: $(FUNC_SDC) $(VIEWS_MARKER)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 	! grep -q set_driving_cell $@
 
+# The SRAM views are typical only, so the models at SS and FF are estimates
+# wherever a macro is on the path, and their header says so.
+VIEWS_NOTE_TT       := SRAM macros timed with their typical views, which match this corner.
+VIEWS_NOTE_ESTIMATE := Estimate: the SRAM macros have typical views only, so every path through a macro, the minimum period of core_clk included, is timed with typical macro delays at this corner.
+views_note = $(if $(filter TT,$(1)),$(VIEWS_NOTE_TT),$(VIEWS_NOTE_ESTIMATE))
+
 $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_ODB) $(VIEWS_DIR)/func_model.sdc tools/views_corner.tcl $(VIEWS_MARKER)
 	VIEWS_DESIGN=$(DESIGN) VIEWS_CORNER=$* VIEWS_LIBS="$(call views_libs,$*)" VIEWS_RULES=$(VIEWS_RULES) \
 	VIEWS_ESTIMATE=$(VIEWS_ESTIMATE) PLATFORM_DIR=$(PLATFORM_DIR) \
 	VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_SDC=$(abspath $(VIEWS_DIR)/func_model.sdc) VIEWS_OUT=$(abspath $(VIEWS_DIR)) \
 	    $(VIEWS_RUN) tools/views_corner.tcl > $(VIEWS_DIR)/corner_$*.log 2>&1
+	sed -i -e '1a /* $(DESIGN) at $*, extracted from $(VIEWS_STAGE) with the func mode constraints less set_driving_cell. */' \
+	       -e '1a /* $(call views_note,$*) */' \
+	       -e 's|^  comment : "";|  comment : "$(call views_note,$*)";|' $(VIEWS_DIR)/$(DESIGN)_$*.lib
+	grep -q '^  comment : "[^"]' $(VIEWS_DIR)/$(DESIGN)_$*.lib
 
 $(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc $(VIEWS_DIR)/$(DESIGN)_SS.lib tools/views_mode.tcl
 	VIEWS_LIBS="$(call views_libs,SS)" VIEWS_ODB=$(abspath $(VIEWS_ODB)) \
