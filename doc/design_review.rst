@@ -147,3 +147,65 @@ The table gives each case, what was done and the test that shows it.
      - Fixed. Conversion is checked before any write, and ARM from a set that
        was written but not completely sent ends with pslverr.
      - Bench runs test=send_resets (ARM refused after a cut send until SEND completes) and test=signals (a saturating conversion leaves the stored set unchanged).
+
+4. Review of the changes after the first review
+===============================================
+
+The changes C1 to C6 were read again against the requirements and the
+specification by a reviewer who had no part in them, by working concrete
+cases: mode changes, a reset of each domain in each state, register writes
+in each state and the budgets. The table gives each finding, what was done
+and its test. Cases that came out right included the capture arm and its
+retry, the alignment window and retry limit, the reset synchronizer timing,
+the observation filter's read slots and the conversion check before a write.
+The APB bridge internals, the arithmetic of the lanes, solver and basis chain
+and the netlists were not part of this reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 30 25
+
+   * - No.
+     - Finding
+     - Outcome
+     - Test or run
+   * - D1
+     - Serious. An ABORT decoded in the cycle that ends the Accumulate drain
+       was lost, because the move to Solve read only the abort flag
+       registered earlier. The adaptation was written and sent.
+     - Fixed. The move to Solve also takes the ABORT of that cycle.
+     - Unit test tb_abort_at_drain (control suite), ABORT in each cycle
+       around the end of the drain. It lost 2 trials before the fix.
+   * - D2
+     - Serious. A write to the source set in Armed or Accumulate made it stale
+       after the ARM check, and the solve warm-started from contents that the
+       forward path does not run.
+     - Fixed. A write to the source set is refused with pslverr from ARM to
+       the end of the adaptation (interface refusal table).
+     - Bench run test=source_written_armed. Before the fix it ended with one
+       send and no error.
+   * - D3
+     - Claimed serious. A low reset pin clears the first two synchronizer
+       stages in shift mode, which the specification excludes for chain
+       flops.
+     - No change to the design. Those stages are flops with asynchronous
+       reset, which have no scan twin and are in no chain (stitch record).
+       The specification now says so.
+     - make check-scan shifts every chain with the reset pins high and again
+       with them low (run R07: 3,840 bits, 0 wrong, both).
+   * - D4
+     - Minor. Nothing says how shift mode is left: clocks while test_mode
+       changes, and a reset of each domain afterwards.
+     - Open. Not yet in the specification.
+     - None.
+   * - D5
+     - Minor. The reference model ignores the source-set field and has no
+       stale flags or ERROR[8], so C2 and C6 are checked only by the
+       testbench's own bookkeeping.
+     - Open.
+     - None.
+   * - D6
+     - Minor. A comment gave the Solve abort as two cycles, the RTL and the
+       specification three.
+     - Fixed in the comment.
+     - None.

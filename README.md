@@ -15,16 +15,19 @@ The picture shows the routed layout of run R06 (227.718 x 153.36 um die),
 drawn without its power straps.
 
 **Status: not signed off.** Run R05 took the frozen design through the
-whole `signoff` run in both modes: every check passed except drc, two rules
-in the power grid's M5-to-M8 via stacks, and mutants (24 of 30 against 26).
-Run R06 bounded those stacks to eight rows of cuts and passed every layout,
-timing and logic check of sign-off that it ran, drc included. The function
-checks read only the RTL and stand from R05, and gatesim and rtl were not run
-again on the R06 netlist. Open are the mutant score and, from the project's
-own checks, the scan_clk skew in shift mode (60.0 ps across all trees at
-SS). Both stand in `signoff/pending` with their figures.
+whole `signoff` run in both modes, and R06 cleared its drc miss. A review of
+the late architecture changes then found two faults, fixed in the RTL (an
+ABORT lost at the end of the Accumulate drain, and writes to the source set
+after ARM), and run R07 laid out that RTL on the same outline with a new
+scan clock entry and hold repair. R07 has passed placement, macros, grid,
+routing and slack of sign-off and the project's floorplan, clock-tree,
+hold-buffer, SLVT and scan shift checks. It has not been through a whole
+sign-off run, drc included, and no `make signoff` has yet run as one command
+from a clean checkout. Open in `signoff/pending` is the mutant score.
 
-The RTL is frozen at commit 22ed2bc (`rtl/` and `sim/`). The outline was
+The RTL was frozen at commit 22ed2bc (`rtl/` and `sim/`) and has since
+changed for the review's two faults and the basis stores (proved equal to
+their earlier text); the outline stays fixed. The outline was
 fixed from the frozen scan-inserted netlist at 62% starting utilization and
 1.5:1: core 223.398 x 149.04 um, die 227.718 x 153.36 um (34,922.8 um2). A
 later RTL change needs a reason from a report, a review or a failing test.
@@ -38,12 +41,12 @@ and the run that gave it.
 |---|---|---|---|
 | Setup at SS, 5% OCV, both modes | slack >= 0 | +15.4 ps in func at SS; shift +4.50 ns | run R06, sign-off |
 | Hold at SS, TT, FF, both modes | slack >= 0 | +9.8 ps worst (func and shift, FF) | run R06, sign-off |
-| Clock skew per domain, every corner and mode | <= 60 ps | core_clk 56.5 ps at SS; tx 11.7, orx 19.3, pclk 3.2 ps; scan_clk in shift 60.0 ps across all trees (miss) | run R06, own check |
-| core_clk insertion delay | <= 380 ps | 365.2 ps at SS | run R06, own check |
-| tx_clk against core_clk at the crossing registers | <= 60 ps | 23.5 ps at SS | run R06, own check |
-| Hold buffers | < 7% of cell area | 5.44% | run R06, own check |
+| Clock skew per domain, every corner and mode | <= 60 ps | core_clk 57.0 ps at SS; tx 6.3 ps; scan_clk in shift 57.0 ps across all trees | run R07, make check-clocks |
+| core_clk insertion delay | <= 380 ps | 357.8 ps at SS | run R07, make check-clocks |
+| tx_clk against core_clk at the crossing registers | <= 60 ps | 29.0 ps at SS | run R07, make check-clocks |
+| Hold buffers | < 7% of cell area | 3.59% | run R07, make check-hold |
 | Idle power, armed against accumulating | <= 15% | 8.1% (3.28 of 40.55 mW, TT, extracted) | run R06, own check |
-| SLVT share | <= 25% of cells | 17.27% | run R06, own check |
+| SLVT share | <= 25% of cells | 17.31% | run R07, make check-slvt |
 | Static IR drop | <= 3% per rail | 2.08% VDD (14.5 mV), 2.17% VSS (15.2 mV) | run R06, sign-off |
 | Throughput | ceil(324 / LANES) cycles per sample | 65 at LANES = 5 | bench, test=workload |
 | Size | about 82,000 cells | 81,946 synthesized | run R05, sign-off |
@@ -101,28 +104,22 @@ and roles are listed in `tools/README.rst`.
 
 ## Known weaknesses
 
-- In shift mode scan_clk reaches the tx_clk tree's registers from 326.0 ps
-  and the core_clk tree's up to 386.0 ps at SS, 60.0 ps apart against 60.
-  Each tree alone is within 56.5 ps, and the chains cross trees through
-  lockup latches. R05's tree spanned 45.0 ps.
-- R06 was not taken through a whole sign-off run: the bench, coverage and
-  mutant checks stand from R05, whose RTL is the same, and gatesim and rtl
-  were not run on the R06 netlist.
-- The mutant check catches 24 of 30 mutants over all modules against a bar
-  of 26 (control logic 16 of 20 against 14). The survivors are equivalent,
-  reach no port or change only power, and each is listed with its reason in
-  `tests/bench/README.rst`, section 5.
-- The basis generator is simulated without mutants, because the mutant
-  netlist writes its indexed part-select stores as selects with a negative
-  base, which the bench simulator reads as zero.
-- The ten bench runs take 27.5 s alone; on a loaded machine they took 51 s,
-  over the 40 s that sign-off asks for, though the check passed.
-- The global router leaves 18 gcell edges over its reserve, all with free
-  tracks, after the reserve was cut to 20% on M2 and 10% on M4 and M6
-  (357 edges at the platform's 25%). Detailed routing is clean.
-- The hold repair after routing inserts about 2,300 hold buffers for 55 to
-  100 endpoints, most of them into the REF macros. The hold-buffer share is
-  5.44%.
+- core_clk skew is 57.0 ps at SS on R07 against 60, set by the term file
+  registers behind one unit clock gate (356 to 358 ps) and the solver's pair
+  adder registers (300.8 ps). scan_clk in shift mode now equals it, since
+  every other tree lies inside the core tree.
+- R07 was not taken through a whole sign-off run. drc, lvs, IR, power,
+  gatesim, rtl, equiv and the idle-power check were last run on R05 and R06.
+- The mutant check catches 24 of 30 mutants against a bar of 26 (control
+  logic 16 of 20 against 14), with the basis generator now in the draw.
+  Four survivors are claimed equivalent without a proof yet.
+- The eleven bench runs took 59 s in sign-off's bench check on a loaded
+  machine, over the 40 s that sign-off asks for, though the check passed.
+- The global router leaves 7 gcell edges over its reserve on R07, all with
+  free tracks, at a reserve of 20% on M2 and 10% on M4 and M6. Detailed
+  routing is clean.
+- The specification does not yet say how shift mode is left, and the
+  reference model has no stale flags (design review, D4 and D5).
 - The multicycle paths of the two tx/core hand-overs rest on assertions in
   the capture and control unit tests, not on a proof.
 - The idle-power figure is at TT, as sign-off's power check; it was not
