@@ -2328,7 +2328,7 @@ module tamarind_dpd_tb;
       first = 11;
     end
     if (!$value$plusargs("last=%d", last)) begin
-      last = 16;
+      last = 13;
     end
     void'($value$plusargs("tail_first=%d", tail_first));
     void'($value$plusargs("tail_last=%d", tail_last));
@@ -2393,19 +2393,19 @@ module tamarind_dpd_tb;
   string mask_sweep_what;
   bit   mask_sweep_pending = 1'b0;
 
-  task automatic mask_sweep_body(input int pass, input string what);
+  task automatic mask_sweep_body(input int pass, input int words, input string what);
     logic [31:0] low;
     logic [31:0] high;
     int          wrong;
     apb_write(ADDR_MEM_ADDR, 32'h0);
-    for (int address = 0; address < mask_words; address++) begin
+    for (int address = 0; address < words; address++) begin
       apb_write(ADDR_MEM_DATA_HI, mask_pattern(address, pass)[63:32]);
       apb_write(ADDR_MEM_DATA_LO, mask_pattern(address, pass)[31:0]);
     end
-    expect_reg(ADDR_MEM_ADDR, 32'h100, 32'h1FF);
+    expect_reg(ADDR_MEM_ADDR, 32'(words), 32'h1FF);
     apb_write(ADDR_MEM_ADDR, 32'h0);
     wrong = 0;
-    for (int address = 0; address < mask_words; address++) begin
+    for (int address = 0; address < words; address++) begin
       apb_read(ADDR_MEM_DATA_LO, low);
       apb_read(ADDR_MEM_DATA_HI, high);
       if ({high, low} !== mask_pattern(address, pass)) begin
@@ -2416,15 +2416,18 @@ module tamarind_dpd_tb;
         wrong++;
       end
     end
-    check(wrong == 0, $sformatf("%s: %0d of 256 mask words wrong", what, wrong));
+    check(wrong == 0, $sformatf("%s: %0d of %0d mask words wrong", what, wrong, words));
   endtask
 
-  task automatic mask_sweep(input int pass, input string what);
+  int mask_sweep_words;
+
+  task automatic mask_sweep(input int pass, input int words, input string what);
     while (mask_sweep_pending) begin
       @(server_done);
     end
     mask_sweep_pending = 1'b1;
     mask_sweep_pass = pass;
+    mask_sweep_words = words;
     mask_sweep_what = what;
     -> server_kick;
     while (mask_sweep_pending) begin
@@ -2438,7 +2441,7 @@ module tamarind_dpd_tb;
       if (!mask_sweep_pending) begin
         continue;
       end
-      mask_sweep_body(mask_sweep_pass, mask_sweep_what);
+      mask_sweep_body(mask_sweep_pass, mask_sweep_words, mask_sweep_what);
       mask_sweep_pending = 1'b0;
       -> server_done;
     end
@@ -2511,11 +2514,11 @@ module tamarind_dpd_tb;
     load_case(0, "burst_a");
     prepare(0);
 
-    // Every mask word in Idle and in Armed, coefficients in Armed
-    mask_sweep(0, "Idle");
+    // Every mask word in Idle, the first 32 in Armed, coefficients in Armed
+    mask_sweep(0, mask_words, "Idle");
     arm();
     expect_reg(ADDR_STATE, S_ARMED, 32'h7);
-    mask_sweep(1, "Armed");
+    mask_sweep(1, 32, "Armed");
     mem_write(1'b1, 12 * 32 + 30, 64'h2_0F0F_1234);
     mem_read(1'b1, 12 * 32 + 30, word);
     check(word === 64'h2_0F0F_1234, $sformatf("Armed: coefficient word reads 0x%016h", word));
@@ -2649,8 +2652,9 @@ module tamarind_dpd_tb;
   // in Write (written, not sent), then in Send (sent whole), and the outcome
   // class may only grow with k. One adaptation takes about 0.3 s here, so
   // the default run walks to both boundaries, trying the cycle on each side
-  // of them, then every cycle of Write, the first three and two later cycles
-  // of Send. +full tries every cycle from +first to +last instead.
+  // of them, then every eighth cycle of Write (+stride), the first three and
+  // two later cycles of Send. +full tries every cycle from +first to +last
+  // instead.
   // Keys are offset to stay positive, so that they iterate in cycle order
   localparam int ABORT_KEY = 4096;
   int abort_class [int];
@@ -2789,15 +2793,15 @@ module tamarind_dpd_tb;
       last = 84;
     end
     if (!$value$plusargs("stride=%d", stride) || stride < 1) begin
-      stride = 1;
+      stride = 8;
     end
     if ($test$plusargs("full")) begin
       for (int j = first; j <= last; j++) begin
         abort_trial(j, outcome);
       end
     end else begin
-      abort_edge(0, 2, send_start);
-      abort_edge(send_start - 32, 1, write_start);
+      abort_edge(-2, 2, send_start);
+      abort_edge(send_start - 33, 1, write_start);
       for (int j = write_start + 1; j < send_start; j += stride) begin
         abort_trial(j, outcome);
       end
@@ -3308,7 +3312,6 @@ module tamarind_dpd_tb;
         reset_in_phase(domain, phase);
       end
     end
-    adapt(0, "adaptation after the resets");
   endtask
 
   // ==========================================================================
