@@ -76,7 +76,15 @@ which is not the margin that the next layout change needs. A trim of the
 register leaves on the routed tree, like that of the macro clock buffers, is
 the next step and was not run.
 
-Not run on R07: the whole sign-off, drc, lvs, IR, power, gatesim, idle power
-and the equivalence proof. Run R07 checked placement, macros, grid, routing
-and slack of sign-off, the floorplan, clock tree, hold-buffer, SLVT and scan
-shift checks.
+The equivalence proof (make equivalence) shows the R07 netlist equal to the
+RTL in functional mode:
+
+.. code-block:: text
+
+   [eqcheck] Verdict: EQUIVALENT (exit 0) ... boxes, compared at their pins alone: 17
+
+Sign-off's placement and grid checks pass on R07 (4 of 4 and 7 of 7 items).
+Its routing, macros and slack checks were still running when this record was
+written. Not run on R07: the rest of sign-off (drc, lvs, IR, power, gatesim,
+rtl among them) and the idle-power check. Run on R07: the floorplan, clock
+tree, hold-buffer, SLVT and scan shift checks, all passing.
