@@ -2828,6 +2828,123 @@ module tamarind_dpd_tb;
                    abort_class.num(), count[0], count[1], count[2]));
     check(count[0] > 0 && count[1] > 0 && count[2] > 0,
           "ABORT trials do not cover Solve, Write and Send");
+    test_abort_check();
+  endtask
+
+  // ==========================================================================
+  // ABORT against a breakdown in CHECK
+  // ==========================================================================
+  // Case breakdown (negative diagonal load) ends its first iteration in
+  // CHECK with a breakdown. An ABORT whose sol_abort rises in CHECK must end
+  // the adaptation without error, and one a cycle later gives ERROR[5].
+  // No port shows the CHECK cycle, so the trials are placed in core cycles
+  // from the first core edge after the orx edge that ends the observation
+  // burst, with the APB setup in the middle of a core cycle, which makes
+  // both synchronizers decide alike in every trial. check_last_abort is the
+  // last such cycle that aborts in the design. +check_search finds it again
+  // by bisection after a change to the solve or the capture latency.
+  int check_last_abort = 67516;
+
+  function automatic realtime check_anchor_ns();
+    longint orx_edge_ps;
+    longint rise;
+    orx_edge_ps = longint'($rtoi((obs_last_ns - SKEW) * 1000.0 + 0.5));
+    rise = (orx_edge_ps - core_half_ps) / (2 * core_half_ps) + 1;
+    return (2 * rise + 1) * core_half_ps / 1000.0;
+  endfunction
+
+  int abort_check_k;
+  int abort_check_outcome;
+  bit abort_check_pending = 1'b0;
+
+  task automatic abort_check_trial_body(input int k);
+    int          sends;
+    int          target;
+    logic [31:0] status;
+    logic [31:0] error;
+    realtime     abort_time;
+    string       what;
+    what   = $sformatf("ABORT %0d cycles after the breakdown capture", k);
+    target = target_of(1);
+    clear_status();
+    sends = mon_sends;
+    arm_and_burst(1);
+    abort_time = check_anchor_ns() + (k + 0.5) * core_period;
+    apb_write_at(abort_time, ADDR_CTRL, CTRL_ABORT);
+    wait_idle(adaptation_ns(), 500.0, what);
+    apb_read(ADDR_STATUS, status);
+    apb_read(ADDR_ERROR, error);
+    if (error[8:0] === 9'h020) begin
+      abort_check_outcome = 1;
+    end else begin
+      abort_check_outcome = 0;
+      check(error[8:0] === 9'd0, $sformatf("%s: ERROR 0x%08h", what, error));
+    end
+    check(status[2:1] === 2'd0, $sformatf("%s: STATUS 0x%08h", what, status));
+    check(mon_sends == sends, {what, ": a set was sent"});
+    check_set(target, what);
+    clear_status();
+    note($sformatf("%s: %s", what, abort_check_outcome ? "breakdown" : "aborted"));
+  endtask
+
+  task automatic abort_check_trial(input int k, output int outcome);
+    while (abort_check_pending) begin
+      @(server_done);
+    end
+    abort_check_pending = 1'b1;
+    abort_check_k = k;
+    -> server_kick;
+    while (abort_check_pending) begin
+      @(server_done);
+    end
+    outcome = abort_check_outcome;
+  endtask
+
+  initial begin : abort_check_server
+    forever begin
+      @(server_kick);
+      if (!abort_check_pending) begin
+        continue;
+      end
+      abort_check_trial_body(abort_check_k);
+      abort_check_pending = 1'b0;
+      -> server_done;
+    end
+  end
+
+  task automatic test_abort_check();
+    int outcome;
+    int low;
+    int high;
+    int middle;
+    load_case(1, "breakdown");
+    prepare(1);
+    write_sentinel(target_of(1));
+
+    // Bisection between an ABORT in Accumulate and one after the adaptation
+    if ($test$plusargs("check_search")) begin
+      low  = 0;
+      high = 100000;
+      while (high - low > 1) begin
+        middle = (low + high) / 2;
+        abort_check_trial(middle, outcome);
+        if (outcome == 0) begin
+          low = middle;
+        end else begin
+          high = middle;
+        end
+      end
+      note($sformatf("last ABORT cycle before the breakdown: %0d", low));
+      return;
+    end
+
+    for (int k = check_last_abort - 1; k <= check_last_abort + 1; k++) begin
+      abort_check_trial(k, outcome);
+      check(outcome == (k > check_last_abort ? 1 : 0),
+            $sformatf("ABORT %0d cycles after the breakdown capture: %s, expected %s", k,
+                      outcome ? "breakdown" : "aborted",
+                      k > check_last_abort ? "breakdown" : "aborted"));
+    end
   endtask
 
   // ==========================================================================
