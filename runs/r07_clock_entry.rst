@@ -83,8 +83,15 @@ RTL in functional mode:
 
    [eqcheck] Verdict: EQUIVALENT (exit 0) ... boxes, compared at their pins alone: 17
 
-Sign-off's placement and grid checks pass on R07 (4 of 4 and 7 of 7 items).
-Its routing, macros and slack checks were still running when this record was
-written. Not run on R07: the rest of sign-off (drc, lvs, IR, power, gatesim,
+Sign-off's placement, macros, grid, routing and slack checks pass on R07
+(``signoff run --only placement,macros,grid,routing,slack -j 2``):
+
+.. code-block:: text
+
+   figures: die_area_um2=34923 core_area_um2=33295 cell_area_um2=14623 wire_length_um=6.7615e+05
+            period_ns=0.67817 setup_slack_ns=0.013124 hold_slack_ns=0.005493
+
+Hold at sign-off fell from +9.8 ps (R06) to +5.5 ps, because ends that met the
+flow's margin are no longer padded. Setup is +13.1 ps (R06 +15.4). Not run on R07: the rest of sign-off (drc, lvs, IR, power, gatesim,
 rtl among them) and the idle-power check. Run on R07: the floorplan, clock
 tree, hold-buffer, SLVT and scan shift checks, all passing.

@@ -21,7 +21,7 @@ R02    2026-12-23  5         93,921  placement    +15.0       0          +29.7  
 R04    2026-12-24  5         96,358  routed       +16.4       0          +5.5      113       0            67% of 33,102 core
 R05    2026-12-24  5         99,074  sign-off     +12.4       0          +9.7      16        0, deck 319  66.9% of 33,295 core
 R06    2026-12-24  5         100,096 sign-off     +15.4       0          +9.8      18        0, deck 0    67.1% of 33,295 core
-R07    2026-12-24  5         81,727  routed       see record  -          -         7         0            66% of 33,295 core
+R07    2026-12-24  5         81,727  routed       +13.1       0          +5.5      7         0            66% of 33,295 core
 =====  ==========  ========  ======  ===========  ==========  =========  ========  ========  ===========  ====================
 
 The function checks of sign-off are recorded in R03 (r03_function_checks.rst).

@@ -39,8 +39,8 @@ and the run that gave it.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup at SS, 5% OCV, both modes | slack >= 0 | +15.4 ps in func at SS; shift +4.50 ns | run R06, sign-off |
-| Hold at SS, TT, FF, both modes | slack >= 0 | +9.8 ps worst (func and shift, FF) | run R06, sign-off |
+| Setup at SS, 5% OCV, both modes | slack >= 0 | +13.1 ps worst | run R07, sign-off slack |
+| Hold at SS, TT, FF, both modes | slack >= 0 | +5.5 ps worst | run R07, sign-off slack |
 | Clock skew per domain, every corner and mode | <= 60 ps | core_clk 57.0 ps at SS; tx 6.3 ps; scan_clk in shift 57.0 ps across all trees | run R07, make check-clocks |
 | core_clk insertion delay | <= 380 ps | 357.8 ps at SS | run R07, make check-clocks |
 | tx_clk against core_clk at the crossing registers | <= 60 ps | 29.0 ps at SS | run R07, make check-clocks |
