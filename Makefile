@@ -298,3 +298,20 @@ clean:
 # ------------------------------------------------------------------------------
 
 include $(filter-out tools/tools.mk,$(sort $(wildcard tools/*.mk)))
+
+# ------------------------------------------------------------------------------
+# Read-back of the hand-off views
+# ------------------------------------------------------------------------------
+# The views are read as the chip team would read them: the abstract and each
+# corner's model in an integration top, the GDS against the abstract, and
+# each mode's constraints with the parasitics on the netlist. The damaged
+# copies must each fail it.
+
+VIEWS_READBACK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_CPUS=$(VIEWS_CPUS) VIEWS_THREADS=$(VIEWS_THREADS)
+
+.PHONY: views-readback views-readback-damaged
+views-readback: views
+	$(VIEWS_READBACK_ENV) checks/views_readback.sh $(VIEWS_DIR) build/views_readback
+
+views-readback-damaged: views
+	$(VIEWS_READBACK_ENV) tests/cases/views/damage_views.sh $(VIEWS_DIR) build/views_damaged

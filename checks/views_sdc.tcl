@@ -1,0 +1,98 @@
+# ------------------------------------------------------------------------------
+# views_sdc.tcl : mode constraints and parasitics on the hand-off netlist
+# ------------------------------------------------------------------------------
+# One mode and corner per session. Inputs come from the environment:
+# VIEWS_DIR, VIEWS_MODE (func or shift) and VIEWS_CORNER (SS, TT or FF). An
+# object that the SDC or the SPEF names and the netlist lacks is only a
+# warning of the timer, so the caller fails the session on any warning
+# printed after the line "views: netlist".
+
+source [file join [file dirname [info script]] views_common.tcl]
+
+set views_dir [views_env VIEWS_DIR]
+set mode      [views_env VIEWS_MODE]
+set corner    [views_env VIEWS_CORNER]
+set design    tamarind_dpd
+if {$mode ni {func shift}} {
+    views_stop "VIEWS_MODE must be func or shift, not $mode"
+}
+if {$corner ni {SS TT FF}} {
+    views_stop "VIEWS_CORNER must be SS, TT or FF, not $corner"
+}
+
+read_platform_lefs
+read_platform_libs $corner
+
+puts "views: netlist"
+read_verilog [views_file $views_dir/$design.v]
+link_design $design
+
+puts "views: constraints"
+read_sdc [views_file $views_dir/${design}_$mode.sdc]
+
+puts "views: parasitics"
+read_spef [views_file $views_dir/${design}_$corner.spef]
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+set expected [dict get {func {core_clk orx_clk pclk tx_clk} shift {scan_clk}} $mode]
+set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
+puts "SDC: $mode, clocks $clocks"
+if {$clocks ne $expected} {
+    views_fail "the $mode SDC defines clocks '$clocks', not '$expected'"
+}
+
+# ------------------------------------------------------------------------------
+# Endpoints and slack
+# ------------------------------------------------------------------------------
+
+# In shift mode the timer passes no clock edge through an ICG whose test
+# enable is held high, so every register behind a clock gate is unclocked
+# there, as are the D pins that scan_en deselects. Those endpoints are counted
+# by pin and not judged, and func mode must leave none.
+with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints }
+set endpoints [lrange [split [string trim $unconstrained] "\n"] 1 end]
+set by_pin {}
+foreach endpoint $endpoints {
+    set pin [lindex [split [string trim $endpoint] /] end]
+    regsub {\[\d+\]$} $pin {} pin
+    dict incr by_pin $pin
+}
+set counts [lsort -integer -decreasing -index 1 [lmap {pin count} $by_pin { list $pin $count }]]
+puts "Endpoints: $mode, [llength $endpoints] unconstrained[expr {[llength $endpoints] ? ", by pin: [join [lmap item [lrange $counts 0 7] { join $item { } }] {, }]" : ""}]"
+if {$mode eq "func" && [llength $endpoints]} {
+    views_fail "the func SDC leaves [llength $endpoints] endpoints unconstrained"
+}
+
+foreach delay {max min} {
+    set ends [find_timing_paths -path_delay $delay -sort_by_slack]
+    if {[llength $ends] == 0} {
+        views_fail "no $delay path is timed in $mode"
+        continue
+    }
+    puts [format "Timing: %s at %s, worst %s slack %s ps" $mode $corner \
+              [dict get {max setup min hold} $delay] [sta::format_time [[lindex $ends 0] slack] 2]]
+}
+
+# Slack between tx_clk and core_clk, which bounds the skew that the chip may
+# leave between the two clock pins.
+if {$mode eq "func"} {
+    foreach {from to} {tx_clk core_clk core_clk tx_clk} {
+        set slacks {}
+        foreach delay {max min} {
+            set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay -sort_by_slack]
+            if {[llength $ends] == 0} {
+                views_fail "no $delay path from $from to $to"
+                continue
+            }
+            lappend slacks [sta::format_time [[lindex $ends 0] slack] 2]
+        }
+        puts "Crossing: $from to $to at $corner, setup and hold slack [join $slacks { and }] ps"
+    }
+}
+
+report_checks -path_delay max -format end -group_path_count 1
+
+views_finish "$mode constraints at $corner"

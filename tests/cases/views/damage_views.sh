@@ -1,0 +1,117 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------------------------
+# damage_views.sh : damaged copies of the views, each must fail the read-back
+# ------------------------------------------------------------------------------
+# Usage: tests/cases/views/damage_views.sh VIEWS_DIR OUT_DIR
+# Each case links the good views, replaces one of them with a damaged copy and
+# runs the read-back steps that read it. A case passes when the read-back
+# fails. Large damaged copies are deleted after their case.
+set -u
+
+views_dir=$(cd "${1:?views folder}" && pwd)
+out_dir=${2:?output folder}
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+design=tamarind_dpd
+python=${PYTHON_EXE:-python3}
+
+caught=0
+missed=0
+
+# Prepares OUT_DIR/CASE with links to every good view.
+prepare() {
+    local case_dir=$out_dir/$1
+    rm -rf "$case_dir"
+    mkdir -p "$case_dir/views"
+    for view in "$views_dir"/$design*; do
+        ln -s "$view" "$case_dir/views/$(basename "$view")"
+    done
+    echo "$case_dir/views"
+}
+
+# Runs the read-back on a damaged copy. It must fail, and for the reason
+# that the case names, so that a failure of another kind is no catch.
+expect_failure() {
+    local name=$1 steps=$2 reason=$3 case_dir=$out_dir/$1
+    if VIEWS_SDC_RUNS=${VIEWS_SDC_RUNS:-func:SS} \
+       "$root/checks/views_readback.sh" "$case_dir/views" "$case_dir/logs" $steps > "$case_dir/readback.log" 2>&1; then
+        echo "damaged $name: MISSED, the read-back passed ($case_dir/readback.log)"
+        missed=$((missed + 1))
+    elif ! grep -q -E "$reason" "$case_dir/readback.log"; then
+        echo "damaged $name: MISSED, the read-back failed without '$reason' ($case_dir/readback.log)"
+        missed=$((missed + 1))
+    else
+        echo "damaged $name: caught"
+        grep -E "$reason" "$case_dir/readback.log" | head -1 | sed 's/^/    /'
+        caught=$((caught + 1))
+    fi
+    find "$case_dir/views" -type f -size +1M -delete
+}
+
+# Replaces a linked view with an edited copy and checks that the edit took.
+damage() {
+    local dir=$1 view=$2 expression=$3
+    sed -e "$expression" "$views_dir/$view" > "$dir/$view.new"
+    rm -f "$dir/$view"
+    mv "$dir/$view.new" "$dir/$view"
+    if cmp -s "$dir/$view" "$views_dir/$view"; then
+        echo "damage_views.sh: the edit '$expression' left $view unchanged" >&2
+        exit 2
+    fi
+}
+
+# ------------------------------------------------------------------------------
+# Cases
+# ------------------------------------------------------------------------------
+
+# LEF pin removed
+dir=$(prepare lef_pin_removed)
+damage "$dir" $design.lef '/^  PIN ref_valid$/,/^  END ref_valid$/d'
+expect_failure lef_pin_removed "model gds" "LEF has no pin ref_valid"
+
+# LEF outline one track too wide
+dir=$(prepare lef_size)
+damage "$dir" $design.lef 's/^  SIZE 227.718 BY/  SIZE 227.772 BY/'
+expect_failure lef_size "gds" "right edge lies at 227.7180 um, the LEF outline at 227.7720"
+
+# Liberty clock-to-output arcs of coef_wr removed
+dir=$(prepare lib_arc_removed)
+damage "$dir" ${design}_SS.lib '/^    pin("coef_wr") {$/,/^    }$/{/^      timing() {$/,/^      }$/d}'
+expect_failure lib_arc_removed "model" "output coef_wr has no clock-to-output arc"
+
+# Liberty at FF without its estimate note
+dir=$(prepare lib_no_estimate)
+damage "$dir" ${design}_FF.lib 's/^  comment : "Estimate: /  comment : "/'
+expect_failure lib_no_estimate "headers" "FF.lib does not say that it is an estimate"
+
+# Netlist port removed
+dir=$(prepare netlist_port_removed)
+damage "$dir" $design.v '0,/^ input ref_valid;$/{/^ input ref_valid;$/d}'
+expect_failure netlist_port_removed "model" "LEF pin ref_valid is no port of the netlist"
+
+# SDC naming a register that the netlist lacks
+dir=$(prepare sdc_unmatched)
+damage "$dir" ${design}_func.sdc '0,/u_coef_out\.hand_data\[0\]/s/u_coef_out\.hand_data\[0\]/u_coef_out.hand_date[0]/'
+expect_failure sdc_unmatched "sdc" "instance .u_coef_out.hand_date.0.* not found"
+
+# SPEF naming a net that the netlist lacks
+dir=$(prepare spef_unmatched)
+damage "$dir" ${design}_SS.spef 's/^\*1 _000001_$/*1 _000001_lost/'
+expect_failure spef_unmatched "sdc" "_000001_lost"
+
+# GDS with an empty cell under the top
+dir=$(prepare gds_empty_cell)
+rm -f "$dir/$design.gds"
+"$python" - "$views_dir/$design.gds" "$dir/$design.gds" <<'PYTHON'
+import sys
+import klayout.db as db
+layout = db.Layout()
+layout.read(sys.argv[1])
+stray = layout.create_cell("stray_cell")
+layout.cell("tamarind_dpd").insert(db.CellInstArray(stray.cell_index(), db.Trans()))
+layout.write(sys.argv[2])
+PYTHON
+[ -s "$dir/$design.gds" ] || { echo "damage_views.sh: no damaged GDS" >&2; exit 2; }
+expect_failure gds_empty_cell "gds" "cell stray_cell is empty"
+
+echo "damaged views: $caught caught, $missed missed"
+[ "$missed" -eq 0 ]
