@@ -36,6 +36,7 @@ views_libs = $(foreach vt,LVT SLVT, \
 VIEWS_FILES := $(VIEWS_DIR)/$(DESIGN).gds \
                $(VIEWS_DIR)/$(DESIGN).lef \
                $(VIEWS_DIR)/$(DESIGN).v \
+               $(VIEWS_DIR)/$(DESIGN)_scan_chains.json \
                $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
                $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
 
@@ -53,6 +54,10 @@ $(VIEWS_MARKER):
 	touch $@
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(RESULTS_DIR)/$(VIEWS_STAGE).gds $(VIEWS_MARKER)
+	cp $< $@
+
+# Chain order, as stitched, for the tester
+$(VIEWS_DIR)/$(DESIGN)_scan_chains.json: $(RESULTS_DIR)/scan_chains.json $(VIEWS_MARKER)
 	cp $< $@
 
 $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: $(VIEWS_ODB) tools/views_block.tcl $(VIEWS_MARKER)
