@@ -3,14 +3,14 @@
 # views_readback.sh : reads the hand-off views back as the chip team would
 # ------------------------------------------------------------------------------
 # Usage: checks/views_readback.sh VIEWS_DIR OUT_DIR [STEP ...]
-# Steps: files headers model gds sdc (all by default). VIEWS_SDC_RUNS lists
+# Steps: files headers model gds scan sdc (all by default). VIEWS_SDC_RUNS lists
 # the mode:corner sessions of the sdc step. Exits 1 when any step fails.
 set -u
 
 views_dir=${1:?views folder}
 out_dir=${2:?log folder}
 shift 2
-steps=${*:-files headers model gds sdc}
+steps=${*:-files headers model gds scan sdc}
 
 design=tamarind_dpd
 platform_dir=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
@@ -65,7 +65,7 @@ if [[ " $steps " == *" files "* ]]; then
     log=$out_dir/files.log
     status=0
     : > "$log"
-    for view in $design.gds $design.lef $design.v \
+    for view in $design.gds $design.lef $design.v ${design}_scan_chains.json \
                 ${design}_SS.lib ${design}_TT.lib ${design}_FF.lib \
                 ${design}_SS.spef ${design}_TT.spef ${design}_FF.spef \
                 ${design}_func.sdc ${design}_shift.sdc; do
@@ -127,6 +127,19 @@ if [[ " $steps " == *" gds "* ]]; then
     status=$?
     grep '^GDS:' "$log"
     report gds "$status" "$log"
+fi
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+if [[ " $steps " == *" scan "* ]]; then
+    log=$out_dir/scan.log
+    taskset -c "$cpus" python3 "$checks_dir/views_scan.py" --chains "$views_dir/${design}_scan_chains.json" \
+        --netlist "$views_dir/$design.v" > "$log" 2>&1
+    status=$?
+    grep '^Scan:' "$log"
+    report scan "$status" "$log"
 fi
 
 # ------------------------------------------------------------------------------

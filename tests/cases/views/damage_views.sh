@@ -88,6 +88,11 @@ dir=$(prepare netlist_port_removed)
 damage "$dir" $design.v '0,/^ input ref_valid;$/{/^ input ref_valid;$/d}'
 expect_failure netlist_port_removed "model" "LEF pin ref_valid is no port of the netlist"
 
+# Scan chain naming a flop that the netlist lacks
+dir=$(prepare scan_flop_renamed)
+damage "$dir" ${design}_scan_chains.json '0,/s3_product/s/s3_product/s3_produkt/'
+expect_failure scan_flop_renamed "scan" "s3_produkt.* is not in the netlist"
+
 # SDC naming a register that the netlist lacks
 dir=$(prepare sdc_unmatched)
 damage "$dir" ${design}_func.sdc '0,/u_coef_out\.hand_data\[0\]/s/u_coef_out\.hand_data\[0\]/u_coef_out.hand_date[0]/'
