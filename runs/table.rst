@@ -11,20 +11,21 @@ the adjusted capacity. Slacks are at SS with 5% OCV
 and the specification's uncertainty unless the record says otherwise. A dash
 means that the stage did not produce the figure.
 
-=====  ==========  ========  ======  ===========  ==========  =========  ========  ========  ===========  ====================
-Run    Date        LANES     Cells   Stage        WNS (ps)    TNS (ns)   Hold      Overflow  DRC          Area (um2)
-=====  ==========  ========  ======  ===========  ==========  =========  ========  ========  ===========  ====================
-R01a   2026-12-23  8         96,054  synthesis    -178 (est)  -31.0      -         -         -            22,017 with macros
-R01b   2026-12-23  6         86,487  synthesis    -           -          -         -         -            20,132 with macros
-R01c   2026-12-23  5         81,649  synthesis    -144 (est)  -          -         -         -            19,134 with macros
-R02    2026-12-23  5         93,921  placement    +15.0       0          +29.7     -         -            63.4% of 33,102 core
-R04    2026-12-24  5         96,358  routed       +16.4       0          +5.5      113       0            67% of 33,102 core
-R05    2026-12-24  5         99,074  sign-off     +12.4       0          +9.7      16        0, deck 319  66.9% of 33,295 core
-R06    2026-12-24  5         100,096 sign-off     +15.4       0          +9.8      18        0, deck 0    67.1% of 33,295 core
-=====  ==========  ========  ======  ===========  ==========  =========  ========  ========  ===========  ====================
+=====  ==========  ========  =======  ===========  ==========  =========  ========  ========  ===========  ====================
+Run    Date        LANES     Cells    Stage        WNS (ps)    TNS (ns)   Hold      Overflow  DRC          Area (um2)
+=====  ==========  ========  =======  ===========  ==========  =========  ========  ========  ===========  ====================
+R01a   2026-12-23  8         96,054   synthesis    -178 (est)  -31.0      -         -         -            22,017 with macros
+R01b   2026-12-23  6         86,487   synthesis    -           -          -         -         -            20,132 with macros
+R01c   2026-12-23  5         81,649   synthesis    -144 (est)  -          -         -         -            19,134 with macros
+R02    2026-12-23  5         93,921   placement    +15.0       0          +29.7     -         -            63.4% of 33,102 core
+R04    2026-12-24  5         96,358   routed       +16.4       0          +5.5      113       0            67% of 33,102 core
+R05    2026-12-24  5         99,074   sign-off     +12.4       0          +9.7      16        0, deck 319  66.9% of 33,295 core
+R06    2026-12-24  5         100,096  sign-off     +15.4       0          +9.8      18        0, deck 0    67.1% of 33,295 core
+=====  ==========  ========  =======  ===========  ==========  =========  ========  ========  ===========  ====================
 
 The function checks of sign-off are recorded in R03 (r03_function_checks.rst).
 
 Records: R01 (r01_first_synthesis.rst), R02 (r02_trial_placement.rst), R04
-(r04_routed.rst), R05 (r05_signoff.rst), R06 (r06_grid_stacks.rst). The main figures of the last whole
+(r04_routed.rst), R05 (r05_signoff.rst), R06 (r06_grid_stacks.rst), and R07
+(r07_views.rst) for the hand-off views of R06, which ran no flow. The main figures of the last whole
 sign-off run are in signoff.csv, written by sign-off itself.

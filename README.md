@@ -69,7 +69,7 @@ final netlist equal to the RTL.
 | `tools/` | synthesis, place-and-route, simulator and equivalence set-up, see `tools/README.rst` |
 | `checks/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review |
+| `doc/` | specification (`plan.rst`), interface (`interface.rst`), integration notes (`integration.rst`), design review |
 | `runs/` | run table (`table.rst`), run records and `signoff.csv` |
 
 ## Test
@@ -89,8 +89,10 @@ the equivalence proof of the final netlist. A miss listed in
 the whole `signoff` and then the project's own checks (clock trees, clock
 slew, hold buffers, SLVT share, scan shift, reset X-check, idle power).
 `make views` writes the hand-off views (GDS, LEF, Liberty and SPEF for SS,
-TT and FF, the scan-inserted netlist and the SDC of both modes) into
-`build/views`.
+TT and FF, the scan-inserted netlist, the scan chain order and the SDC of
+both modes) into `build/views`, and `make views-readback` reads them back as
+the chip team would (run R07). The Tamarind-DPD integration notes describe
+the views, clocks, resets, power and scan for the chip team.
 
 ## Tools needed
 
