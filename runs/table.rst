@@ -27,5 +27,6 @@ R07    2026-12-24  5         81,727  routed       +13.1       0          +5.5   
 The function checks of sign-off are recorded in R03 (r03_function_checks.rst).
 
 Records: R01 (r01_first_synthesis.rst), R02 (r02_trial_placement.rst), R04
-(r04_routed.rst), R05 (r05_signoff.rst), R06 (r06_grid_stacks.rst), R07 (r07_clock_entry.rst). The main figures of the last whole
+(r04_routed.rst), R05 (r05_signoff.rst), R06 (r06_grid_stacks.rst), R07 (r07_clock_entry.rst), and R08
+(r08_views.rst) for the hand-off views of R06, which ran no flow. The main figures of the last whole
 sign-off run are in signoff.csv, written by sign-off itself.
