@@ -2834,8 +2834,8 @@ module tamarind_dpd_tb;
   // ==========================================================================
   // ABORT against a breakdown in CHECK
   // ==========================================================================
-  // Case breakdown (negative diagonal load) ends its first iteration in
-  // CHECK with a breakdown. An ABORT whose sol_abort rises in CHECK must end
+  // Case breakdown (negative diagonal load) ends its solve in CHECK with a
+  // breakdown. An ABORT whose sol_abort rises in CHECK must end
   // the adaptation without error, and one a cycle later gives ERROR[5].
   // No port shows the CHECK cycle, so the trials are placed in core cycles
   // from the first core edge after the orx edge that ends the observation
