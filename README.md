@@ -112,7 +112,7 @@ and roles are listed in `tools/README.rst`.
   every other tree lies inside the core tree.
 - R07 was not taken through a whole sign-off run. drc, lvs, IR, power,
   gatesim, rtl, equiv and the idle-power check were last run on R05 and R06.
-- The mutant check catches 24 of 30 mutants against a bar of 26 (control
+- The mutant check catches 25 of 30 mutants against a bar of 26 (control
   logic 16 of 20 against 14), with the basis generator now in the draw.
   Four survivors are claimed equivalent without a proof yet.
 - The eleven bench runs took 59 s in sign-off's bench check on a loaded
