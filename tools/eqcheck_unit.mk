@@ -20,3 +20,16 @@ eqcheck-basis: rtl/tdpd_basis.v rtl/tdpd_fe_mul_wide.v tools/eqcheck_unit.sh
 	tools/eqcheck_unit.sh -t tdpd_basis -c clk -o $(BASIS_UNIT_DIR) \
 	    -g "$(abspath $(BASIS_UNIT_DIR))/text/tdpd_basis_golden.v $(abspath rtl/tdpd_fe_mul_wide.v)" \
 	    -k "$(abspath rtl/tdpd_basis.v) $(abspath rtl/tdpd_fe_mul_wide.v)"
+
+# ------------------------------------------------------------------------------
+# Mutant survivors
+# ------------------------------------------------------------------------------
+# MUTANT_PROOFS names some of the proofs in tools/mutant_proofs.py, else all run.
+
+MUTANT_PROOFS ?=
+
+.PHONY: equivalence-basis mutant-proofs
+equivalence-basis: eqcheck-basis
+
+mutant-proofs:
+	python3 tools/mutant_proofs.py $(MUTANT_PROOFS)

@@ -1,0 +1,393 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# mutant_proofs.py : equivalence proofs of mutant survivors
+# ------------------------------------------------------------------------------
+# Usage: tools/mutant_proofs.py [NAME ...]
+#
+# Each proof names the mutant of the sign-off draw (number, place), the module
+# at which it is proved, and the text change that rebuilds it. The change is
+# taken from the mutant netlist, not from the place alone.
+#
+# An eqcheck proof compares the module with its mutant (tools/eqcheck_unit.sh).
+# Where eqcheck gives no verdict, a SymbiYosys proof adds the mutant's state
+# beside the original and asserts that the two agree wherever the design
+# reads it. The mutant differs from the original only in that state, so the
+# assertion holding in every reachable cycle proves the mutant equivalent.
+# A proof passes only on exit 0 (eqcheck) or PASS (SymbiYosys).
+
+import os
+import pathlib
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+OUT = ROOT / "build" / "mutant_proofs"
+CPUS = os.environ.get("PROOF_CPUS", "11,12")
+TIME = int(os.environ.get("PROOF_TIME", "1500"))
+
+SOLVER = ["tdpd_solver.v", "tdpd_solver_cmac.v", "tdpd_solver_rpath.v", "tdpd_fp_add.v",
+          "tdpd_fp_mul.v", "tdpd_fp_div.v", "tdpd_fp_from_int.v", "tdpd_fp_to_fix.v",
+          "tdpd_mem_sp128x64.v", "../sim/fakeram7_128x64.v"]
+FRONT_END = ["tdpd_front_end.v", "tdpd_basis.v", "tdpd_band_filter.v", "tdpd_error.v",
+             "tdpd_fe_cmac.v", "tdpd_fe_mul.v", "tdpd_fe_mul_wide.v", "tdpd_fe_ring.v",
+             "tdpd_mem_sp256x64.v", "../sim/fakeram_256x64.v"]
+
+# ------------------------------------------------------------------------------
+# Mutants
+# ------------------------------------------------------------------------------
+# edits: (file, old text, new text), each old text found exactly once.
+# copies: (file, new file, module, new module), a module copied under a new
+# name, so that a mutant of one instance leaves the others as they are.
+
+PAIR_SIGN = [
+    ("tdpd_fp_add.v", "tdpd_fp_add_pair.v", "tdpd_fp_add", "tdpd_fp_add_pair"),
+]
+PAIR_SIGN_EDITS = [
+    ("tdpd_fp_add_pair.v", "s3_sign   <= s2_sign;", "s3_sign   <= ~s2_sign;"),
+    ("tdpd_solver_cmac.v", "tdpd_fp_add u_pair_re (", "tdpd_fp_add_pair u_pair_re ("),
+]
+
+START_AGE_EDITS = [
+    ("tdpd_apb_bridge.v",
+     """    end else if (start_taken) begin
+      start_pending <= 1'b1;
+      start_age     <= 2'd0;
+    end else if (busy_rise | core_reset_seen | (busy_fall & (start_age == 2'd3))) begin
+      start_pending <= 1'b0;
+    end else if (start_pending && start_age != 2'd3) begin
+      start_age <= start_age + 2'd1;
+    end
+  end
+""",
+     """    end else begin
+      start_age <= start_age_next ^ 2'b01;
+      if (start_taken)
+        start_pending <= 1'b1;
+      else if (busy_rise | core_reset_seen | (busy_fall & (start_age == 2'd3)))
+        start_pending <= 1'b0;
+    end
+  end
+
+  reg [1:0] start_age_next;
+  always @(*) begin
+    start_age_next = start_age;
+    if (start_taken)
+      start_age_next = 2'd0;
+    else if (busy_rise | core_reset_seen | (busy_fall & (start_age == 2'd3)))
+      start_age_next = start_age;
+    else if (start_pending && start_age != 2'd3)
+      start_age_next = start_age + 2'd1;
+  end
+"""),
+]
+
+ERROR_SUM_EDITS = [
+    ("tdpd_error.v",
+     """        if (accumulate) begin
+            sum   <= base + term;
+            older <= sum;
+        end
+""",
+     """    begin
+        sum <= base + term;
+        if (accumulate)
+            older <= sum;
+    end
+"""),
+]
+
+# ------------------------------------------------------------------------------
+# Checks for SymbiYosys
+# ------------------------------------------------------------------------------
+# Each is placed before the last endmodule of its file. checked is low only in
+# the first cycle, which is a reset cycle.
+
+DIV_ROUND_CHECK = """
+  // Mutant 17: round_up with its sticky term stuck at 1
+  // Read only by the ROUND branch (any state but IDLE and DIVIDE).
+  reg checked = 1'b0;
+  always @(posedge clk)
+    checked <= 1'b1;
+
+  always @(*) begin
+    if (!checked)
+      assume (!rst_n);
+    if (checked && (state != IDLE) && (state != DIVIDE))
+      assert (round_up == quotient[0]);
+  end
+"""
+
+ERROR_SUM_CHECK = """
+    // Mutant 107: sum enabled in every step
+    // sum is read by filtered in steps 23 and 24, by scaled in steps 29 and 30,
+    // and by older, which the shadow keeps too.
+    reg                checked = 1'b0;
+    reg  signed [35:0] sum_mutant;
+    reg  signed [35:0] older_mutant;
+    wire signed [35:0] base_mutant = first ? 36'sd0 : older_mutant;
+
+    always @(posedge clk) begin
+        checked    <= 1'b1;
+        sum_mutant <= base_mutant + term;
+        if (accumulate)
+            older_mutant <= sum_mutant;
+    end
+
+    always @(*) begin
+        if (!checked)
+            assume (!rst_n);
+        if (checked && ((step == 6'd23) || (step == 6'd24) || (step == 6'd29) || (step == 6'd30)))
+            assert (sum_mutant == sum);
+    end
+"""
+
+PAIR_SIGN_CHECK = """
+  // Mutant 8: u_pair_re with its second-stage sign inverted
+  // The solver reads sum_re only with sum_valid, and overflow reads the pair
+  // adder's flag only in steps 5, 6 and 10. Closes are assumed never to enter
+  // four or five cycles after another; the solver's spacing is not proved here.
+  reg         checked = 1'b0;
+  reg   [5:1] close_seen;
+  reg  [31:0] low_mutant;
+  reg  [31:0] pair_a_mutant;
+  reg  [31:0] pair_b_mutant;
+  wire [31:0] sum_mutant;
+  wire        pair_overflow_mutant;
+
+  always @(*) begin
+    if (step[1]) begin
+      pair_a_mutant = partial_re[0];
+      pair_b_mutant = partial_re[1];
+    end else if (step[2]) begin
+      pair_a_mutant = partial_re[2];
+      pair_b_mutant = partial_re[3];
+    end else begin
+      pair_a_mutant = low_mutant;
+      pair_b_mutant = sum_mutant;
+    end
+  end
+
+  tdpd_fp_add_pair u_pair_mutant (
+    .clk      (clk),
+    .a        (pair_a_mutant),
+    .b        (pair_b_mutant),
+    .result   (sum_mutant),
+    .overflow (pair_overflow_mutant)
+  );
+
+  always @(posedge clk) begin
+    checked <= 1'b1;
+    if (step[5])
+      low_mutant <= sum_mutant;
+    if (!rst_n)
+      close_seen <= 5'd0;
+    else
+      close_seen <= {close_seen[4:1], in_valid & in_close};
+  end
+
+  always @(*) begin
+    if (!checked)
+      assume (!rst_n);
+    if (in_valid && in_close)
+      assume (!close_seen[4] && !close_seen[5]);
+    if (checked && sum_valid)
+      assert (sum_mutant == sum_re);
+    if (checked && (step[5] || step[6] || step[10]))
+      assert (pair_overflow_mutant == pair_overflow[0]);
+  end
+"""
+
+CMAC_CUTS = ["u_mul_rr", "u_mul_ii", "u_mul_ri", "u_mul_ir", "u_term_re", "u_term_im",
+             "u_acc_re", "u_acc_im", "u_pair_im"]
+
+PROOFS = {
+    # 8, tdpd_fp_add.v:45, s2_sign of u_solver.u_cmac.u_pair_re inverted
+    "m8_solver": dict(top="tdpd_solver", files=SOLVER, copies=PAIR_SIGN, edits=PAIR_SIGN_EDITS,
+                      clocks=["clk"], resets=["rst_n=0"], boxes=["fakeram7_128x64"]),
+    "m8_cmac": dict(top="tdpd_solver_cmac", files=["tdpd_solver_cmac.v", "tdpd_fp_add.v", "tdpd_fp_mul.v"],
+                    copies=PAIR_SIGN, edits=PAIR_SIGN_EDITS, clocks=["clk"], resets=["rst_n=0"]),
+
+    # 8 again, by SymbiYosys at the multiply-accumulate unit. Cut instances
+    # drive free values, which only widens what is checked.
+    "m8_cmac_sby": dict(kind="sby", top="tdpd_solver_cmac",
+                        files=["tdpd_solver_cmac.v", "tdpd_fp_add.v", "tdpd_fp_mul.v"],
+                        copies=PAIR_SIGN, edits=[PAIR_SIGN_EDITS[0]],
+                        checks=[("tdpd_solver_cmac.v", PAIR_SIGN_CHECK)],
+                        cuts=[f"tdpd_solver_cmac/{cell}" for cell in CMAC_CUTS], depth=24),
+
+    # 17, tdpd_fp_div.v:47, sticky term of round_up stuck at 1
+    "m17_div": dict(top="tdpd_fp_div", files=["tdpd_fp_div.v"],
+                    edits=[("tdpd_fp_div.v",
+                            "round_up = quotient[0] & ((remainder != 26'd0) | quotient[1]);",
+                            "round_up = quotient[0] & 1'b1;")],
+                    clocks=["clk"], resets=["rst_n=0"]),
+
+    # 17 again, by SymbiYosys. A divide takes 27 cycles, so depth 36 covers
+    # every path from a fresh start to ROUND.
+    "m17_div_sby": dict(kind="sby", top="tdpd_fp_div", files=["tdpd_fp_div.v"],
+                        checks=[("tdpd_fp_div.v", DIV_ROUND_CHECK)], depth=36),
+
+    # 20, tdpd_apb_bridge.v:186, bit 0 of start_age's next value inverted
+    # outside reset (the $mux of 'if (!prst_n)', pin B)
+    "m20_bridge": dict(top="tdpd_apb_bridge", files=["tdpd_apb_bridge.v", "tdpd_sync_bit.v"],
+                       edits=START_AGE_EDITS, clocks=["pclk"], resets=["prst_n=0"]),
+
+    # 20 again, by simulation of the scenario that the proof's trace points to
+    "m20_witness": dict(kind="witness", top="mutant_start_age_tb", bench="mutant_start_age_tb.sv",
+                        files=["tdpd_apb_bridge.v", "tdpd_sync_bit.v"], edits=START_AGE_EDITS,
+                        rename=("tdpd_apb_bridge.v", "tdpd_apb_bridge", "tdpd_apb_bridge_mutant")),
+
+    # 21, tdpd_basis.v:109, bound of 'step <= 6'd29' read as 31
+    "m21_basis": dict(top="tdpd_basis", files=["tdpd_basis.v", "tdpd_fe_mul_wide.v"],
+                      edits=[("tdpd_basis.v", "(step <= 6'd29)", "(step <= 6'd31)")],
+                      clocks=["clk"]),
+
+    # 107, tdpd_error.v:118, enable of sum stuck at 1 (older keeps its own)
+    "m107_front_end": dict(top="tdpd_front_end", files=FRONT_END, edits=ERROR_SUM_EDITS,
+                           clocks=["clk"], resets=["rst_n=0"], boxes=["fakeram_256x64"]),
+    # 107 again, by SymbiYosys at the front end, whose sequencer drives step.
+    "m107_front_end_sby": dict(kind="sby", top="tdpd_front_end", files=FRONT_END,
+                               checks=[("tdpd_error.v", ERROR_SUM_CHECK)],
+                               cuts=["tdpd_front_end/u_basis", "tdpd_front_end/u_band_filter",
+                                     "tdpd_front_end/u_mask_mem", "tdpd_error/u_mul_1",
+                                     "tdpd_error/u_mul_2"], depth=44),
+    "m107_error": dict(top="tdpd_error", files=["tdpd_error.v", "tdpd_fe_mul.v"], edits=ERROR_SUM_EDITS,
+                       clocks=["clk"], resets=["rst_n=0"]),
+}
+
+
+# ------------------------------------------------------------------------------
+# Mutated text
+# ------------------------------------------------------------------------------
+
+def copy_sources(folder, files):
+    folder.mkdir(parents=True, exist_ok=True)
+    for file in files:
+        source = (ROOT / "rtl" / file).resolve()
+        (folder / source.name).write_text(source.read_text())
+
+
+def mutate(name, folder, proof):
+    for file, new_file, module, new_module in proof.get("copies", []):
+        body = (folder / file).read_text()
+        if body.count(f"module {module} ") + body.count(f"module {module}(") != 1:
+            sys.exit(f"{name}: module {module} not found once in {file}")
+        (folder / new_file).write_text(body.replace(f"module {module}", f"module {new_module}", 1))
+
+    for file, old, new in proof.get("edits", []):
+        path = folder / file
+        body = path.read_text()
+        if body.count(old) != 1:
+            sys.exit(f"{name}: edit of {file} found {body.count(old)} times")
+        path.write_text(body.replace(old, new))
+
+
+def add_checks(folder, checks):
+    for file, check in checks:
+        path = folder / file
+        body = path.read_text()
+        end = body.rindex("endmodule")
+        path.write_text(body[:end] + check.lstrip("\n") + "\n" + body[end:])
+
+
+# ------------------------------------------------------------------------------
+# Proofs
+# ------------------------------------------------------------------------------
+
+def prove_eqcheck(name, proof):
+    text = OUT / name / "text"
+    copy_sources(text / "golden", proof["files"])
+    copy_sources(text / "mutant", proof["files"])
+    mutate(name, text / "mutant", proof)
+    golden = sorted(str(p) for p in (text / "golden").glob("*.v"))
+    mutated = sorted(str(p) for p in (text / "mutant").glob("*.v"))
+
+    command = [str(ROOT / "tools" / "eqcheck_unit.sh"), "-t", proof["top"], "-o", str(OUT / name),
+               "-g", " ".join(golden), "-k", " ".join(mutated)]
+    for clock in proof["clocks"]:
+        command += ["-c", clock]
+    for reset in proof.get("resets", []):
+        command += ["-r", reset]
+    for box in proof.get("boxes", []):
+        command += ["-b", box]
+    environment = dict(os.environ, EQCHECK_CPUS=CPUS, EQCHECK_WALL=str(TIME // 2))
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, env=environment)
+    print(f"== {name}: exit {result.returncode}")
+    print(result.stdout.strip() or result.stderr.strip())
+    return result.returncode
+
+
+def prove_sby(name, proof):
+    folder = OUT / name
+    text = folder / "text"
+    copy_sources(text, proof["files"])
+    mutate(name, text, proof)
+    add_checks(text, proof["checks"])
+    sources = sorted(p.name for p in text.glob("*.v"))
+
+    lines = ["[options]", "mode prove", f"depth {proof['depth']}", "",
+             "[engines]", "smtbmc yices", "",
+             "[script]", "read_verilog -formal " + " ".join(sources),
+             f"prep -top {proof['top']}"]
+    if proof.get("cuts"):
+        lines.append("cutpoint " + " ".join(proof["cuts"]))
+    lines += ["", "[files]"] + [str(text / source) for source in sources]
+    (folder / "proof.sby").write_text("\n".join(lines) + "\n")
+
+    command = ["taskset", "-c", CPUS, "sby", "-f", "-d", str(folder / "run"), str(folder / "proof.sby")]
+    try:
+        result = subprocess.run(command, cwd=folder, capture_output=True, text=True, timeout=TIME)
+        log = result.stdout
+    except subprocess.TimeoutExpired as expired:
+        log = (expired.stdout or b"").decode() if isinstance(expired.stdout, bytes) else (expired.stdout or "")
+        log += f"\nno verdict within {TIME} s\n"
+    (folder / "sby.log").write_text(log)
+    done = [line for line in log.splitlines() if " DONE " in line or "summary:" in line]
+    passed = any("DONE (PASS" in line for line in done)
+    print(f"== {name}: {'PASS' if passed else 'no pass'}")
+    print("\n".join(done[-4:]) or log.strip().splitlines()[-1])
+    return 0 if passed else 2
+
+
+def run_witness(name, proof):
+    folder = OUT / name
+    text = folder / "text"
+    copy_sources(text / "golden", proof["files"])
+    copy_sources(text / "mutant", [proof["rename"][0]])
+    mutate(name, text / "mutant", proof)
+    file, module, new_module = proof["rename"]
+    path = text / "mutant" / file
+    path.write_text(path.read_text().replace(f"module {module}", f"module {new_module}", 1))
+
+    sources = sorted(str(p) for p in (text / "golden").glob("*.v")) + [str(path)]
+    build = ["taskset", "-c", CPUS, "verilator", "--binary", "--timing", "-j", "1",
+             "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", proof["top"],
+             "-Mdir", str(folder / "obj"), "-o", proof["top"],
+             str(ROOT / "tools" / proof["bench"])] + sources
+    result = subprocess.run(build, capture_output=True, text=True)
+    if result.returncode != 0:
+        print(f"== {name}: build failed\n{result.stderr.strip()}")
+        return 5
+    result = subprocess.run([str(folder / "obj" / proof["top"])], capture_output=True, text=True, timeout=60)
+    (folder / "run.log").write_text(result.stdout)
+    differs = "MUTANT DIFFERS" in result.stdout
+    print(f"== {name}: {'refuted' if differs else 'no difference seen'}")
+    print("\n".join(line for line in result.stdout.splitlines() if "irq" in line or "MUTANT" in line))
+    return 1 if differs else 2
+
+
+def main():
+    names = sys.argv[1:] or list(PROOFS)
+    unknown = [n for n in names if n not in PROOFS]
+    if unknown:
+        sys.exit(f"unknown proofs: {' '.join(unknown)}")
+    status = 0
+    for name in names:
+        proof = PROOFS[name]
+        run = {"sby": prove_sby, "witness": run_witness}.get(proof.get("kind"), prove_eqcheck)
+        status = max(status, run(name, proof))
+    sys.exit(status)
+
+
+if __name__ == "__main__":
+    main()
