@@ -17,6 +17,7 @@
 
 import os
 import pathlib
+import signal
 import subprocess
 import sys
 
@@ -195,6 +196,29 @@ PAIR_SIGN_CHECK = """
     if (checked && (step[5] || step[6] || step[10]))
       assert (pair_overflow_mutant == pair_overflow[0]);
   end
+
+  // Helpers for the induction
+  // close_line follows a close from the input through the tag pipeline and
+  // the final-sum steps, and keeps the spacing that is assumed at the input.
+  reg [22:0] close_line;
+  integer    line_index;
+
+  always @(*) begin
+    close_line[0] = in_valid & in_close;
+    for (line_index = 1; line_index <= ACC_END; line_index = line_index + 1)
+      close_line[line_index] = valid[line_index] & close[line_index];
+    close_line[22:13] = step[10:1];
+  end
+
+  always @(*) begin
+    if (checked) begin
+      for (line_index = 0; line_index <= 17; line_index = line_index + 1)
+        assert (!(close_line[line_index] && (close_line[line_index + 4] || close_line[line_index + 5])));
+      for (line_index = 1; line_index <= 5; line_index = line_index + 1)
+        assert (!close_line[line_index] || close_seen[line_index]);
+      assert (sum_valid == step[10]);
+    end
+  end
 """
 
 CMAC_CUTS = ["u_mul_rr", "u_mul_ii", "u_mul_ri", "u_mul_ir", "u_term_re", "u_term_im",
@@ -213,7 +237,7 @@ PROOFS = {
                         files=["tdpd_solver_cmac.v", "tdpd_fp_add.v", "tdpd_fp_mul.v"],
                         copies=PAIR_SIGN, edits=[PAIR_SIGN_EDITS[0]],
                         checks=[("tdpd_solver_cmac.v", PAIR_SIGN_CHECK)],
-                        cuts=[f"tdpd_solver_cmac/{cell}" for cell in CMAC_CUTS], depth=24),
+                        cuts=[f"tdpd_solver_cmac/{cell}" for cell in CMAC_CUTS], depth=16),
 
     # 17, tdpd_fp_div.v:47, sticky term of round_up stuck at 1
     "m17_div": dict(top="tdpd_fp_div", files=["tdpd_fp_div.v"],
@@ -335,11 +359,14 @@ def prove_sby(name, proof):
     (folder / "proof.sby").write_text("\n".join(lines) + "\n")
 
     command = ["taskset", "-c", CPUS, "sby", "-f", "-d", str(folder / "run"), str(folder / "proof.sby")]
+    # The solvers run in their own group, so that a time-out ends them too.
+    process = subprocess.Popen(command, cwd=folder, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                               text=True, start_new_session=True)
     try:
-        result = subprocess.run(command, cwd=folder, capture_output=True, text=True, timeout=TIME)
-        log = result.stdout
-    except subprocess.TimeoutExpired as expired:
-        log = (expired.stdout or b"").decode() if isinstance(expired.stdout, bytes) else (expired.stdout or "")
+        log, _ = process.communicate(timeout=TIME)
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGTERM)
+        log, _ = process.communicate()
         log += f"\nno verdict within {TIME} s\n"
     (folder / "sby.log").write_text(log)
     done = [line for line in log.splitlines() if " DONE " in line or "summary:" in line]
