@@ -251,22 +251,45 @@ check-xcheck:
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-# The whole sign-off of the final layout, then every measurement of the
-# project's own. Each step runs even when an earlier one fails, and the
-# target fails if any did.
+# The whole sign-off of the final layout runs on SIGNOFF_CPUS while the
+# project's own checks run beside it on CHECK_CPUS, CHECK_JOBS at a time, each
+# into a log of its own. Every step runs even when another fails, the table of
+# the own checks comes last, and the target fails if anything failed.
 
-OWN_CHECKS := check-clocks check-slew check-hold check-slvt check-scan check-xcheck check-power
+OWN_CHECKS   := check-power check-clocks check-slew check-scan check-xcheck check-floorplan check-hold check-slvt
+OWN_DIR      := $(CHECK_DIR)/own
+CHECK_JOBS   ?= 3
+SIGNOFF_CPUS ?= 0-11
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
 # main figures.
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff
+# The sign-off command runs the planted faults' make commands in copies of the
+# project, so it must not inherit this make's flags and job server.
+SIGNOFF_RUN = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL taskset -c $(SIGNOFF_CPUS) \
+              signoff run signoff/$(DESIGN).toml -j 4 $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN)
+
+.PHONY: signoff checks own-checks $(addprefix own-,$(OWN_CHECKS))
 signoff: final
+	mkdir -p $(CHECK_DIR)
+	$(MAKE) --no-print-directory checks > $(CHECK_DIR)/checks.log 2>&1 & checks=$$!; \
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j 4 $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	$(SIGNOFF_RUN) || status=1; \
+	wait $$checks || status=1; \
+	cat $(CHECK_DIR)/checks.log; \
 	exit $$status
+
+checks:
+	rm -rf $(OWN_DIR)
+	mkdir -p $(OWN_DIR)
+	$(MAKE) --no-print-directory -k -j$(CHECK_JOBS) own-checks
+	python3 checks/own_summary.py --dir $(OWN_DIR) --checks "$(OWN_CHECKS)" --tables $(CHECK_DIR)
+
+own-checks: $(addprefix own-,$(OWN_CHECKS))
+
+$(addprefix own-,$(OWN_CHECKS)): own-%:
+	$(MAKE) --no-print-directory $* > $(OWN_DIR)/$*.log 2>&1; echo $$? > $(OWN_DIR)/$*.status
 
 # ------------------------------------------------------------------------------
 # Continuous integration
