@@ -2275,3 +2275,109 @@ LANES = 5, 21.4% at LANES = 8 and 8.1% at LANES = 3. The solver reads the
 banks in every iteration, so the next accumulation cannot overlap it. An
 adaptation at LANES = 5 thus spends at most 12% of its core cycles in the
 solver, whose branch runs only in Solve and Write.
+
+12. Own checks
+==============
+
+12.1 Checks
+-----------
+
+The targets that sign-off does not measure are held by the project's own
+checks, each a make target that reads the final layout of the base variant
+(the placed layout for the floorplan check) and exits non-zero on a miss. They
+are listed in the table below. ``make signoff`` runs all of them beside the
+whole sign-off and ends with a table of their verdicts and main figures.
+
+.. table:: Own checks
+
+   ===============  ==========================  =================================================  ===================
+   Target           Script                      Holds                                              Limit
+   ===============  ==========================  =================================================  ===================
+   check-floorplan  checks/floorplan_check.py   outline, macro keep-outs and channels, pin edges,  section 10
+                                                layers, core height at LANES = 3
+   check-clocks     checks/clock_tree.tcl       skew per domain, core_clk insertion, tx/core       60 ps, 380 ps,
+                                                window, at SS, TT and FF in both modes             60 ps
+   check-slew       checks/clock_slew.tcl       slew at every clock-tree pin, each corner and      SDC clock-path
+                                                mode                                               limit, if any
+   check-hold       checks/hold_buffers.py      hold-buffer area against standard-cell area        under 7%
+   check-slvt       checks/slvt_share.py        SLVT cells against all standard cells              25%
+   check-scan       checks/scan_shift.py        3,840 bits shifted through the 24 chains           no wrong bit
+   check-xcheck     tools/reset_xcheck.sh       control outputs after the minimum resets, RTL      no unknown
+                                                and final netlist, from an all-X start
+   check-power      checks/idle_power.py        armed against accumulation standard-cell power,    15% at each corner
+                                                at TT, SS and FF
+   ===============  ==========================  =================================================  ===================
+
+The constraints set no clock-path slew limit, so the slew check records the
+worst slew of each clock and judges nothing. The clock-tree check takes
+scan_clk in shift mode as one domain across all trees.
+
+12.2 Idle power
+---------------
+
+The workload of the top-level testbench runs once on the final netlist, and
+two further runs dump the block into a VCD over the armed window and over the
+accumulation window. The timer then takes standard-cell power from the same
+two VCDs and the extracted parasitics at TT, SS and FF, one session for each
+corner and window. The macros are left out, because their power is fixed by
+their views and does not depend on the gating. Each corner must meet the 15%
+limit on its own.
+
+12.3 Faults
+-----------
+
+Each check was seen to fail on a damaged copy of its input, planted by
+sign-off's fault check in a copy of the project. The faults are listed in the
+table below. The clock checks are run at SS in func mode for this, because
+scan_clk in shift mode misses the skew limit on the clean layout (section
+12.4). The slew fault is judged against a 120 ps clock-path limit in test
+constraints, since the design constraints set none. The idle-power fault
+takes about an hour for each of its two runs, so it is planted only in a
+release run.
+
+.. table:: Planted faults
+
+   ===============  ===========================================================  ==========================================
+   Check            Fault                                                        Failure printed
+   ===============  ===========================================================  ==========================================
+   check-floorplan  lane bank 0 moved 1 um west, its blockages left behind       keep-out halo not covered, cells inside it
+   check-floorplan  orx_valid mirrored onto the west edge                        pin on the west edge, not the east edge
+   check-clocks     root buffer of the lanes branch made BUFx2 (LVT)             core_clk skew and insertion over limit
+   check-clocks     clock pin of the pready register moved onto the pclk root    pclk skew over 60 ps
+   check-slew       leaf clock buffer with the most sinks made BUFx2 (LVT)       clock-path slew over the limit
+   check-hold       every hold buffer given a twin, as a second repair would     hold-buffer area at or over 7%
+   check-slvt       every LVT inverter swapped to SLVT                           SLVT share over 25%
+   check-scan       SI of two flops in chains 3 and 17 exchanged                 wrong bits at the scan outputs
+   check-xcheck     reset of pslverr removed in the RTL                          pslverr unknown after reset
+   check-xcheck     pslverr flop of the final netlist fed from its own output    pslverr unknown after reset
+   check-power      the three root gate enables tied high in the netlist         armed power over 15%
+   ===============  ===========================================================  ==========================================
+
+12.4 Figures of run R06
+-----------------------
+
+The own checks gave the figures below on the final layout of run R06.
+
+.. table:: Own checks on run R06
+
+   ========================================  ===================================  =======
+   Figure                                    R06                                  Verdict
+   ========================================  ===================================  =======
+   Floorplan, placed utilization             63.0%, no failure                    pass
+   core_clk skew and insertion, SS           56.5 ps, 365.2 ps                    pass
+   scan_clk across all trees, shift, SS      60.0 ps                              miss
+   tx/core window, SS                        23.5 ps                              pass
+   Worst clock-tree slew, SS / TT / FF       108.2 / 89.0 / 80.3 ps               no limit
+   Hold buffers                              5.44%                                pass
+   SLVT share                                17.27%                               pass
+   Scan shift                                3,840 bits, none wrong               pass
+   Reset X-check, RTL and netlist            no unknown output                    pass
+   Idle power, TT                            8.1% (3.28 of 40.55 mW)              pass
+   Idle power, SS                            13.0% (4.66 of 35.99 mW)             pass
+   Idle power, FF                            7.7% (4.10 of 53.12 mW)              pass
+   ========================================  ===================================  =======
+
+SS comes closest to the limit because of leakage at 100 C. Leakage is 2.16 mW
+of the 4.66 mW armed power at SS against 0.27 mW at TT, while accumulation
+power falls at the lower supply. The worst clock-tree slew is at the input of
+a macro clock buffer (macro_clock_buffer_3/A).

@@ -42,7 +42,7 @@ and the run that gave it.
 | core_clk insertion delay | <= 380 ps | 365.2 ps at SS | run R06, own check |
 | tx_clk against core_clk at the crossing registers | <= 60 ps | 23.5 ps at SS | run R06, own check |
 | Hold buffers | < 7% of cell area | 5.44% | run R06, own check |
-| Idle power, armed against accumulating | <= 15% | 8.1% (3.28 of 40.55 mW, TT, extracted) | run R06, own check |
+| Idle power, armed against accumulating | <= 15% at each corner | 8.1% at TT (3.28 of 40.55 mW), 13.0% at SS, 7.7% at FF, extracted | run R06, own check |
 | SLVT share | <= 25% of cells | 17.27% | run R06, own check |
 | Static IR drop | <= 3% per rail | 2.08% VDD (14.5 mV), 2.17% VSS (15.2 mV) | run R06, sign-off |
 | Throughput | ceil(324 / LANES) cycles per sample | 65 at LANES = 5 | bench, test=workload |
@@ -85,9 +85,17 @@ macro, grid, routing and slack checks of `signoff` on the routed layout, and
 the equivalence proof of the final netlist. A miss listed in
 `signoff/pending` does not fail it. On this machine a clean checkout took 34 minutes at eight threads while other work ran.
 
-`make signoff` rebuilds the layout through GDS from a clean checkout, runs
-the whole `signoff` and then the project's own checks (clock trees, clock
-slew, hold buffers, SLVT share, scan shift, reset X-check, idle power).
+`make signoff` rebuilds the layout through GDS from a clean checkout and
+runs the whole `signoff` in both modes, with `SIGNOFF_ARGS` (`--record`
+renews `runs/signoff.csv`). Beside it, on cores of their own, run the
+project's own checks (floorplan, clock trees, clock slew, hold buffers, SLVT
+share, scan shift, reset X-check, idle power at TT, SS and FF), three at a
+time. It keeps going after a failure, ends with a table of the own checks'
+verdicts and main figures, and fails if anything failed. The whole sign-off
+took about two hours in run R05, and the own checks take about 75 minutes on
+three cores, mostly for idle power, so the target takes about 2.5 hours on
+this machine. `make checks` runs the own checks alone. Each own check has a
+planted fault in the sign-off configuration (specification, section 12.3).
 `make views` writes the hand-off views (GDS, LEF, Liberty and SPEF for SS,
 TT and FF, the scan-inserted netlist and the SDC of both modes) into
 `build/views`.
@@ -125,8 +133,12 @@ and roles are listed in `tools/README.rst`.
   5.44%.
 - The multicycle paths of the two tx/core hand-overs rest on assertions in
   the capture and control unit tests, not on a proof.
-- The idle-power figure is at TT, as sign-off's power check; it was not
-  measured at SS on this layout.
+- The constraints set no clock-path slew limit, so the clock-slew check
+  records slews (108.2 ps worst at SS, at a macro clock buffer's input) and
+  judges none. Its fault is judged against a 120 ps limit in test
+  constraints.
+- The clock-tree faults are judged at SS in func mode only, because the
+  clean layout misses the skew limit in shift mode.
 - The equivalence proof covers functional mode only: the scan clock
   multiplexers are fixed to their functional clock in the copies that the equivalence checker reads, and
   glitches and crossings are not checked there.
