@@ -45,7 +45,7 @@ The verdicts and figures are given in the table below.
    scan_clk across all trees, shift, SS       60.0 ps (miss)
    tx/core window at SS                       23.5 ps
    Hold buffers / SLVT share                  5.44% / 17.27%
-   Idle power, armed against accumulating     8.1% (3.28 of 40.55 mW, TT)
+   Idle power, armed against accumulating     8.1% TT, 13.0% SS, 7.7% FF
    Placed cells / utilization                 100,096 / 67.1%
    Global route overflow                      18 gcell edges over the reserve
    Router DRC violations                      0
@@ -62,3 +62,8 @@ hair over the 60 ps limit of the project's clock-tree check, which takes
 scan_clk as one domain across all trees. Each tree alone is within 56.5 ps.
 This stands in the pending list. IR margin fell from 1.6 to 0.8 points, with
 the worst drop now at a lane bank, where each stack has eight cuts.
+
+The idle-power figures at SS and FF were taken later from the same workload
+VCDs, with the check extended to three corners. Armed power is 4.66 of
+35.99 mW at SS and 4.10 of 53.12 mW at FF. At SS leakage at 100 C gives 2.16
+mW of the armed power.
