@@ -2333,7 +2333,10 @@ scan_clk in shift mode misses the skew limit on the clean layout (section
 12.4). The slew fault is judged against a 120 ps clock-path limit in test
 constraints, since the design constraints set none. The idle-power fault
 takes about an hour for each of its two runs, so it is planted only in a
-release run.
+release run. Because a release run is always a whole sign-off, it was tried
+through the fault check with a copy of the configuration that holds this one
+entry, not marked for release: armed power rose to 41.1% at TT (20.32 of
+49.41 mW).
 
 .. table:: Planted faults
 
