@@ -209,3 +209,15 @@ and the netlists were not part of this reading.
        specification three.
      - Fixed in the comment.
      - None.
+   * - D7
+     - Serious. An ARM with tx or orx in reset, or a SEND with tx in reset,
+       is taken and ends within a few core cycles, before the bridge's busy
+       synchronizer can show it. The bridge then held the command as
+       running, and a core reset in Idle long after set ERROR[7] and raised
+       IRQ. Found while writing a test for the bridge's start-age mutant.
+     - Fixed. Three pclk cycles after the command, two low busy samples end
+       the wait, which also covers a busy level that never looked low.
+     - Bench run test=send_resets: each short command three times, then a
+       core reset in Idle. All nine trials set ERROR[7] before the fix.
+       A second ARM placed in each ns around a reference-gap error of the
+       first covers the stale busy level.

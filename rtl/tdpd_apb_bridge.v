@@ -175,12 +175,15 @@ module tdpd_apb_bridge (
   // ------------------------------------------------------------------------
   // An accepted ARM or SEND counts as running until the synchronized busy
   // level is seen to rise, so that a core reset inside the synchronizer's
-  // delay is still recorded. A busy level that never looked low ends the
-  // wait when it falls, once the stale level of the last adaptation is gone.
+  // delay is still recorded. Three cycles after the start the busy level of
+  // the command has reached busy_d1, so two low samples from then on end the
+  // wait. That covers a busy level that never looked low, once the stale
+  // level of the last adaptation is gone, and a command that ended before
+  // the synchronizer could show it (ARM or SEND with tx or orx in reset).
   reg [1:0] start_age;
 
   wire busy_rise = busy_d1 & ~busy_d2;
-  wire busy_fall = ~busy_d1 & busy_d2;
+  wire busy_idle = ~busy_d1 & ~busy_d2;
 
   always @(posedge pclk) begin
     if (!prst_n) begin
@@ -189,7 +192,7 @@ module tdpd_apb_bridge (
     end else if (start_taken) begin
       start_pending <= 1'b1;
       start_age     <= 2'd0;
-    end else if (busy_rise | core_reset_seen | (busy_fall & (start_age == 2'd3))) begin
+    end else if (busy_rise | core_reset_seen | (busy_idle & (start_age == 2'd3))) begin
       start_pending <= 1'b0;
     end else if (start_pending && start_age != 2'd3) begin
       start_age <= start_age + 2'd1;

@@ -3080,6 +3080,7 @@ module tamarind_dpd_tb;
       end
     end
     test_stale_source();
+    test_short_commands();
   endtask
 
   // ==========================================================================
@@ -3126,6 +3127,112 @@ module tamarind_dpd_tb;
     burst(0, 0);
     wait_idle(adaptation_ns(), 500.0, "adaptation after the stale ARMs");
     check_outcome(0, sends, 0, "adaptation after the stale ARMs");
+  endtask
+
+  // ==========================================================================
+  // Commands that end at once
+  // ==========================================================================
+  // ARM with tx or orx in reset and SEND with tx in reset are taken and end
+  // within a few core cycles, which the bridge may never see as busy. A core
+  // reset in Idle long after must not count as a cut adaptation.
+  task automatic short_command_trial(input logic [31:0] command, input int domain,
+                                     input int phase, input string what);
+    logic [31:0] error;
+    bit          refused;
+    configure(0);
+    clear_status();
+    set_reset(domain, 1'b0);
+    quiet_coefficients(domain);
+    #(100.0);
+    pclk_rise_at($realtime + 20.0 + phase * 2.6);
+    apb_transfer(1'b1, ADDR_CTRL, command, 1'b1);
+    refused = apb_error;
+    check(refused === 1'b0, {what, ": command refused"});
+    #(100.0);
+    set_reset(domain, 1'b1);
+    settle_or_finish(what);
+    apb_read(ADDR_ERROR, error);
+    check(error[domain == D_ORX ? ERR_ORX_RESET : ERR_TX_RESET] === 1'b1,
+          $sformatf("%s: ERROR 0x%08h after the command", what, error));
+    clear_status();
+    #(300.0);
+
+    @(negedge core_clk);
+    pulse_reset(D_CORE, reset_min[D_CORE]);
+    #(300.0);
+    apb_read(ADDR_ERROR, error);
+    check(error[ERR_CORE_CUT] === 1'b0,
+          $sformatf("%s: core reset in Idle taken as a cut, ERROR 0x%08h", what, error));
+    check_irq(1'b0, what);
+    stale_expect = 16'hFFFF;
+    clear_status();
+  endtask
+
+  // A gap in the reference ends an Armed state just before a second ARM
+  // reaches the core, so that the bridge takes the second ARM while the busy
+  // level of the first is still seen, and sees it fall only at the ABORT
+  task automatic rearm_trial(input int k, input int set, input string what);
+    realtime     burst_start;
+    realtime     arm_at;
+    logic [31:0] error;
+    bit          refused;
+    configure(0);
+    send_set(set, {what, ": source set"});
+    clear_status();
+    arm();
+    burst_start = tx_edge_after($realtime + 300.0);
+    arm_at      = burst_start + REARM_GAP * tx_period + k;
+    fork
+      burst_at(burst_start, 0, 0, 1'b1, 1'b1, REARM_GAP, 0);
+      begin
+        pclk_rise_at(arm_at);
+        apb_transfer(1'b1, ADDR_CTRL, CTRL_ARM, 1'b1);
+        refused = apb_error;
+        if (refused === 1'b0) begin
+          apb_transfer(1'b1, ADDR_CTRL, CTRL_ABORT, 1'b1);
+        end
+      end
+    join
+    settle_or_finish(what);
+    clear_status();
+    #(300.0);
+
+    @(negedge core_clk);
+    pulse_reset(D_CORE, reset_min[D_CORE]);
+    #(300.0);
+    apb_read(ADDR_ERROR, error);
+    note($sformatf("%s: second ARM pslverr %b, ERROR 0x%03h after the core reset", what, refused, error[8:0]));
+    check(error[ERR_CORE_CUT] === 1'b0,
+          $sformatf("%s: core reset in Idle taken as a cut, ERROR 0x%08h", what, error));
+    check_irq(1'b0, what);
+    stale_expect = 16'hFFFF;
+    clear_status();
+  endtask
+
+  localparam int REARM_GAP = 20;
+
+  task automatic test_short_commands();
+    int set;
+    int rearm_first;
+    int rearm_last;
+    set = source_of(0);
+    if (!$value$plusargs("rearm_first=%d", rearm_first)) begin
+      rearm_first = -10;
+    end
+    if (!$value$plusargs("rearm_last=%d", rearm_last)) begin
+      rearm_last = 2;
+    end
+    for (int phase = 0; phase < 3; phase++) begin
+      send_set(set, "source set before an ARM with tx in reset");
+      short_command_trial(CTRL_ARM, D_TX, phase, $sformatf("ARM with tx in reset, phase %0d", phase));
+      send_set(set, "source set before an ARM with orx in reset");
+      short_command_trial(CTRL_ARM, D_ORX, phase, $sformatf("ARM with orx in reset, phase %0d", phase));
+      short_command_trial(CTRL_SEND | (set << 8), D_TX, phase,
+                          $sformatf("SEND with tx in reset, phase %0d", phase));
+    end
+    for (int k = rearm_first; k <= rearm_last; k++) begin
+      rearm_trial(k, set, $sformatf("second ARM %0d ns after the reference gap", k));
+    end
   endtask
 
   // ==========================================================================
