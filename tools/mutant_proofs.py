@@ -53,7 +53,7 @@ START_AGE_EDITS = [
      """    end else if (start_taken) begin
       start_pending <= 1'b1;
       start_age     <= 2'd0;
-    end else if (busy_rise | core_reset_seen | (busy_fall & (start_age == 2'd3))) begin
+    end else if (busy_rise | core_reset_seen | (busy_idle & (start_age == 2'd3))) begin
       start_pending <= 1'b0;
     end else if (start_pending && start_age != 2'd3) begin
       start_age <= start_age + 2'd1;
@@ -64,7 +64,7 @@ START_AGE_EDITS = [
       start_age <= start_age_next ^ 2'b01;
       if (start_taken)
         start_pending <= 1'b1;
-      else if (busy_rise | core_reset_seen | (busy_fall & (start_age == 2'd3)))
+      else if (busy_rise | core_reset_seen | (busy_idle & (start_age == 2'd3)))
         start_pending <= 1'b0;
     end
   end
@@ -74,7 +74,7 @@ START_AGE_EDITS = [
     start_age_next = start_age;
     if (start_taken)
       start_age_next = 2'd0;
-    else if (busy_rise | core_reset_seen | (busy_fall & (start_age == 2'd3)))
+    else if (busy_rise | core_reset_seen | (busy_idle & (start_age == 2'd3)))
       start_age_next = start_age;
     else if (start_pending && start_age != 2'd3)
       start_age_next = start_age + 2'd1;
