@@ -134,12 +134,14 @@ final: route
 
 PLACED_DEF := $(RESULTS_DIR)/3_6_place_repair_timing.odb.def
 
-# Picture of the final layout for the README
+# Picture of the final layout for the README, cells coloured by unit
+PYTHON_EXE ?= python3
+
 .PHONY: picture
 picture:
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(RESULTS_DIR)/6_final.def \
-	    PICTURE_PNG=$(abspath doc/layout.png) PICTURE_WIDTH=800 \
-	    $(PINNED) openroad -exit flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
+	$(PINNED) $(PYTHON_EXE) flow/picture.py --def $(RESULTS_DIR)/6_final.def --lef-dir $(PLATFORM_DIR)/lef \
+	    --png doc/layout.png --width 900 > $(BUILD_DIR)/picture.log 2>&1
+	cat $(BUILD_DIR)/picture.log
 
 .PHONY: check-floorplan early report-place
 report-place:
