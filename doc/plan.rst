@@ -1698,6 +1698,10 @@ them.
                      both resets together
    tb_top_smoke      the top level: ID, mask and coefficient access, SEND on
                      the coefficient port, irq, ARM and ABORT
+   tb_shift_exit     the top level: registers written in func mode, 300 scan_clk
+                     cycles in shift mode, shift mode left as in section 9.5
+                     with the minimum resets, then ID, register reset values,
+                     STALE, the outputs and no short pulse on a root branch
    ================= ===========================================================
 
 The first four testbenches also pass in the four-state simulator, and from a
@@ -1976,6 +1980,40 @@ gate, at the root or inside a unit, is open through its test enable. test_mode
 holds every reset synchronizer output inactive. The reset pins clear only
 the first two stages of each synchronizer, which are not scan flops, so no
 flop of a chain is reset while the chains shift, whatever the reset pins do.
+
+The mode pins may change only while every clock into the root multiplexers is
+low. clk_out of a multiplexer follows its selected input at once, so a change
+of test_mode while the functional or the scan clock is high cuts a pulse short
+on that root branch. The functional clocks are therefore stopped low before
+shift mode is entered and start again only after it has been left.
+
+Leaving shift mode also needs a reset of every domain, because the chains
+leave every flop, the sequencer and the register file included, in an
+arbitrary state, and no reset reaches a flop of a chain in shift mode. Shift
+mode is left in the following order:
+
+1. stop scan_clk low, with the functional clocks still low;
+2. assert core_rst_n, tx_rst_n, orx_rst_n and presetn;
+3. lower scan_en and test_mode, in either order;
+4. start core_clk, tx_clk, orx_clk and pclk, and hold each reset low for at
+   least its minimum length of the Tamarind-DPD interface, section 3.2,
+   counted from the first edge of its clock;
+5. release the resets, alone or together.
+
+scan_en must be low before the first functional edge. Every flop other than
+the first two synchronizer stages resets synchronously, and a scan flop takes
+its scan input instead of that reset while scan_en is high. When test_mode
+falls, each synchronizer output returns to its last stage, which holds chain
+contents, so a domain can run for up to two functional edges from the shifted
+state before its reset acts. The outputs, coef_wr included, carry chain
+contents in shift mode and until then, and the neighbours must ignore them
+until the resets have been released. The core reset forces the root gate
+enables high (section 7.6), so the gated branches are cleared with the rest
+of the core domain whatever the chains left in the sequencer. After the
+release the block is in Idle with every register at its reset value and every
+set stale, as after a power-up reset. The macros are clocked by scan_clk in
+shift mode with enables from the chains, so the mask and coefficient sets must
+be written again before the next adaptation.
 
 9.6 Scan chains
 ---------------

@@ -2,13 +2,14 @@
 # ------------------------------------------------------------------------------
 # run.sh : build and run the control-plane unit testbenches
 # ------------------------------------------------------------------------------
-# Usage: run.sh [testbench ...]   (default: all six)
+# Usage: run.sh [testbench ...]   (default: all seven)
+# PLUSARGS is passed to every testbench run.
 
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build=${BUILD:-$root/build/control}
-tests=${*:-"tb_apb_bridge tb_core_regs tb_control tb_abort_at_drain tb_coef_out tb_top_smoke"}
+tests=${*:-"tb_apb_bridge tb_core_regs tb_control tb_abort_at_drain tb_coef_out tb_top_smoke tb_shift_exit"}
 
 rtl="$root/rtl/tdpd_apb_bridge.v $root/rtl/tdpd_core_regs.v $root/rtl/tdpd_control.v
      $root/rtl/tdpd_coef_store.v $root/rtl/tdpd_coef_out.v $root/rtl/tdpd_sync_bit.v
@@ -26,14 +27,14 @@ status=0
 for tb in $tests; do
   mkdir -p "$build/$tb"
   sources=$rtl
-  if [ "$tb" = tb_top_smoke ]; then
+  if [ "$tb" = tb_top_smoke ] || [ "$tb" = tb_shift_exit ]; then
     sources="$root/rtl/*.v $root/sim/*.v $cells/*.v"
   fi
   verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
     --top-module "$tb" -I"$here" -Mdir "$build/$tb" -o "$tb" \
     "${TB_SOURCE:-$here/$tb.sv}" $sources > "$build/$tb/build.log" 2>&1 || {
       echo "BUILD FAILED $tb (see $build/$tb/build.log)"; status=1; continue; }
-  if timeout 60 "$build/$tb/$tb" > "$build/$tb/run.log" 2>&1; then
+  if timeout 60 "$build/$tb/$tb" ${PLUSARGS:-} > "$build/$tb/run.log" 2>&1; then
     grep "^PASS" "$build/$tb/run.log" || { echo "NO PASS LINE $tb"; status=1; }
   else
     grep -m 20 "ERROR\|FAIL" "$build/$tb/run.log" || tail -n 5 "$build/$tb/run.log"
