@@ -1707,6 +1707,13 @@ them.
 The first four testbenches also pass in the four-state simulator, and from a
 random start state of each unit under test.
 
+The reference model holds the coefficient sets, their stale flags and the ARM
+check of section 7.4.2 in the class ``Block`` of ``model/tamarind.py``, whose
+adaptation takes its warm start from the set that CONFIG[7:4] names. The model
+check ``check_model.py``, which run.sh runs ahead of the testbenches, covers
+the refusal of ARM with ERROR[8], the source-set field, sends, writes in
+Armed, an ABORT at the end of Write and the core reset.
+
 8. Memories
 ===========
 

@@ -11,7 +11,8 @@ coefficients sent on the forward-path port, composing the unit models:
     front_end       basis orders, band filter with the mask, error
     lanes           the 324 rounded partial sums of samples 11 to 1023
     solver          conjugate gradient in binary32, conversion
-    (this module)   register outcome, coefficient write and send
+    (this module)   register outcome, coefficient write and send, and the
+                    coefficient sets with their stale flags (``Block``)
 
 The entry point is ``adapt``. Its result holds what the testbench checks at
 the ports: the words sent (or None), the words written to the target set, and
@@ -39,6 +40,12 @@ ERROR_TX_RESET = 1 << 3
 ERROR_ORX_RESET = 1 << 4
 ERROR_BREAKDOWN = 1 << 5
 ERROR_SATURATED = 1 << 6
+ERROR_CUT = 1 << 7
+ERROR_STALE_SOURCE = 1 << 8
+
+SETS = 16
+SET_ADDRESSES = 32
+CONFIG_RESET = 0x00003800
 
 
 # ------------------------------------------------------------------------------
@@ -49,6 +56,11 @@ def config_word(target, source, iterations, retries):
     """CONFIG: [3:0] target set, [7:4] source set, [11:8] iterations,
     [14:12] retry limit."""
     return (target & 15) | (source & 15) << 4 | (iterations & 15) << 8 | (retries & 7) << 12
+
+
+def config_fields(config):
+    """(target, source, iterations, retries) of a CONFIG word."""
+    return config & 15, (config >> 4) & 15, (config >> 8) & 15, (config >> 12) & 7
 
 
 def gain_word(gain_i, gain_q):
@@ -242,3 +254,105 @@ def adapt(ref, obs, mask, config, threshold, diag_load, gain, shift, source_set,
 def cross_terms(outcome):
     """The 24 cross terms c_a as (I, Q) sums."""
     return [lanes_model.unpack_word(outcome.bank[300 + a]) for a in range(24)]
+
+
+# ------------------------------------------------------------------------------
+# Coefficient sets and stale flags
+# ------------------------------------------------------------------------------
+
+IDLE = 0
+ARMED = 1
+
+
+class Block:
+    """The 16 coefficient sets, their stale flags and the registers that the
+    sets touch, between adaptations.
+
+    Each method is one APB command or event and returns False where the
+    block refuses it with pslverr. An adaptation runs whole inside
+    ``adapt``, so the sequencer is only ever seen in Idle or Armed.
+    """
+
+    def __init__(self):
+        self.sets = [[0] * SET_ADDRESSES for _ in range(SETS)]
+        self.state = IDLE
+        self.error = 0
+        self.core_reset()
+
+    def core_reset(self):
+        """The memories keep their contents and every set becomes stale.
+        ERROR[7] is kept in the pclk domain and set when an adaptation is cut."""
+        cut = self.state != IDLE
+        self.error = (self.error & ERROR_CUT) | (ERROR_CUT if cut else 0)
+        self.stale = (1 << SETS) - 1
+        self.config = CONFIG_RESET
+        self.status = 0
+        self.state = IDLE
+
+    def source(self):
+        return config_fields(self.config)[1]
+
+    def target(self):
+        return config_fields(self.config)[0]
+
+    def write_config(self, config):
+        if self.state != IDLE:
+            return False
+        self.config = config & 0x7FFF
+        return True
+
+    def write_word(self, number, index, word):
+        """APB write of one coefficient word."""
+        if self.state == ARMED and number == self.source():
+            return False
+        self.sets[number][index] = word & ((1 << 34) - 1)
+        self.stale |= 1 << number
+        return True
+
+    def write_set(self, number, words):
+        return all([self.write_word(number, index, word) for index, word in enumerate(words)])
+
+    def send(self, number):
+        """SEND: the 24 words of a set to the forward path, which clears its
+        stale flag. Returns the words, or None when refused."""
+        if self.state != IDLE:
+            return None
+        self.stale &= ~(1 << number)
+        self.status |= STATUS_SEND
+        return list(self.sets[number][:SET_WORDS])
+
+    def arm(self):
+        """ARM: refused with ERROR[8] while the source set is stale."""
+        if self.state != IDLE:
+            return False
+        if self.stale >> self.source() & 1:
+            self.error |= ERROR_STALE_SOURCE
+            self.status |= STATUS_ERROR
+            return False
+        self.state = ARMED
+        return True
+
+    def abort(self):
+        self.state = IDLE
+
+    def clear_error(self, bits):
+        self.error &= ~bits
+
+    def adapt(self, ref, obs, mask, threshold, diag_load, gain, shift, abort_in_write=False):
+        """One accepted capture from Armed, warm-started from the source set
+        that CONFIG names. The written target set is stale until its send."""
+        if self.state != ARMED:
+            raise ValueError("adapt needs an accepted ARM")
+        source_words = self.sets[self.source()][:SET_WORDS]
+        outcome = adapt(ref, obs, mask, self.config, threshold, diag_load, gain, shift,
+                        source_words, abort_in_write)
+        target = self.target()
+        if outcome.written is not None:
+            self.sets[target][:SET_WORDS] = outcome.written
+            self.stale |= 1 << target
+        if outcome.sent is not None:
+            self.stale &= ~(1 << target)
+        self.status |= outcome.status
+        self.error |= outcome.error
+        self.state = IDLE
+        return outcome

@@ -2,7 +2,7 @@
 # ------------------------------------------------------------------------------
 # run.sh : build and run the control-plane unit testbenches
 # ------------------------------------------------------------------------------
-# Usage: run.sh [testbench ...]   (default: all seven)
+# Usage: run.sh [testbench ...]   (default: the model check and all seven)
 # PLUSARGS is passed to every testbench run.
 
 set -e
@@ -24,6 +24,10 @@ for f in AO_RVT_TT_201020 INVBUF_RVT_TT_201020 SEQ_RVT_TT_220101; do
 done
 
 status=0
+if [ $# -eq 0 ]; then
+  python3 "$here/check_model.py" || status=1
+fi
+
 for tb in $tests; do
   mkdir -p "$build/$tb"
   sources=$rtl
