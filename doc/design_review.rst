@@ -196,14 +196,30 @@ and the netlists were not part of this reading.
    * - D4
      - Minor. Nothing says how shift mode is left: clocks while test_mode
        changes, and a reset of each domain afterwards.
-     - Open. Not yet in the specification.
-     - None.
+     - Fixed in the specification (modes section). Every clock is low while
+       the mode pins change, scan_en falls before the first functional edge
+       and every reset is held for its minimum length with the clocks
+       running. No change to the design.
+     - Unit test tb_shift_exit (control suite, run by CI), on the RTL: func
+       mode, 300 scan_clk cycles, the exit order, then ID, register reset
+       values, STALE, outputs and root-branch pulse widths. Without the
+       resets (plusarg skip_resets) it failed on four registers and the
+       APB outputs, and with core_clk running as test_mode fell
+       (clocks_running) it saw a 170 ps pulse on clk_core. The RTL has no
+       scan multiplexers, so the scan_en rule is not simulated.
    * - D5
      - Minor. The reference model ignores the source-set field and has no
        stale flags or ERROR[8], so C2 and C6 are checked only by the
        testbench's own bookkeeping.
-     - Open.
-     - None.
+     - Fixed. The model holds the 16 sets and their stale flags, refuses
+       ARM from a stale source set with ERROR[8] and warm-starts from the
+       set that CONFIG[7:4] names. The top-level testbench still keeps its
+       own bookkeeping of the sets and is not compared with this model.
+     - Model check check_model.py (control suite, run by CI). It failed on
+       each of five broken copies of the model (source field ignored, ARM
+       without the stale test, send or core reset leaving the flags, source
+       write accepted in Armed), which tests/cases/model/bad_models.py
+       writes and runs.
    * - D6
      - Minor. A comment gave the Solve abort as two cycles, the RTL and the
        specification three.
