@@ -229,6 +229,11 @@ specification, section 9.1. tx_clk must be edge-aligned with core_clk at a
 third of its rate. orx_clk and pclk may have any phase and may drift against
 core_clk. In functional mode scan_clk is held low, and in shift mode the
 functional clocks are held low (Tamarind-DPD specification, section 9.5).
+test_mode and scan_en change only while every clock is low. Shift mode is
+left with every reset asserted, and each reset is then held for its minimum
+length of section 3.2 with its clock running (Tamarind-DPD specification,
+section 9.5). The outputs are not defined from entry into shift mode until
+these resets have acted.
 
 3.2 Resets
 ----------
