@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# clock_trim.tcl : macro clock buffers retuned on the routed tree
+# clock_trim.tcl : macro and register clock buffers retuned on the routed tree
 # ------------------------------------------------------------------------------
 # The macro clock buffers of the tree hook are chosen on placement estimates,
 # and one of them can end its macro's clock ahead of every register of
@@ -8,13 +8,17 @@
 # of each macro clock buffer whose pin arrives ahead of the registers down
 # (or behind them up) until it lies inside, routes the touched nets again and
 # repairs hold. It runs after detailed routing.
+#
+# The register clusters at either end of the core tree are trimmed in the same
+# rounds. A late cluster gets the weakest buffers on its path from the root
+# gate stepped up, and an early cluster gets its own leaf stepped down.
 
 # Timing repair settings of the tools
 if {[info exists ::env(TIMING_REPAIR_TCL)] && $::env(TIMING_REPAIR_TCL) ne ""} {
     source $::env(TIMING_REPAIR_TCL)
 }
 
-set trim_rounds 3
+set trim_rounds 4
 
 # The flow's HOLD_SLACK_MARGIN, which the routing stage does not keep
 set hold_margin 10.0
@@ -23,6 +27,14 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 
 set buffer_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+
+# Register leaf trim
+# Clusters whose arrivals come within the band of either end are trimmed. A
+# buffer is only moved toward the middle of the window if every register
+# below it lies on that side of the middle, so that no cluster crosses over.
+# A downsized leaf must keep the tree's slew aim at SS.
+set leaf_band 3.0
+set leaf_slew_limit 60.0
 
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
@@ -35,7 +47,9 @@ proc net_driver {net} {
 
 # Register and macro clock pins of the core tree, each with the tree cell that
 # drives it. Names are compared without escapes, as the timer gives them.
+# The driver of every tree cell goes to the array parent_of.
 proc core_leaves {} {
+    array unset ::parent_of
     set leaves [dict create]
     set root [[ord::get_db_block] findInst u_clock_reset.u_core_mux.u_ao]
     set pending [list [[$root findITerm Y] getNet]]
@@ -48,6 +62,7 @@ proc core_leaves {} {
             }
             set inst [$iterm getInst]
             if {[regexp {^(BUF|INV|ICG|HB)} [[$inst getMaster] getName]]} {
+                set ::parent_of([$inst getName]) [net_driver $net]
                 foreach output [$inst getITerms] {
                     if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
                         lappend pending [$output getNet]
@@ -66,11 +81,14 @@ set_case_analysis 0 [get_ports test_mode]
 unset_timing_derate
 define_process_corner -ext_model_index 0 X
 
-for {set round 1} {$round <= $trim_rounds} {incr round} {
+set last_span ""
+set last_leaves [dict create]
+for {set round 1} {$round <= $trim_rounds + 1} {incr round} {
     extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
     set leaves [core_leaves]
     set registers {}
     set macros {}
+    set clusters [dict create]
     foreach pin [all_registers -clock_pins] {
         set name [string map {\\ {}} [get_full_name $pin]]
         if {![dict exists $leaves $name]} {
@@ -85,6 +103,7 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
             lappend macros [list $arrival $driver]
         } else {
             lappend registers $arrival
+            dict lappend clusters [$driver getName] [list $arrival $pin]
         }
     }
     set registers [lsort -real $registers]
@@ -95,6 +114,7 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
         $round $early $late [lindex $all 0] [lindex $all end]]
 
     set resize [dict create]
+    set downsized {}
     foreach entry $macros {
         lassign $entry arrival buffer
         set index [lsearch -exact $buffer_sizes [[$buffer getMaster] getName]]
@@ -104,6 +124,88 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
             dict set resize [$buffer getName] [lindex $buffer_sizes [expr {$index + 1}]]
         }
     }
+
+    # Register leaves
+    # A round of leaf resizes that widened the register span is taken back,
+    # because a larger leaf also loads the buffer that feeds its late siblings.
+    # The pass after the last round only measures.
+    set span [expr {$late - $early}]
+    if {$last_span ne "" && $span > $last_span + 0.1 && [dict size $last_leaves] > 0} {
+        set resize [dict merge $resize $last_leaves]
+        set round [expr {$trim_rounds + 1}]
+        utl::info FLW 964 [format "register span %.1f ps against %.1f ps before, round taken back" $span $last_span]
+    } elseif {$round <= $trim_rounds} {
+        set last_span $span
+
+        # Register clusters at the ends
+        # The earliest and latest arrival below every tree cell bound the side of
+        # the window that it may move.
+        set middle [expr {($early + $late) / 2.0}]
+        array unset below_min
+        array unset below_max
+        dict for {leaf entries} $clusters {
+            set arrivals [lsort -real [lmap entry $entries { lindex $entry 0 }]]
+            set inst [$block findInst $leaf]
+            while {$inst ne "NULL"} {
+                set name [$inst getName]
+                if {![info exists below_min($name)] || [lindex $arrivals 0] < $below_min($name)} {
+                    set below_min($name) [lindex $arrivals 0]
+                }
+                if {![info exists below_max($name)] || [lindex $arrivals end] > $below_max($name)} {
+                    set below_max($name) [lindex $arrivals end]
+                }
+                if {![info exists ::parent_of($name)]} {
+                    break
+                }
+                set inst $::parent_of($name)
+            }
+        }
+
+        dict for {leaf entries} $clusters {
+            set arrivals [lsort -real [lmap entry $entries { lindex $entry 0 }]]
+            set inst [$block findInst $leaf]
+
+            # Late cluster: the weakest buffers between it and the root gate
+            if {[lindex $arrivals end] > $late - $leaf_band} {
+                set path {}
+                set weakest [llength $buffer_sizes]
+                while {$inst ne "NULL"} {
+                    set index [lsearch -exact $buffer_sizes [[$inst getMaster] getName]]
+                    if {$index >= 0 && $below_min([$inst getName]) > $middle} {
+                        lappend path [list $index $inst]
+                        set weakest [expr {min($weakest, $index)}]
+                    }
+                    if {![info exists ::parent_of([$inst getName])]} {
+                        break
+                    }
+                    set inst $::parent_of([$inst getName])
+                }
+                foreach entry $path {
+                    lassign $entry index buffer
+                    if {$index == $weakest && $index < [llength $buffer_sizes] - 1} {
+                        dict set resize [$buffer getName] [lindex $buffer_sizes [expr {$index + 1}]]
+                    }
+                }
+            }
+
+            # Early cluster: its own leaf
+            if {[lindex $arrivals 0] < $early + $leaf_band} {
+                set index [lsearch -exact $buffer_sizes [[$inst getMaster] getName]]
+                if {$index > 0 && $below_max($leaf) < $middle} {
+                    dict set resize $leaf [lindex $buffer_sizes [expr {$index - 1}]]
+                    lappend downsized [list $leaf [lindex $buffer_sizes $index] [lindex [lindex $entries 0] 1]]
+                }
+            }
+        }
+    }
+
+    set last_leaves [dict create]
+    dict for {name master_name} $resize {
+        if {$round <= $trim_rounds && ![string match macro_clock_buffer_* $name]} {
+            dict set last_leaves $name [[[$block findInst $name] getMaster] getName]
+        }
+    }
+
     if {[dict size $resize] == 0} {
         break
     }
@@ -119,6 +221,19 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
     }
     dict for {name master_name} $resize {
         [$block findInst $name] swapMaster [$db findMaster $master_name]
+    }
+
+    # A downsized leaf that misses the slew aim on the old wires keeps its size.
+    foreach entry $downsized {
+        lassign $entry leaf old_master sink
+        set slew [get_property $sink slew_max_rise]
+        if {$slew > $leaf_slew_limit} {
+            [$block findInst $leaf] swapMaster [$db findMaster $old_master]
+            dict unset resize $leaf
+            utl::info FLW 963 [format "%s kept at %s, slew %.1f ps" $leaf $old_master $slew]
+        }
+    }
+    dict for {name master_name} $resize {
         utl::info FLW 962 "$name resized to $master_name"
     }
     detailed_placement
