@@ -337,6 +337,59 @@ namespace eval scan_stitch {
             }
         }
     }
+
+    # Crossing sources: a scan flop that launches into a register of another
+    # clock. Its only destination must be the synchronizer, so it never ends a
+    # chain (the scan output port) and never launches into a lockup either, and
+    # it is handled like a first stage below.
+    proc source_registers {net depth} {
+        lassign [net_driver $net] type driver
+        if {$type ne "inst"} {
+            return {}
+        }
+        switch [cell_kind [$driver getMaster]] {
+            register {
+                return [list $driver]
+            }
+            pass {
+                return [source_registers [lindex [input_nets $driver] 0] $depth]
+            }
+            logic {
+                if {$depth == 0} {
+                    return {}
+                }
+                set sources {}
+                foreach input [input_nets $driver] {
+                    lappend sources {*}[source_registers $input [expr {$depth - 1}]]
+                }
+                return $sources
+            }
+        }
+        return {}
+    }
+
+    set scan_names {}
+    foreach flop $scan_flops {
+        dict set scan_names [$flop getName] 1
+    }
+    set crossing_sources 0
+    foreach inst [$block getInsts] {
+        if {[cell_kind [$inst getMaster]] ne "register" || [$inst findITerm D] eq "NULL"
+            || [[$inst findITerm D] getNet] eq "NULL"} {
+            continue
+        }
+        set own [flop_clock $inst]
+        foreach source [source_registers [[$inst findITerm D] getNet] 3] {
+            set name [$source getName]
+            if {[dict exists $scan_names $name] && ![dict exists $first_stage $name]
+                && [flop_clock $source] ne $own} {
+                dict set first_stage $name 1
+                incr crossing_sources
+            }
+        }
+    }
+    utl::info FLW 933 "$crossing_sources crossing sources kept off chain ends and lockups"
+
     utl::info FLW 922 "[llength $scan_flops] scan flops, [dict size $first_stage] synchronizer first stages, [dict size $branch_gates] branch gates"
     utl::info FLW 930 "asynchronous inputs: [dict keys $asynchronous_ports]"
 
