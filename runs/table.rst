@@ -23,11 +23,13 @@ R05    2026-12-24  5         99,074  sign-off     +12.4       0          +9.7   
 R06    2026-12-24  5         100,096 sign-off     +15.4       0          +9.8      18        0, deck 0    67.1% of 33,295 core
 R07    2026-12-24  5         81,727  routed       +13.1       0          +5.5      7         0            66% of 33,295 core
 R09    2026-12-24  5         81,727  routed       +13.3       0          +6.5      -         0            66% of 33,295 core
+R10    2026-12-24  5         81,727  routed       +17.6       0          +6.6      7         0            66% of 33,295 core
 =====  ==========  ========  ======  ===========  ==========  =========  ========  ========  ===========  ====================
 
 The function checks of sign-off are recorded in R03 (r03_function_checks.rst).
 
 Records: R01 (r01_first_synthesis.rst), R02 (r02_trial_placement.rst), R04
-(r04_routed.rst), R05 (r05_signoff.rst), R06 (r06_grid_stacks.rst), R07 (r07_clock_entry.rst), R09 (r09_leaf_trim.rst), and R08
+(r04_routed.rst), R05 (r05_signoff.rst), R06 (r06_grid_stacks.rst), R07 (r07_clock_entry.rst), R09 (r09_leaf_trim.rst), R10
+(r10_global_route.rst, not taken into the flow), and R08
 (r08_views.rst) for the hand-off views of R06, which ran no flow. The main figures of the last whole
 sign-off run are in signoff.csv, written by sign-off itself.
