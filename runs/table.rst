@@ -24,12 +24,14 @@ R06    2026-12-24  5         100,096 sign-off     +15.4       0          +9.8   
 R07    2026-12-24  5         81,727  routed       +13.1       0          +5.5      7         0            66% of 33,295 core
 R09    2026-12-24  5         81,727  routed       +13.3       0          +6.5      -         0            66% of 33,295 core
 R10    2026-12-24  5         81,727  routed       +17.6       0          +6.6      7         0            66% of 33,295 core
+R11    2026-12-24  5         81,745  sign-off     +12.9       0          +7.9      5         0, deck 0    66% of 33,295 core
 =====  ==========  ========  ======  ===========  ==========  =========  ========  ========  ===========  ====================
 
 The function checks of sign-off are recorded in R03 (r03_function_checks.rst).
 
 Records: R01 (r01_first_synthesis.rst), R02 (r02_trial_placement.rst), R04
 (r04_routed.rst), R05 (r05_signoff.rst), R06 (r06_grid_stacks.rst), R07 (r07_clock_entry.rst), R09 (r09_leaf_trim.rst), R10
-(r10_global_route.rst, not taken into the flow), and R08
+(r10_global_route.rst, not taken into the flow), R11 (r11_release.rst, the
+whole sign-off of release 1.0), and R08
 (r08_views.rst) for the hand-off views of R06, which ran no flow. The main figures of the last whole
 sign-off run are in signoff.csv, written by sign-off itself.
