@@ -9,99 +9,112 @@ to the forward path. It is built in ASAP7 for 1474.56 MHz at SS (0.63 V,
 100 C) in two modes, `func` and `shift`, with LANES = 5 set from the first
 synthesis (run R01), so the block has 17 SRAM macros.
 
-![Routed layout of run R07, standard cells coloured by unit](doc/layout.png)
+![Routed layout of run R11, standard cells coloured by unit](doc/layout.png)
 
-The picture shows the routed layout of run R07 (227.718 x 153.36 um die),
-drawn by `make picture` without power straps, fill, taps or decaps. Standard
-cells are coloured by their top-level unit, and cells that synthesis left
-without a hierarchical name take the unit of the cells they connect to. The
-macros are labelled by role.
+The picture shows the routed layout of run R11, release 1.0 (227.718 x
+153.36 um die), drawn by `make picture` without power straps, fill, taps or
+decaps. Standard cells are coloured by their top-level unit, and cells that
+synthesis left without a hierarchical name take the unit of the cells they
+connect to. The macros are labelled by role.
 
-The table gives each target of the specification against the latest figure,
-the script or sign-off check that measured it and the run that gave it. The
-runs are listed in `runs/table.rst`.
+**Status: signed off, release 1.0.** One `make signoff SIGNOFF_ARGS=--record`
+from a clean checkout of commit f97b0e8 (tag `release-1.0`) gave SIGNOFF PASS
+(29 checks passed, none failed) and passed all eight of the project's own
+checks, on 2026-12-24 (run R11, `runs/r11_release.rst`). The run did not use
+`--release`, so the one release-only fault, which takes about two hours, was
+not planted.
+
+The table gives each target of the specification against the figure of run
+R11, with the script or sign-off check that measured it. The runs are listed
+in `runs/table.rst`.
 
 | Target | Limit | Result | Measured by | Run |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, both modes | slack >= 0 | +13.1 ps worst | sign-off `slack` | R07 |
-| Hold at SS, TT, FF, both modes | slack >= 0 | +5.5 ps worst | sign-off `slack` | R07 |
-| Clock skew per domain, every corner and mode | <= 60 ps | core_clk 57.0 ps at SS; tx 6.3 ps; scan_clk in shift 57.0 ps across all trees | `make check-clocks` (`checks/clock_tree.tcl`) | R07 |
-| core_clk insertion delay | <= 380 ps | 357.8 ps at SS | `make check-clocks` (`checks/clock_tree.tcl`) | R07 |
-| tx_clk against core_clk at the crossing registers | <= 60 ps | 29.0 ps at SS | `make check-clocks` (`checks/clock_tree.tcl`) | R07 |
-| Hold buffers | < 7% of cell area | 3.59% | `make check-hold` (`checks/hold_buffers.py`) | R07 |
-| Idle power, armed against accumulating | <= 15% | 8.1% (3.28 of 40.55 mW, TT, extracted) | `make check-power` (`checks/idle_power.py`) | R06 |
-| SLVT share | <= 25% of cells | 17.31% | `make check-slvt` (`checks/slvt_share.py`) | R07 |
-| Static IR drop | <= 3% per rail | 2.08% VDD (14.5 mV), 2.17% VSS (15.2 mV) | sign-off `ir` | R06 |
-| Throughput | ceil(324 / LANES) cycles per sample | 65 at LANES = 5 | sign-off `bench`, test=workload | R05 |
-| Size | about 82,000 cells | 81,946 synthesized | sign-off `size` | R05 |
-| Outline | 1.5:1 at 62% starting utilization | 223.398 x 149.04 um core, 61.95% | outline of RTL freeze (specification, section 10.1), `make check-floorplan` | R05 |
-
-**Status: not signed off.** Run R05 took the frozen design through the
-whole `signoff` run in both modes, and R06 cleared its drc miss. A review of
-the late architecture changes then found two faults, fixed in the RTL (an
-ABORT lost at the end of the Accumulate drain, and writes to the source set
-after ARM), and run R07 laid out that RTL on the same outline with a new
-scan clock entry and hold repair. R07 has passed placement, macros, grid,
-routing and slack of sign-off and the project's floorplan, clock-tree,
-hold-buffer, SLVT and scan shift checks. It has not been through a whole
-sign-off run, drc included, and no `make signoff` has yet run as one command
-from a clean checkout. Open in `signoff/pending` is the mutant score.
+| Setup at SS, 5% OCV, both modes | slack >= 0 | +12.9 ps worst | sign-off `slack` | R11 |
+| Hold at SS, TT, FF, both modes | slack >= 0 | +7.9 ps worst (FF) | sign-off `slack` | R11 |
+| Clock skew per domain, every corner and mode | <= 60 ps | core_clk 52.6 ps at SS; tx 7.2 ps; scan_clk in shift 52.6 ps across all trees | `make check-clocks` (`checks/clock_tree.tcl`) | R11 |
+| core_clk insertion delay | <= 380 ps | 353.7 ps at SS | `make check-clocks` (`checks/clock_tree.tcl`) | R11 |
+| tx_clk against core_clk at the crossing registers | <= 60 ps | 17.8 ps at SS | `make check-clocks` (`checks/clock_tree.tcl`) | R11 |
+| Hold buffers | < 7% of cell area | 3.71% (6,829 buffers) | `make check-hold` (`checks/hold_buffers.py`) | R11 |
+| Idle power, armed against accumulating | <= 15% | 8.4% TT, 13.0% SS, 8.0% FF (extracted) | `make check-power` (`checks/idle_power.py`) | R11 |
+| SLVT share | <= 25% of cells | 15.87% | `make check-slvt` (`checks/slvt_share.py`) | R11 |
+| Static IR drop | <= 3% per rail | 2.08% VDD (14.5 mV), 2.17% VSS (15.2 mV) | sign-off `ir` | R11 |
+| Throughput | ceil(324 / LANES) cycles per sample | 65 at LANES = 5 | sign-off `bench`, test=workload | R11 |
+| Size | about 82,000 cells | 81,745 synthesized | sign-off `size` | R11 |
+| Outline | 1.5:1 at 62% starting utilization | 223.398 x 149.04 um core (fixed at RTL freeze) | outline of RTL freeze (specification, section 10.1), `make check-floorplan` | R05, R11 |
+| Mutants | >= 26 of 30, control >= 14 of 20 | 26 of 30, control 16 of 20 | sign-off `mutants` | R11 |
 
 ## 1 Closed
 
-The items below are closed on the layout of the run named, besides the
-targets of the table above.
+The items below are closed on the layout of run R11, besides the targets of
+the table above.
 
 | Item | Measured by | Run |
 |---|---|---|
-| No router DRC violation, open or short | sign-off `routing` | R07 |
-| Scan shift of 3,840 bits through 24 chains on the final netlist, no wrong bit | `make check-scan` (`checks/scan_shift.py`) | R07 |
-| Final netlist equal to the RTL in functional mode | `make equivalence` | R07 |
-| No control output unknown after the minimum resets, four-state simulation of the final netlist | `make check-xcheck` | R06 |
-| DRC with no class of error beyond a stock block's | sign-off `drc` | R06 |
+| Whole sign-off in both modes, drc, lvs, gatesim, rtl, equiv, crossings and faults included | `make signoff` | R11 |
+| No router DRC violation, open or short | sign-off `routing` | R11 |
+| Scan shift of 3,840 bits through 24 chains on the final netlist, with the reset pins high and low, no wrong bit | `make check-scan` (`checks/scan_shift.py`) | R11 |
+| Final netlist equal to the RTL in functional mode | sign-off `equiv` | R11 |
+| No control output unknown after the minimum resets, four-state simulation of the RTL and the final netlist | `make check-xcheck` | R11 |
+| Each own check fails on a planted fault (ten planted in R11, the idle-power fault only at a release) | sign-off `faults` | R11 |
+| Hand-off views built and read back, 11 of 11 steps | `make views-readback` | R12 |
 
 ## 2 Open
 
-The remaining misses and weaknesses are listed below. Each miss that
-`make ci` tolerates stands in `signoff/pending`.
+The remaining weaknesses are listed below. None is a sign-off miss, and
+`signoff/pending` is empty.
 
-- core_clk skew is 57.0 ps at SS on R07 against 60, set by the term file
-  registers behind one unit clock gate (356 to 358 ps) and the solver's pair
-  adder registers (300.8 ps). scan_clk in shift mode now equals it, since
-  every other tree lies inside the core tree.
-- R07 was not taken through a whole sign-off run. drc, lvs, IR, power,
-  gatesim, rtl, equiv and the idle-power check were last run on R05 and R06.
-- The mutant check catches 25 of 30 mutants against a bar of 26 (control
-  logic 16 of 20 against 14), with the basis generator now in the draw.
-  Four survivors are claimed equivalent without a proof yet.
-- The eleven bench runs took 59 s in sign-off's bench check on a loaded
-  machine, over the 40 s that sign-off asks for, though the check passed.
-- The global router leaves 7 gcell edges over its reserve on R07, all with
-  free tracks, at a reserve of 20% on M2 and 10% on M4 and M6. Detailed
-  routing is clean.
-- The specification does not yet say how shift mode is left, and the
-  reference model has no stale flags (design review, D4 and D5).
+- Global route leaves 5 gcell edges over its reserve in the main pass and 15
+  in the guides after power recovery (R11), at a reserve of 20% on M2 and 10%
+  on M4 and M6. Detailed routing is clean. Two attempts lowered it (hold
+  repair no longer padding met ends, R07: 18 to 7; a density cap at the term
+  file fan-out and shorter grid stacks, R10: 7 to 2 in the main pass) and the
+  second was not kept, because it broke the core_clk skew limit (62.2 ps).
+- core_clk skew is 52.6 ps at SS against 60 after the register-leaf trim.
+  The earliest solver leaves cannot be stepped down further without
+  breaking 60 ps of clock slew.
+- The clock slew check judges nothing, because the constraints set no
+  clock-path transition limit. The worst clock-pin slew was 90.3 ps at SS on
+  R09.
+- The bench check took 55.6 s in R11's sign-off on three cores, 34 s of it
+  in building the testbench; the eleven runs took about 22 s.
+- Mutants that survive in R11: in the whole draw, the pair adder's s2_sign
+  (tdpd_fp_add.v:45, whose own proof gave no verdict), the divider's
+  round_up and the basis bound (both proved equivalent), and the lanes
+  branch gate enable stuck at 1 (power only); in the control draw, a lane's
+  read_en not reset, its read address loaded when idle, lanes_on stuck at 1
+  (power only) and the error-sum enable (proved equivalent). Sign-off takes
+  one of them as equivalent by its own proof (testbench notes, section 5).
 - The multicycle paths of the two tx/core hand-overs rest on assertions in
   the capture and control unit tests, not on a proof.
-- The idle-power figure is at TT, as sign-off's power check; it was not
-  measured at SS on this layout.
 - The equivalence proof covers functional mode only: the scan clock
-  multiplexers are fixed to their functional clock in the copies that the equivalence checker reads, and
-  glitches and crossings are not checked there.
-- The SRAM views are typical only, so every path that touches a macro is an
-  estimate at SS and FF.
+  multiplexers are fixed to their functional clock in the copies that the
+  equivalence checker reads, and glitches and crossings are not checked
+  there.
+- The SRAM views are typical only, so every path that touches a macro, and
+  the SS and FF Liberty of the block, are estimates.
+- The model test tests/unit/lanes/test_lanes_model.py is written for pytest,
+  which nothing installs or runs.
+- The release-only fault (idle power) was tried once in a one-entry copy of
+  the configuration, not in a `--release` run of release 1.0.
 
-## 3 Figures' commit
+## 3 Release 1.0 and the figures' commit
+
+Release 1.0 is commit f97b0e8, tagged `release-1.0`. On 2026-12-24 one
+`make signoff SIGNOFF_ARGS=--record` from a clean clone of that commit, with
+an empty build folder, gave the verdict SIGNOFF PASS and OWN CHECKS PASS (8
+of 8), and every figure of the targets table (run R11). The recorded figures
+(`runs/signoff.csv`), the run record and the layout picture of that run were
+committed after it, in 09fcff5, and change no input of the flow. The
+hand-off views were built and read back from the same layout (run R12).
 
 The RTL was frozen at commit 22ed2bc (`rtl/` and `sim/`) and has since
-changed for the review's two faults and the basis stores (proved equal to
-their earlier text). The outline stays fixed. It was fixed from the frozen
-scan-inserted netlist at 62% starting utilization and 1.5:1: core 223.398 x
-149.04 um, die 227.718 x 153.36 um (34,922.8 um2). A later RTL change needs a
-reason from a report, a review or a failing test.
+changed for the review's faults (design review, D1, D2 and D7) and the basis
+stores (proved equal to their earlier text). The outline stays fixed. It was
+fixed from the frozen scan-inserted netlist at 62% starting utilization and
+1.5:1: core 223.398 x 149.04 um, die 227.718 x 153.36 um (34,922.8 um2).
 
-The figures above were recorded with their runs in the commits listed in the
-table below.
+The earlier runs are recorded in the commits listed in the table below.
 
 | Run | Layout | Record commits |
 |---|---|---|
@@ -109,6 +122,9 @@ table below.
 | R06 | R05 with the grid's via stacks bounded | a157366, 2315b41 (idle power at SS and FF) |
 | R07 | reviewed RTL, scan clock entry and hold repair | 8cbc7de, 7469205 (equivalence), 901f780 (sign-off layout checks) |
 | R08 | hand-off views of the R06 layout and their read-back | f1742be |
+| R09 | register-leaf trim of the core tree | 3dd57ab |
+| R10 | global-route trial, not kept | 2ef8c21 |
+| R11 | release 1.0, whole `make signoff` from a clean checkout | 09fcff5 |
 
 ## 4 Tools needed
 
@@ -129,16 +145,16 @@ every unit test suite, the flow at full size through the final layout, the
 floorplan check, `signoff run --early` on the placed layout, the placement,
 macro, grid, routing and slack checks of `signoff` on the routed layout, and
 the equivalence proof of the final netlist. A miss listed in
-`signoff/pending` does not fail it. On this machine a clean checkout took 34
+`signoff/pending` would not fail it; the list is empty. On this machine a clean checkout took 34
 minutes at eight threads while other work ran.
 
 The other entry points are given in the table below.
 
 | Command | Result |
 |---|---|
-| `make signoff` | rebuilds the layout through GDS from a clean checkout, runs the whole `signoff` and then the project's own checks (clock trees, clock slew, hold buffers, SLVT share, scan shift, reset X-check, idle power) |
+| `make signoff` | rebuilds the layout through GDS from a clean checkout, runs the whole `signoff` with the project's own checks beside it (clock trees, clock slew, hold buffers, SLVT share, scan shift, reset X-check, idle power at TT, SS and FF, floorplan) and ends with their table; R11 took 1 h 50 min |
 | `make views` | writes the hand-off views into `build/views`: GDS, LEF, Liberty and SPEF for SS, TT and FF, the scan-inserted netlist, the scan chain order and the SDC of both modes |
-| `make views-readback` | reads the views back as the chip team would (run R08, on the views of the R06 layout) |
+| `make views-readback` | reads the views back as the chip team would (run R12, on the views of the R11 layout) |
 | `make picture` | draws `doc/layout.png` from the final layout |
 
 The Tamarind-DPD integration notes describe the views, clocks, resets, power
