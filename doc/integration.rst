@@ -15,11 +15,12 @@ at SS (0.63 V, 100 C) and has two modes, func and shift. What is seen at its
 ports and registers is given in the Tamarind-DPD interface, and its design in
 the Tamarind-DPD specification.
 
-The views described here come from the routed layout of run R06 and were
-written and read back in run R08. The block is not signed off. Run R05 left
-the mutant score open, and run R06 left the scan_clk skew across trees in
-shift mode at 60.0 ps against 60 ps (section 8). A later layout run renews
-every figure that names R06 or R08.
+The views described here come from the routed layout of run R11 and were
+written and read back in run R12. Each figure names the run that gave it. A
+figure from run R06 or R08 is kept only where R11 and R12 give none, and the
+text says so. The block is signed off on R11. ``make signoff`` rebuilt it from
+a clean checkout and gave SIGNOFF PASS in both modes, and every one of the
+project's own checks passed. Section 8 lists the weaknesses that remain.
 
 2. Clocks
 =========
@@ -57,26 +58,27 @@ pins edge-aligned with it, so that every tx_clk edge coincides with a core_clk
 edge. The hand-over between the two has no FIFO. Data crosses in two core
 cycles under multicycle constraints, and the toggle and valid registers cross
 in one core cycle. Inside the block the tx_clk tree is balanced to the
-core_clk arrival at the crossing registers, where the two arrivals lay 23.5 ps
-apart at SS in run R06 against a limit of 60 ps.
+core_clk arrival at the crossing registers, where the two arrivals lay 17.8 ps
+apart at SS in run R11 (13.7 ps at TT, 15.8 ps at FF) against a limit of
+60 ps.
 
 Any skew that the chip leaves between the tx_clk and core_clk pins is taken
 from the slack of the crossing paths. The table below gives their worst slack
 with both clocks ideal at the pins, read back from the hand-off views in run
-R08 (func mode, the corner's SPEF, 8 ps hold uncertainty included).
+R12 (func mode, the corner's SPEF, 8 ps hold uncertainty included).
 
-.. table:: Slack of the tx_clk and core_clk crossings (R08)
+.. table:: Slack of the tx_clk and core_clk crossings (R12)
 
    ======  ====================  ===================  ====================  ===================
    Corner  tx to core setup      tx to core hold      core to tx setup      core to tx hold
    ======  ====================  ===================  ====================  ===================
-   SS      383.79 ps             55.78 ps             308.98 ps             76.94 ps
-   TT      467.69 ps             39.23 ps             401.23 ps             49.21 ps
-   FF      516.57 ps             23.60 ps             449.70 ps             32.66 ps
+   SS      370.54 ps             70.44 ps             355.55 ps             42.32 ps
+   TT      462.19 ps             44.58 ps             430.38 ps             25.89 ps
+   FF      514.08 ps             26.66 ps             467.01 ps             18.33 ps
    ======  ====================  ===================  ====================  ===================
 
-Hold at FF binds. tx_clk may therefore arrive at its pin at most 23.6 ps
-before core_clk and at most 32.6 ps after it, and the chip should aim at
+Hold at FF binds. tx_clk may therefore arrive at its pin at most 26.6 ps
+before core_clk and at most 18.3 ps after it, and the chip should aim at
 aligned pins, so that the margin is left for its own variation.
 
 2.3 Insertion delay
@@ -84,28 +86,29 @@ aligned pins, so that the margin is left for its own variation.
 
 Each clock pin carries the delay of the block's own tree to its registers.
 The Liberty models give it as minimum and maximum clock tree paths, and the
-table below lists them for a rising edge with 20 ps of slew at the pin (R08
-models of the R06 layout). The port budgets of section 4.1 are measured from
+table below lists them for a rising edge with 20 ps of slew at the pin (R12
+models of the R11 layout). The port budgets of section 4.1 are measured from
 the mean arrival at the block's registers, so the chip must clock the
 registers that talk to the block's ports with about the same latency. A top
 register clocked at the pin with no latency of its own missed hold into
-ref_valid by 174 ps at SS in the integration top of the read-back (R08).
+ref_valid by 191.5 ps at SS in the integration top of the read-back (R12).
 
-.. table:: Clock insertion delay in the models (R08)
+.. table:: Clock insertion delay in the models (R12)
 
    ==========  ==================  ==================  ==================
    Clock       SS min / max (ps)   TT min / max (ps)   FF min / max (ps)
    ==========  ==================  ==================  ==================
-   core_clk    273.2 / 342.5       206.6 / 260.6       169.2 / 215.8
-   tx_clk      293.5 / 313.0       223.0 / 240.1       182.5 / 198.2
-   orx_clk     205.5 / 230.6       156.9 / 174.3       129.7 / 143.9
-   pclk        161.3 / 167.9       125.4 / 131.0       105.5 / 110.7
+   core_clk    264.0 / 329.8       198.7 / 254.6       162.5 / 214.1
+   tx_clk      276.8 / 289.3       209.9 / 218.9       171.2 / 179.1
+   orx_clk     282.8 / 302.8       217.4 / 233.3       179.7 / 193.6
+   pclk        280.6 / 287.6       215.3 / 220.4       177.0 / 180.9
    ==========  ==================  ==================  ==================
 
-The project's own clock check measured the core_clk tree at 365.2 ps of
-insertion and 56.5 ps of skew at SS on the R06 layout, with the port's
-driving buffer, against limits of 380 ps and 60 ps. The other trees had 11.7
-ps (tx_clk), 19.3 ps (orx_clk) and 3.2 ps (pclk) of skew.
+The project's own clock check measured the core_clk tree at 353.7 ps of
+insertion and 52.6 ps of skew at SS on the R11 layout, with the port's
+driving buffer, against limits of 380 ps and 60 ps. The other trees had 7.2
+ps (tx_clk), 18.6 ps (orx_clk) and 1.2 ps (pclk) of skew. The core_clk skew
+was 46.7 ps at TT and 44.6 ps at FF.
 
 3. Resets
 =========
@@ -190,23 +193,24 @@ be left unread there.
 -------------
 
 The pins lie on the edges listed in the table below, beside the logic that
-serves them. The spans are the pin centres along the edge in the R06 layout,
-measured from the south-west corner. Every signal pin is 0.084 by 0.024 um.
+serves them. The spans are the pin centres along the edge in the R11 layout,
+as the R12 abstract gives them, measured from the south-west corner. Every
+signal pin is 0.084 um deep and 0.024 um wide along its edge.
 
-.. table:: Pin edges (R06)
+.. table:: Pin edges (R11)
 
    ======  =====  ================================================  ====================
    Edge    Layer  Ports                                             Span along edge (um)
    ======  =====  ================================================  ====================
-   west    M4     coef_wr, coef_set, coef_data, coef_index          55.2 to 61.2
-   west    M4     ref_valid, ref_data                               87.0 to 98.1
-   east    M4     orx_data, orx_valid                               67.2 to 83.4
+   west    M4     coef_data, coef_index, coef_set, coef_wr          55.2 to 59.3
+   west    M4     ref_valid, ref_data                               86.1 to 98.1
+   east    M4     orx_data, orx_valid                               72.6 to 91.5
    south   M5     scan_in, scan_en, test_mode                       11.4 to 54.6
-   south   M5     penable, pwdata, paddr, prdata, pwrite, pslverr,  56.9 to 94.9
-                  psel, pready, irq, presetn
-   south   M5     scan_out                                          120.3 to 126.3
-   north   M5     tx_clk, tx_rst_n, pclk, core_clk, scan_clk,       91.5 to 95.6
-                  core_rst_n, orx_clk, orx_rst_n
+   south   M5     penable, pwdata, prdata, paddr, pwrite, pslverr,  56.9 to 94.6
+                  psel, pready, presetn, irq
+   south   M5     scan_out                                          117.9 to 124.9
+   north   M5     tx_rst_n, tx_clk, pclk, core_clk, scan_clk,       92.7 to 96.6
+                  orx_clk, core_rst_n, orx_rst_n
    ======  =====  ================================================  ====================
 
 5. Power
@@ -220,7 +224,8 @@ the table below. Its own grid runs M1 and M2 rails, M5 straps and an M8 and M9
 mesh, and the M9 straps of the mesh are the block's supply pins. The
 abstract obstructs M1 to M9 over the whole outline, so the chip routes no
 signal and no grid of its own across the block and feeds the supplies at
-these straps.
+these straps. The strap counts and pitches below are those of the R12
+abstract.
 
 .. table:: Supply pins
 
@@ -240,10 +245,11 @@ models.
 Static IR drop inside the block was analysed with ideal supplies at every M9
 strap, so the chip grid must feed every strap of both rails. The standard
 cells took the power of the sustained accumulation workload, the block's full
-load. The SRAM macros took the powers of the sign-off limits, 43 mW in all,
-given in the table below, because their views carry no power.
+load. The SRAM macros took the internal power that their typical views give
+on the workload, 88.4 mW, plus the powers of the sign-off limits, 43 mW in
+all, given in the table below (R11).
 
-.. table:: Macro powers for the IR analysis
+.. table:: Macro powers added from the sign-off limits
 
    ======================  =======  =========  =================
    Macro                   Count    Power      Total
@@ -254,19 +260,21 @@ given in the table below, because their views carry no power.
    fakeregfile_128x64      9        3.0 mW     27.0 mW
    ======================  =======  =========  =================
 
-The measured figures are given in the table below. The drop is measured from
-the M9 pins down, so the chip's drop from its bumps to those pins adds to it,
-and the two together must stay within the chip's own limit.
+The measured figures are given in the table below, from sign-off and the
+project's idle-power check on the R11 layout. The drop is measured from the
+M9 pins down at TT (0.70 V), so the chip's drop from its bumps to those pins
+adds to it, and the two together must stay within the chip's own limit.
 
-.. table:: Power and drop (R06)
+.. table:: Power and drop (R11)
 
    ========================================  ==========================================
    Figure                                    Value
    ========================================  ==========================================
-   Power on the workload, TT                 171.6 mW, of which 131.4 mW in the macros
-   Idle power, armed against accumulating    8.1% (3.28 of 40.55 mW, standard cells, TT)
-   Static IR drop, VDD                       2.08% (14.5 mV) against 3% (18.9 mV)
-   Static IR drop, VSS                       2.17% (15.2 mV) against 3% (18.9 mV)
+   Power on the workload, TT                 170.5 mW, of which 131.4 mW in the macros
+   Idle power, armed against accumulating    8.4% (3.31 of 39.43 mW, standard cells, TT)
+   Idle power at SS and FF                   13.0% (SS) and 8.0% (FF)
+   Static IR drop, VDD                       2.08% (14.5 mV) against 3%
+   Static IR drop, VSS                       2.17% (15.2 mV) against 3%
    ========================================  ==========================================
 
 6. Scan
@@ -279,7 +287,8 @@ Two static pins select the mode, as the table below shows. In shift mode the
 root multiplexer of each domain selects scan_clk, so scan_clk reaches every
 flop through its own domain's tree, every clock gate is held open and every
 reset synchronizer output is held inactive. scan_en is distributed by a
-buffer tree and has a pin capacitance of 3.27 fF at SS (R08 model).
+buffer tree of 764 buffers and has a pin capacitance of 4.87 fF at SS (R12
+model).
 
 .. table:: Modes
 
@@ -290,45 +299,54 @@ buffer tree and has a pin capacitance of 3.27 fF at SS (R08 model).
    shift   1          1        scan_clk at 100 MHz, with functional clocks and data inputs low
    ======  =========  =======  ============================================================
 
+The mode pins may change only while every clock is low. Shift mode is left
+by stopping scan_clk low, asserting all four resets, lowering scan_en and
+test_mode, and then starting the functional clocks and holding each reset
+for its minimum length (Tamarind-DPD specification, section 9.5). The
+outputs carry chain contents until the resets are released, so the
+neighbours must ignore them until then.
+
 6.2 Chains
 ----------
 
 The block carries full scan on 24 chains, scan_in[k] to scan_out[k], with
-17,179 scan flops in all (R06). Flops were stitched by location after the
+17,179 scan flops in all (R11). Flops were stitched by location after the
 first global placement, one clock tree after the other, so the domains that
 hold few flops have short chains of their own. A full load takes 796 scan_clk
 cycles. The order of every chain, from scan_in to scan_out, is in
 ``tamarind_dpd_scan_chains.json`` of the views. The scan flop of ASAP7 has
 only an inverted output, and a chain marked inverting delivers at scan_out
-the complement of what was shifted in. The chains are listed in the table
-below.
+the complement of what was shifted in. No chain ends in, and no lockup latch
+is fed by, the first stage of a synchronizer or one of the 203 flops that
+launch into another clock's synchronizer (R11). The chains are listed in the
+table below.
 
-.. table:: Scan chains (R06)
+.. table:: Scan chains (R11)
 
    =====  ======  ============================  =======  =========
    Chain  Length  Clock trees, in order         Lockups  Inverting
    =====  ======  ============================  =======  =========
    0      796     clk_solver                    0        no
-   1      796     clk_fe, clk_lanes             1        no
+   1      164     clk_orx                       0        no
    2      796     clk_fe                        0        no
-   3      796     clk_fe                        0        no
+   3      796     clk_lanes                     0        no
    4      795     clk_fe                        0        yes
    5      795     clk_fe                        0        yes
-   6      796     clk_lanes                     0        no
+   6      796     clk_fe                        0        no
    7      796     clk_fe                        0        no
    8      796     clk_fe                        0        no
    9      796     clk_fe                        0        no
-   10     796     clk_solver, clk_core          1        no
-   11     796     clk_solver                    0        no
+   10     796     clk_solver                    0        no
+   11     796     clk_solver, clk_core          1        no
    12     200     clk_tx                        0        no
-   13     796     clk_solver                    0        no
-   14     796     clk_core                      0        no
-   15     796     clk_solver                    0        no
-   16     101     clk_apb                       0        yes
+   13     796     clk_core                      0        no
+   14     796     clk_solver                    0        no
+   15     796     clk_core, clk_lanes           1        no
+   16     796     clk_solver                    0        no
    17     796     clk_solver                    0        no
-   18     796     clk_core, clk_lanes           1        no
-   19     796     clk_fe                        0        no
-   20     164     clk_orx                       0        no
+   18     101     clk_apb                       0        yes
+   19     796     clk_fe, clk_lanes             1        no
+   20     796     clk_fe                        0        no
    21     796     clk_lanes                     0        no
    22     796     clk_lanes                     0        no
    23     796     clk_lanes                     0        no
@@ -342,19 +360,19 @@ latch (DLLx1_ASAP7_75t_L), clocked by the tree it leaves and open while that
 clock is low, so that the trees may differ in insertion delay by up to half a
 scan_clk period. The three latches are listed in the table below.
 
-.. table:: Lockup latches (R06)
+.. table:: Lockup latches (R11)
 
    =============  =====  ===================  ====================
    Latch          Chain  After flop number    From tree, to tree
    =============  =====  ===================  ====================
-   scan_lockup_1  10     683                  clk_solver, clk_core
-   scan_lockup_2  18     610                  clk_core, clk_lanes
-   scan_lockup_3  1      239                  clk_fe, clk_lanes
+   scan_lockup_1  11     683                  clk_solver, clk_core
+   scan_lockup_2  15     610                  clk_core, clk_lanes
+   scan_lockup_3  19     239                  clk_fe, clk_lanes
    =============  =====  ===================  ====================
 
-The project's shift check moved 3,840 bits through the 24 chains of the final
-netlist with no wrong bit. Shift-mode setup slack at SS was +4.50 ns in
-sign-off (R06).
+The project's shift check moved 3,840 bits through the 24 chains of the R11
+netlist with no wrong bit, once with the reset pins held high and once with
+them held low. Shift-mode setup slack at SS was +4.48 ns in sign-off (R11).
 
 7. Views
 ========
@@ -363,10 +381,11 @@ sign-off (R06).
 ---------
 
 ``make views`` writes the hand-off views of the final layout into
-``build/views`` and ``make views-readback`` reads them back. From a clean
-checkout with the R06 layout in place, ``make views`` took between 71 s and
-139 s on two cores, and the read-back 5 to 6 minutes (R08). The files are
-listed in the table below.
+``build/views`` and ``make views-readback`` reads them back. With the R11
+layout in place, ``make views`` took 4 min 4 s on two cores shared with
+other checks, and the read-back 9 min 9 s (R12). On less
+loaded cores they had taken 71 s to 139 s and 5 to 6 minutes (R08). The
+files are listed in the table below.
 
 .. table:: Hand-off views
 
@@ -403,9 +422,9 @@ hold a single model.
 
 The read-back reads each view as the chip team would, and fails on a missing
 file, a finding or any warning of the timer after the views are loaded. Its
-results on the R06 views are given in the table below.
+results on the R11 views are given in the table below.
 
-.. table:: Read-back of the views (R08)
+.. table:: Read-back of the views (R12)
 
    ==============================  ================================================================
    Step                            Result
@@ -420,24 +439,46 @@ results on the R06 views are given in the table below.
                                    cells empty
    Scan chains                     24 chains, 17,179 flops and 3 lockups, every scan flop of the
                                    netlist on exactly one chain
-   func SDC and SPEF, SS           no unmatched object, 0 unconstrained endpoints, setup +8.66 ps,
-                                   hold +18.22 ps
-   shift SDC and SPEF, SS          no unmatched object, setup +6.42 ns, hold +35.56 ps
-   func SDC and SPEF, TT and FF    no unmatched object, hold +14.03 ps (TT) and +10.10 ps (FF)
+   func SDC and SPEF, SS           no unmatched object, 0 unconstrained endpoints, setup
+                                   +10.11 ps, hold +22.03 ps
+   shift SDC and SPEF, SS          no unmatched object, setup +6.43 ns, hold +31.72 ps
+   func SDC and SPEF, TT and FF    no unmatched object, hold +15.75 ps (TT) and +10.01 ps (FF)
    ==============================  ================================================================
 
 The read-back's timing comes from OpenROAD on the hand-off netlist and SPEF,
-not from sign-off, whose extraction differs. Sign-off gave +15.4 ps of setup
-at SS and +9.8 ps of hold at FF on the same layout (R06).
+not from sign-off, whose extraction differs. Sign-off gave +12.9 ps of setup
+at SS and +7.9 ps of hold at FF on the same layout (R11).
 
 8. Known weaknesses
 ===================
 
-- The block is not signed off. The mutant check caught 24 of 30 mutants
-  against a bar of 26 (R05), and in shift mode scan_clk reaches the tx_clk
-  tree's registers from 326.0 ps and the core_clk tree's up to 386.0 ps at SS,
-  60.0 ps apart against 60 ps (R06). The chains cross trees only through
-  lockup latches, which hold a bit for half a scan_clk period.
+The items below do not fail sign-off, but they bound what the chip may
+assume of the block.
+
+- The core_clk tree has 7.4 ps of margin. Its skew at SS is 52.6 ps against
+  60 ps (R11), set by the lanes branch, whose registers span 302.9 to
+  353.7 ps. In shift mode scan_clk spans the same 52.6 ps across all trees,
+  because every other tree lies inside the core tree. The register leaf trim
+  after routing took this skew from 57.0 ps to 48.4 ps on its first layout
+  (R09). A trial that eased the routing in the middle band raised it to
+  62.2 ps and was not taken into the flow (R10).
+- The constraints set no limit on clock-path slew, so it is not judged. The
+  worst clock-path slew is 95.0 ps at SS, at a core_clk tree buffer (R11).
+- Hold at FF has little margin. The hold repair after routing inserted 6,829
+  hold buffers, 3.71% of the cell area against 7% (R11). The worst hold slack
+  in sign-off is +7.9 ps at FF, into the write address of a lane bank macro,
+  so it rests on the typical-only SRAM view (R11).
+- The global router ends with 5 gcell edges over its reserve (R11), and the
+  repairs after it add more in the guides handed to detailed routing.
+  Detailed routing is clean. A density cap in the middle band with shorter
+  grid via stacks brought global route down to 2 edges but left 7 in the
+  guides (R10), and was not taken.
+- The mutant check catches 26 of 30 mutants (86.7% against a bar of 85%)
+  and 16 of 20 in the control logic (80% against 70%, R11), so one more
+  survivor would fail it. Of the survivors, three are proved equivalent, the
+  one in the solver's pair adder has no proof because its proof gave no
+  verdict, and the others change only the power or state that no output
+  reads.
 - The SRAM views are typical only. Paths through a macro are derated by 10%
   either way in the constraints, and the models at SS and FF are estimates
   wherever a macro is on the path.
@@ -447,22 +488,32 @@ at SS and +9.8 ps of hold at FF on the same layout (R06).
   a false path there.
 - The models carry the constraints' OCV derates in their setup and hold arcs
   but not in their clock-to-output arcs (coef_wr at SS 452.89 ps with and
-  without them, R08), so the chip must derate those arcs itself.
+  without them, R08), so the chip must derate those arcs itself. The
+  comparison was not repeated on the R12 models.
 - The SPEF of the three corners hold the same parasitics, because the
   platform's extraction rules have one model.
 - OpenROAD passes no clock edge through an ASAP7 clock gate whose test enable
   is held high. With the shift SDC it leaves 32,107 endpoints of the netlist
-  unclocked (16,128 scan inputs behind clock gates, 14,735 deselected D pins,
-  280 gate enables, the macro inputs and 21 scan outputs, R08). Sign-off
-  times them.
+  unclocked (16,127 scan inputs behind clock gates, 14,735 deselected D pins,
+  280 gate enables and the macro inputs, R12). Sign-off times them.
 - The SRAM cells of the GDS are empty, because the ASAP7 macros have no
   layout. The chip's GDS merge must leave them empty too.
-- The hold repair after routing inserted about 2,300 hold buffers, 5.44% of
-  the cell area against 7% (R06), most of them into the reference memories.
-- The IR margin is 0.83 points of the 3% (VSS, R06), with the worst drop at a
-  lane bank.
+- The IR margin is 0.83 points of the 3% (VSS, 2.17%, R11), with the worst
+  drop of both rails at the lane 3 bank macro. The macro power in the
+  analysis rests on typical views and the limits' figures, so the drop is
+  an estimate.
+- Idle power at SS is 13.0% against 15% (R11), two points of margin. At TT,
+  the corner of sign-off's power check, it is 8.4%.
 - The multicycle paths of the two tx/core hand-overs rest on assertions in
   the unit testbenches, not on a proof.
-- The gate-level simulation and the rtl check of sign-off were not run on the
-  R06 netlist. The equivalence checker proves it equal to the RTL in func
-  mode.
+- The equivalence proof covers func mode only. The scan clock multiplexers
+  are fixed to their functional clock in the copies that the equivalence
+  checker reads, and glitches and crossings are not checked there.
+- The rtl check of sign-off proves every output and 14,569 of 17,190
+  registers' next states equal to the RTL. The other 2,621 compare points
+  rest on 64 random runs of 20,000 cycles (R11). Like the equivalence proof
+  it compares func mode only and leaves scan_out out.
+- The DRC deck of sign-off ran on 74 of the die's 368 windows, and 39,718
+  markers in 15 rules that stock blocks break too were not judged (R11).
+- No run of the testbench toggles scan_clk. Shift mode is simulated only by
+  the project's shift check on the netlist.

@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. r07_views.rst : hand-off views of the R06 layout and their read-back
+.. r08_views.rst : hand-off views of the R06 layout and their read-back
 .. ----------------------------------------------------------------------------
 
 ==========================================

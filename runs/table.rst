@@ -33,5 +33,5 @@ Records: R01 (r01_first_synthesis.rst), R02 (r02_trial_placement.rst), R04
 (r04_routed.rst), R05 (r05_signoff.rst), R06 (r06_grid_stacks.rst), R07 (r07_clock_entry.rst), R09 (r09_leaf_trim.rst), R10
 (r10_global_route.rst, not taken into the flow), R11 (r11_release.rst, the
 whole sign-off of release 1.0), and R08
-(r08_views.rst) for the hand-off views of R06, which ran no flow. The main figures of the last whole
+(r08_views.rst) for the hand-off views of R06 and R12 (r12_views.rst) for those of R11, which ran no flow. The main figures of the last whole
 sign-off run are in signoff.csv, written by sign-off itself.
