@@ -3,6 +3,7 @@
 # run.sh : build and run the lanes testbench at one LANES value
 # ------------------------------------------------------------------------------
 # Usage: tests/unit/lanes/run.sh [LANES] [CASE_DIR]
+# The model checks run first.
 
 set -euo pipefail
 
@@ -13,6 +14,8 @@ build=$root/build/lanes/sim_L$lanes
 mkdir -p "$root/build/lanes"
 
 cd "$root"
+
+python3 tests/unit/lanes/test_lanes_model.py
 
 memory_files=${LANES_MEMORY_FILES:-"rtl/tdpd_mem_rf128x64.v sim/fakeregfile_128x64.v"}
 for file in $memory_files; do
