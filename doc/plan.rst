@@ -1005,7 +1005,8 @@ for bit with the model. It also checks lanes_idle at every tick, the drain of
 P + 5 cycles, and that no bank is written while lanes_idle is high. A fourth
 run applies a one-cycle core reset at a random cycle inside a period, gives
 tick 0 of a full run in the first cycle after the reset, and compares every
-entry again.
+entry again. At every clock edge that follows an edge with rst_n low, no
+bank read or write request may be high.
 
 5.11 Trial synthesis
 --------------------

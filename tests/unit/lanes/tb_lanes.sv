@@ -90,6 +90,36 @@ module tb_lanes;
   end
 
   // --------------------------------------------------------------------------
+  // Bank requests around a reset
+  // --------------------------------------------------------------------------
+  // The first edge with rst_n low clears every bank request, so no bank sees
+  // a read or a write at the later edges of the reset or at the first edge
+  // after it.
+
+  wire [LANES-1:0] bank_read;
+
+  generate
+    for (g = 0; g < LANES; g = g + 1) begin : gen_read_probe
+      assign bank_read[g] = u_lanes.gen_lane[g].u_lane.read_en;
+    end
+  endgenerate
+
+  reg reset_edge = 1'b0;
+  integer reset_checks = 0;
+
+  always @(posedge clk) begin
+    if (reset_edge) begin
+      reset_checks = reset_checks + 1;
+      if ((|bank_read) || (|bank_write)) begin
+        $display("FAIL: bank request at cycle %0d after a reset edge (read %b, write %b)",
+                 cycle, bank_read, bank_write);
+        errors = errors + 1;
+      end
+    end
+    reset_edge <= !rst_n;
+  end
+
+  // --------------------------------------------------------------------------
   // Accumulation
   // --------------------------------------------------------------------------
 
@@ -251,7 +281,8 @@ module tb_lanes;
     read_back("reset");
     $display("lanes LANES=%0d reset run done, %0d errors so far", LANES, errors);
 
-    $display("lanes LANES=%0d: %0d entries read, %0d errors", LANES, checked, errors);
+    $display("lanes LANES=%0d: %0d entries read, %0d edges checked after a reset edge, %0d errors",
+             LANES, checked, reset_checks, errors);
     if (errors != 0 || checked != 4 * 324) begin
       $display("FAIL");
       $fatal(1);
