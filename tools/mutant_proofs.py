@@ -29,6 +29,8 @@ TIME = int(os.environ.get("PROOF_TIME", "1500"))
 SOLVER = ["tdpd_solver.v", "tdpd_solver_cmac.v", "tdpd_solver_rpath.v", "tdpd_fp_add.v",
           "tdpd_fp_mul.v", "tdpd_fp_div.v", "tdpd_fp_from_int.v", "tdpd_fp_to_fix.v",
           "tdpd_mem_sp128x64.v", "../sim/fakeram7_128x64.v"]
+LANE = ["tdpd_lane.v", "tdpd_lane_schedule.v", "tdpd_lane_cmul.v", "tdpd_mem_rf128x64.v",
+        "../sim/fakeregfile_128x64.v"]
 FRONT_END = ["tdpd_front_end.v", "tdpd_basis.v", "tdpd_band_filter.v", "tdpd_error.v",
              "tdpd_fe_cmac.v", "tdpd_fe_mul.v", "tdpd_fe_mul_wide.v", "tdpd_fe_ring.v",
              "tdpd_mem_sp256x64.v", "../sim/fakeram_256x64.v"]
@@ -221,6 +223,31 @@ PAIR_SIGN_CHECK = """
   end
 """
 
+READ_ADDR_CHECK = """
+  // Mutant 95: read_addr loads sol_rd_addr in every cycle without select_valid
+  // read_addr reaches only the bank's raddr, which the bank reads only with
+  // ren, and ren is read_en.
+  reg       checked = 1'b0;
+  reg [6:0] read_addr_mutant;
+
+  always @(posedge clk) begin
+    checked <= 1'b1;
+    if (!rst_n)
+      read_addr_mutant <= 7'd0;
+    else if (select_valid)
+      read_addr_mutant <= select_slot;
+    else
+      read_addr_mutant <= sol_rd_addr;
+  end
+
+  always @(*) begin
+    if (!checked)
+      assume (!rst_n);
+    if (checked && read_en)
+      assert (read_addr_mutant == read_addr);
+  end
+"""
+
 CMAC_CUTS = ["u_mul_rr", "u_mul_ii", "u_mul_ri", "u_mul_ir", "u_term_re", "u_term_im",
              "u_acc_re", "u_acc_im", "u_pair_im"]
 
@@ -275,6 +302,19 @@ PROOFS = {
                                cuts=["tdpd_front_end/u_basis", "tdpd_front_end/u_band_filter",
                                      "tdpd_front_end/u_mask_mem", "tdpd_error/u_mul_1",
                                      "tdpd_error/u_mul_2"], depth=44),
+    # 95 at the module, where the bank's raddr pin is an output and differs
+    "m95_lane": dict(top="tdpd_lane", files=LANE,
+                     edits=[("tdpd_lane.v", "else if (sol_rd_en)\n        read_addr <= sol_rd_addr;",
+                             "else if (1'b1)\n        read_addr <= sol_rd_addr;")],
+                     clocks=["clk"], resets=["rst_n=0"], boxes=["fakeregfile_128x64"]),
+
+    # 95, tdpd_lane.v:201, sol_rd_en stuck at 1 as the condition of the
+    # read_addr load, in gen_lane[4] of the top's five lanes. The bank and the
+    # multiplier are cut, and neither reaches read_en or read_addr.
+    "m95_lane_sby": dict(kind="sby", top="tdpd_lane", files=LANE, params={"LANES": 5, "LANE": 4},
+                         checks=[("tdpd_lane.v", READ_ADDR_CHECK)],
+                         cuts=["tdpd_lane/u_bank", "tdpd_lane/u_cmul"], depth=4),
+
     "m107_error": dict(top="tdpd_error", files=["tdpd_error.v", "tdpd_fe_mul.v"], edits=ERROR_SUM_EDITS,
                        clocks=["clk"], resets=["rst_n=0"]),
 }
@@ -353,6 +393,9 @@ def prove_sby(name, proof):
              "[engines]", "smtbmc yices", "",
              "[script]", "read_verilog -formal " + " ".join(sources),
              f"prep -top {proof['top']}"]
+    if proof.get("params"):
+        settings = " ".join(f"-set {key} {value}" for key, value in proof["params"].items())
+        lines.insert(-1, f"chparam {settings} {proof['top']}")
     if proof.get("cuts"):
         lines.append("cutpoint " + " ".join(proof["cuts"]))
     lines += ["", "[files]"] + [str(text / source) for source in sources]
