@@ -7,7 +7,9 @@ Run table
 ==========
 
 Each row is one run of the flow or of sign-off. Overflow counts gcell edges over
-the adjusted capacity. Slacks are at SS with 5% OCV
+the adjusted capacity. For R11 and R13 it is the count of the main pass of
+global route, and the guides handed to detailed routing had 15 (R11), 7
+(R13a) and 3 (R13b). Slacks are at SS with 5% OCV
 and the specification's uncertainty unless the record says otherwise. A dash
 means that the stage did not produce the figure.
 
@@ -25,6 +27,8 @@ R07    2026-12-24  5         81,727  routed       +13.1       0          +5.5   
 R09    2026-12-24  5         81,727  routed       +13.3       0          +6.5      -         0            66% of 33,295 core
 R10    2026-12-24  5         81,727  routed       +17.6       0          +6.6      7         0            66% of 33,295 core
 R11    2026-12-24  5         81,745  sign-off     +12.9       0          +7.9      5         0, deck 0    66% of 33,295 core
+R13a   2026-12-25  5         81,745  routed       -           -          -         5         0            66% of 33,295 core
+R13b   2026-12-25  5         81,745  routed       -           -          -         6         0            66% of 33,295 core
 =====  ==========  ========  ======  ===========  ==========  =========  ========  ========  ===========  ====================
 
 The function checks of sign-off are recorded in R03 (r03_function_checks.rst).
@@ -32,6 +36,7 @@ The function checks of sign-off are recorded in R03 (r03_function_checks.rst).
 Records: R01 (r01_first_synthesis.rst), R02 (r02_trial_placement.rst), R04
 (r04_routed.rst), R05 (r05_signoff.rst), R06 (r06_grid_stacks.rst), R07 (r07_clock_entry.rst), R09 (r09_leaf_trim.rst), R10
 (r10_global_route.rst, not taken into the flow), R11 (r11_release.rst, the
-whole sign-off of release 1.0), and R08
+whole sign-off of release 1.0), R13 (r13_guides.rst, trials A and B, not taken
+into the flow), and R08
 (r08_views.rst) for the hand-off views of R06 and R12 (r12_views.rst) for those of R11, which ran no flow. The main figures of the last whole
 sign-off run are in signoff.csv, written by sign-off itself.
