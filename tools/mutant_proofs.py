@@ -13,7 +13,8 @@
 # beside the original and asserts that the two agree wherever the design
 # reads it. The mutant differs from the original only in that state, so the
 # assertion holding in every reachable cycle proves the mutant equivalent.
-# A proof passes only on exit 0 (eqcheck) or PASS (SymbiYosys).
+# A proof passes only on exit 0 (eqcheck) or PASS (SymbiYosys). A check that
+# is meant to fail (expect="fail") passes only on FAIL, a counterexample.
 
 import os
 import pathlib
@@ -146,7 +147,7 @@ PAIR_SIGN_CHECK = """
   // Mutant 8: u_pair_re with its second-stage sign inverted
   // The solver reads sum_re only with sum_valid, and overflow reads the pair
   // adder's flag only in steps 5, 6 and 10. Closes are assumed never to enter
-  // four or five cycles after another; the solver's spacing is not proved here.
+  // four or five cycles after another, which the solver proof m8_spacing shows.
   reg         checked = 1'b0;
   reg   [5:1] close_seen;
   reg  [31:0] low_mutant;
@@ -197,7 +198,7 @@ PAIR_SIGN_CHECK = """
       assert (pair_overflow_mutant == pair_overflow[0]);
   end
 
-  // Helpers for the induction
+  // Close spacing
   // close_line follows a close from the input through the tag pipeline and
   // the final-sum steps, and keeps the spacing that is assumed at the input.
   reg [22:0] close_line;
@@ -212,17 +213,127 @@ PAIR_SIGN_CHECK = """
 
   always @(*) begin
     if (checked) begin
+      for (line_index = 0; line_index <= 18; line_index = line_index + 1)
+        assert (!(close_line[line_index] && close_line[line_index + 4]));
       for (line_index = 0; line_index <= 17; line_index = line_index + 1)
-        assert (!(close_line[line_index] && (close_line[line_index + 4] || close_line[line_index + 5])));
+        assert (!(close_line[line_index] && close_line[line_index + 5]));
       for (line_index = 1; line_index <= 5; line_index = line_index + 1)
         assert (!close_line[line_index] || close_seen[line_index]);
       assert (sum_valid == step[10]);
     end
   end
+
+  // Stage relations
+  // A pair adder stage holds partials, the same in both versions, when step
+  // shows that they entered in step 1 or 2. It holds low and sum_re, which
+  // the mutant has both negated, when they entered in step 6. A zero result
+  // is always +0, so negating one leaves it as it is, and a zero operand then
+  // changes s1_sub but not the sum.
+  function [31:0] negated(input [31:0] value);
+    negated = (value == 32'd0) ? 32'd0 : {~value[31], value[30:0]};
+  endfunction
+
+  wire [4:1] from_partials = {step[5] | step[6], step[4] | step[5], step[3] | step[4], step[2] | step[3]};
+  wire [4:1] from_negated  = step[10:7] & ~from_partials;
+
+  always @(*) begin
+    if (checked) begin
+      assert (u_pair_re.s1_big == 24'd0 || u_pair_re.s1_big[23]);
+      assert (u_pair_re.s1_big != 24'd0 || u_pair_re.s1_small == 24'd0);
+      assert (u_pair_re.result == 32'd0 || u_pair_re.result[30:23] != 8'd0);
+      if (step[6])
+        assert (low_re == 32'd0 || low_re[30:23] != 8'd0);
+
+      if (from_partials[1] || from_negated[1])
+        assert (u_pair_mutant.s1_big == u_pair_re.s1_big && u_pair_mutant.s1_small == u_pair_re.s1_small
+                && u_pair_mutant.s1_exp == u_pair_re.s1_exp && u_pair_mutant.s1_diff == u_pair_re.s1_diff);
+      if (from_partials[1])
+        assert (u_pair_mutant.s1_sign == u_pair_re.s1_sign && u_pair_mutant.s1_sub == u_pair_re.s1_sub);
+      if (from_negated[1] && u_pair_re.s1_small != 24'd0)
+        assert (u_pair_mutant.s1_sub == u_pair_re.s1_sub);
+      if (from_negated[1])
+        assert (u_pair_mutant.s1_sign == (u_pair_re.s1_sign ^ (u_pair_re.s1_big != 24'd0)));
+
+      if (from_partials[2] || from_negated[2])
+        assert (u_pair_mutant.s2_sum == u_pair_re.s2_sum && u_pair_mutant.s2_exp == u_pair_re.s2_exp);
+      if (from_partials[2])
+        assert (u_pair_mutant.s2_sign == u_pair_re.s2_sign);
+      if (from_negated[2] && u_pair_re.s2_sum != 28'd0)
+        assert (u_pair_mutant.s2_sign != u_pair_re.s2_sign);
+
+      if (from_partials[3] || from_negated[3])
+        assert (u_pair_mutant.s3_mant == u_pair_re.s3_mant && u_pair_mutant.s3_guard == u_pair_re.s3_guard
+                && u_pair_mutant.s3_sticky == u_pair_re.s3_sticky && u_pair_mutant.s3_exp == u_pair_re.s3_exp
+                && u_pair_mutant.s3_zero == u_pair_re.s3_zero);
+      if (from_partials[3])
+        assert (u_pair_mutant.s3_sign != u_pair_re.s3_sign);
+      if (from_negated[3] && !u_pair_re.s3_zero)
+        assert (u_pair_mutant.s3_sign == u_pair_re.s3_sign);
+
+      if (from_partials[4] || from_negated[4])
+        assert (pair_overflow_mutant == pair_overflow[0]);
+      if (from_partials[4])
+        assert (sum_mutant == negated(sum_re));
+      if (from_negated[4])
+        assert (sum_mutant == sum_re);
+
+      if (step[6])
+        assert (low_mutant == negated(low_re));
+    end
+  end
 """
 
+CLOSE_SPACING_CHECK = """
+  // Close spacing at the multiply-accumulate input
+  // No close enters four or five cycles after another, as the proof of
+  // mutant 8 at tdpd_solver_cmac assumes.
+  reg       checked = 1'b0;
+  reg [5:1] close_seen;
+
+  always @(posedge clk) begin
+    checked <= 1'b1;
+    if (!rst_n)
+      close_seen <= 5'd0;
+    else
+      close_seen <= {close_seen[4:1], issue_valid & issue_close};
+  end
+
+  always @(*) begin
+    if (!checked)
+      assume (!rst_n);
+    if (checked && issue_valid && issue_close)
+      assert (!close_seen[4] && !close_seen[5]);
+  end
+"""
+
+
+def changed(text, old, new):
+    if text.count(old) != 1:
+        sys.exit(f"check text to change found {text.count(old)} times")
+    return text.replace(old, new)
+
+
+# Wrong checks, each expected to fail
+# Without the spacing assumption (and its helpers) the mutant's sum differs.
+# A stage-1 sign said to differ for partials is false from the first close.
+# Rows are 25 cycles apart, so no close within 25 cycles is false.
+PAIR_SIGN_OPEN = changed(PAIR_SIGN_CHECK.split("  // Close spacing")[0],
+                         "    if (in_valid && in_close)\n      assume (!close_seen[4] && !close_seen[5]);\n", "")
+PAIR_SIGN_WRONG = changed(PAIR_SIGN_CHECK, "assert (u_pair_mutant.s1_sign == u_pair_re.s1_sign &&",
+                          "assert (u_pair_mutant.s1_sign != u_pair_re.s1_sign &&")
+CLOSE_SPACING_WRONG = changed(changed(changed(changed(CLOSE_SPACING_CHECK,
+    "reg [5:1] close_seen;", "reg [25:1] close_seen;"),
+    "close_seen <= 5'd0;", "close_seen <= 25'd0;"),
+    "{close_seen[4:1],", "{close_seen[24:1],"),
+    "assert (!close_seen[4] && !close_seen[5]);", "assert (close_seen == 25'd0);")
+
+# read_slang flattens the design, so the cuts name the output nets of each
+# instance rather than the instance.
 CMAC_CUTS = ["u_mul_rr", "u_mul_ii", "u_mul_ri", "u_mul_ir", "u_term_re", "u_term_im",
              "u_acc_re", "u_acc_im", "u_pair_im"]
+CMAC_NET_CUTS = [f"tdpd_solver_cmac/w:{cell}.{port}" for cell in CMAC_CUTS for port in ("result", "overflow")]
+SOLVER_CUTS = [f"tdpd_solver/{cell}" for cell in ("u_cmac", "u_rpath", "u_div", "u_fix_re", "u_fix_im", "u_vec_mem")]
+CMAC_FILES = ["tdpd_solver_cmac.v", "tdpd_fp_add.v", "tdpd_fp_mul.v"]
 
 PROOFS = {
     # 8, tdpd_fp_add.v:45, s2_sign of u_solver.u_cmac.u_pair_re inverted
@@ -232,12 +343,37 @@ PROOFS = {
                     copies=PAIR_SIGN, edits=PAIR_SIGN_EDITS, clocks=["clk"], resets=["rst_n=0"]),
 
     # 8 again, by SymbiYosys at the multiply-accumulate unit. Cut instances
-    # drive free values, which only widens what is checked.
-    "m8_cmac_sby": dict(kind="sby", top="tdpd_solver_cmac",
-                        files=["tdpd_solver_cmac.v", "tdpd_fp_add.v", "tdpd_fp_mul.v"],
+    # drive free values, which only widens what is checked. The relations of
+    # the pair adder stages read both adders by hierarchical names, which
+    # read_slang resolves. Induction closes at depth 2 with them, and pdr
+    # repeats the proof.
+    "m8_cmac_sby": dict(kind="sby", top="tdpd_solver_cmac", files=CMAC_FILES, reader="read_slang",
                         copies=PAIR_SIGN, edits=[PAIR_SIGN_EDITS[0]],
                         checks=[("tdpd_solver_cmac.v", PAIR_SIGN_CHECK)],
-                        cuts=[f"tdpd_solver_cmac/{cell}" for cell in CMAC_CUTS], depth=16),
+                        cuts=CMAC_NET_CUTS, engine="smtbmc z3", depth=2),
+    "m8_cmac_pdr": dict(kind="sby", top="tdpd_solver_cmac", files=CMAC_FILES, reader="read_slang",
+                        copies=PAIR_SIGN, edits=[PAIR_SIGN_EDITS[0]],
+                        checks=[("tdpd_solver_cmac.v", PAIR_SIGN_CHECK)],
+                        cuts=CMAC_NET_CUTS, engine="abc pdr", depth=2),
+
+    # 8, the spacing of closes that the proofs above assume, at the solver
+    # with every datapath instance cut
+    "m8_spacing": dict(kind="sby", top="tdpd_solver", files=SOLVER,
+                       checks=[("tdpd_solver.v", CLOSE_SPACING_CHECK)],
+                       cuts=SOLVER_CUTS, engine="abc pdr", depth=2),
+
+    # 8, wrong checks that must fail
+    "m8_cmac_open": dict(kind="sby", top="tdpd_solver_cmac", files=CMAC_FILES, reader="read_slang",
+                         copies=PAIR_SIGN, edits=[PAIR_SIGN_EDITS[0]],
+                         checks=[("tdpd_solver_cmac.v", PAIR_SIGN_OPEN)],
+                         cuts=CMAC_NET_CUTS, engine="abc bmc3", mode="bmc", depth=32, expect="fail"),
+    "m8_cmac_wrong": dict(kind="sby", top="tdpd_solver_cmac", files=CMAC_FILES, reader="read_slang",
+                          copies=PAIR_SIGN, edits=[PAIR_SIGN_EDITS[0]],
+                          checks=[("tdpd_solver_cmac.v", PAIR_SIGN_WRONG)],
+                          cuts=CMAC_NET_CUTS, engine="abc bmc3", mode="bmc", depth=32, expect="fail"),
+    "m8_spacing_wrong": dict(kind="sby", top="tdpd_solver", files=SOLVER,
+                             checks=[("tdpd_solver.v", CLOSE_SPACING_WRONG)],
+                             cuts=SOLVER_CUTS, engine="abc pdr", depth=2, expect="fail"),
 
     # 17, tdpd_fp_div.v:47, sticky term of round_up stuck at 1
     "m17_div": dict(top="tdpd_fp_div", files=["tdpd_fp_div.v"],
@@ -349,10 +485,15 @@ def prove_sby(name, proof):
     add_checks(text, proof["checks"])
     sources = sorted(p.name for p in text.glob("*.v"))
 
-    lines = ["[options]", "mode prove", f"depth {proof['depth']}", "",
-             "[engines]", "smtbmc yices", "",
-             "[script]", "read_verilog -formal " + " ".join(sources),
-             f"prep -top {proof['top']}"]
+    engine = proof.get("engine", "smtbmc yices")
+    lines = ["[options]", f"mode {proof.get('mode', 'prove')}", f"depth {proof['depth']}"]
+    # The trace of an abc engine does not convert back on a design that
+    # read_slang flattened, and that error would hide the FAIL.
+    if engine.startswith("abc"):
+        lines.append("aigsmt none")
+    lines += ["", "[engines]", engine, "",
+              "[script]", proof.get("reader", "read_verilog -formal") + " " + " ".join(sources),
+              f"prep -top {proof['top']}"]
     if proof.get("cuts"):
         lines.append("cutpoint " + " ".join(proof["cuts"]))
     lines += ["", "[files]"] + [str(text / source) for source in sources]
@@ -370,10 +511,14 @@ def prove_sby(name, proof):
         log += f"\nno verdict within {TIME} s\n"
     (folder / "sby.log").write_text(log)
     done = [line for line in log.splitlines() if " DONE " in line or "summary:" in line]
-    passed = any("DONE (PASS" in line for line in done)
-    print(f"== {name}: {'PASS' if passed else 'no pass'}")
+    if proof.get("expect") == "fail":
+        good = any("DONE (FAIL" in line for line in done)
+        print(f"== {name}: {'FAIL as expected' if good else 'no failure'}")
+    else:
+        good = any("DONE (PASS" in line for line in done)
+        print(f"== {name}: {'PASS' if good else 'no pass'}")
     print("\n".join(done[-4:]) or log.strip().splitlines()[-1])
-    return 0 if passed else 2
+    return 0 if good else 2
 
 
 def run_witness(name, proof):
