@@ -18,6 +18,7 @@
 
 import os
 import pathlib
+import re
 import signal
 import subprocess
 import sys
@@ -327,6 +328,45 @@ CLOSE_SPACING_WRONG = changed(changed(changed(changed(CLOSE_SPACING_CHECK,
     "{close_seen[4:1],", "{close_seen[24:1],"),
     "assert (!close_seen[4] && !close_seen[5]);", "assert (close_seen == 25'd0);")
 
+# ------------------------------------------------------------------------------
+# Side-by-side simulation
+# ------------------------------------------------------------------------------
+# Placed into a copy of the solver unit testbench, beside its own instance of
+# the design. The mutant copy has every module renamed with _mutant.
+
+PAIR_SIGN_COMPARE = """
+  // Mutant 8 beside the design
+  integer port_differences = 0;
+  integer read_differences = 0;
+  integer unread_differences = 0;
+  integer sums_read = 0;
+  integer last_close = -1000;
+  integer least_spacing = 1000;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if ({OUTPUTS} !== {MUTANT_OUTPUTS})
+        port_differences = port_differences + 1;
+      if (dut.mac_sum_valid) begin
+        sums_read = sums_read + 1;
+        if (dut.mac_sum_re !== dut_mutant.mac_sum_re)
+          read_differences = read_differences + 1;
+      end else if (dut.mac_sum_re !== dut_mutant.mac_sum_re) begin
+        unread_differences = unread_differences + 1;
+      end
+      if (dut.u_cmac.in_valid && dut.u_cmac.in_close) begin
+        if (cycle - last_close < least_spacing)
+          least_spacing = cycle - last_close;
+        last_close = cycle;
+      end
+    end
+  end
+
+  final
+    $display("MUTANT ports differing in %0d cycles, %0d of %0d sums read differing, sum_re differing in %0d unread cycles, closes at least %0d cycles apart",
+             port_differences, read_differences, sums_read, unread_differences, least_spacing);
+"""
+
 # read_slang flattens the design, so the cuts name the output nets of each
 # instance rather than the instance.
 CMAC_CUTS = ["u_mul_rr", "u_mul_ii", "u_mul_ri", "u_mul_ir", "u_term_re", "u_term_im",
@@ -355,6 +395,11 @@ PROOFS = {
                         copies=PAIR_SIGN, edits=[PAIR_SIGN_EDITS[0]],
                         checks=[("tdpd_solver_cmac.v", PAIR_SIGN_CHECK)],
                         cuts=CMAC_NET_CUTS, engine="abc pdr", depth=2),
+
+    # 8, the solver unit cases with the mutant beside the design
+    "m8_compare": dict(kind="compare", bench="tests/unit/solver/tb_solver.sv", top="tb_solver",
+                       instance="tdpd_solver dut (", monitor=PAIR_SIGN_COMPARE, files=SOLVER,
+                       copies=PAIR_SIGN, edits=PAIR_SIGN_EDITS),
 
     # 8, the spacing of closes that the proofs above assume, at the solver
     # with every datapath instance cut
@@ -548,6 +593,52 @@ def run_witness(name, proof):
     return 1 if differs else 2
 
 
+def run_compare(name, proof):
+    folder = OUT / name
+    text = folder / "text"
+    copy_sources(text / "mutant", proof["files"])
+    mutate(name, text / "mutant", proof)
+    mutated = sorted((text / "mutant").glob("*.v"))
+    modules = [re.search(r"^module\s+(\w+)", path.read_text(), re.M).group(1) for path in mutated]
+    renamed = re.compile(r"\b(" + "|".join(modules) + r")\b")
+    for path in mutated:
+        path.write_text(renamed.sub(r"\1_mutant", path.read_text()))
+
+    # The mutant instance copies the design's, with its own output nets.
+    bench = (ROOT / proof["bench"]).read_text()
+    start = bench.index(proof["instance"])
+    instance = bench[start:bench.index(");", start) + 2]
+    outputs = re.findall(r"^\s*output\s+(?:reg\s+)?(?:\[[^]]+\]\s*)?(\w+)",
+                         (ROOT / "rtl" / "tdpd_solver.v").read_text(), re.M)
+    mutant = renamed.sub(r"\1_mutant", instance).replace(" dut ", " dut_mutant ")
+    for port in outputs:
+        mutant = re.sub(rf"\.{port}(\s*)\({port}\)", rf".{port}\1({port}_mutant)", mutant)
+    wires = "".join(f"  wire [$bits({port})-1:0] {port}_mutant;\n" for port in outputs)
+    monitor = proof["monitor"].replace("{OUTPUTS}", "{" + ", ".join(outputs) + "}")
+    monitor = monitor.replace("{MUTANT_OUTPUTS}", "{" + ", ".join(f"{p}_mutant" for p in outputs) + "}")
+    end = start + len(instance)
+    bench = bench[:end] + "\n\n" + wires + "\n  " + mutant + "\n" + monitor + bench[end:]
+    (folder / "bench.sv").write_text(bench)
+
+    sources = [str(ROOT / "rtl" / file) for file in proof["files"]] + [str(p) for p in mutated]
+    build = ["taskset", "-c", CPUS, "verilator", "--binary", "--timing", "-j", "1",
+             "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", proof["top"],
+             "-Mdir", str(folder / "obj"), "-o", proof["top"], str(folder / "bench.sv")] + sources
+    result = subprocess.run(build, capture_output=True, text=True)
+    if result.returncode != 0:
+        print(f"== {name}: build failed\n{result.stderr.strip()}")
+        return 5
+    result = subprocess.run([str(folder / "obj" / proof["top"])], cwd=ROOT, capture_output=True,
+                            text=True, timeout=600)
+    (folder / "run.log").write_text(result.stdout)
+    summary = [line for line in result.stdout.splitlines() if line.startswith("MUTANT")]
+    same = (result.returncode == 0 and len(summary) == 1
+            and re.search(r"ports differing in 0 cycles, 0 of [1-9]", summary[0]) is not None)
+    print(f"== {name}: {'no difference where read' if same else 'differs or did not run'}")
+    print("\n".join(summary) or result.stdout.strip()[-400:])
+    return 0 if same else 1
+
+
 def main():
     names = sys.argv[1:] or list(PROOFS)
     unknown = [n for n in names if n not in PROOFS]
@@ -556,7 +647,8 @@ def main():
     status = 0
     for name in names:
         proof = PROOFS[name]
-        run = {"sby": prove_sby, "witness": run_witness}.get(proof.get("kind"), prove_eqcheck)
+        run = {"sby": prove_sby, "witness": run_witness, "compare": run_compare}.get(proof.get("kind"),
+                                                                                    prove_eqcheck)
         status = max(status, run(name, proof))
     sys.exit(status)
 
