@@ -407,15 +407,19 @@ PROOFS = {
                        checks=[("tdpd_solver.v", CLOSE_SPACING_CHECK)],
                        cuts=SOLVER_CUTS, engine="abc pdr", depth=2),
 
-    # 8, wrong checks that must fail
+    # 8, wrong checks that must fail. The trace of an abc engine does not
+    # convert back on a design that read_slang flattened, and that error would
+    # hide the FAIL, so those two run without it.
     "m8_cmac_open": dict(kind="sby", top="tdpd_solver_cmac", files=CMAC_FILES, reader="read_slang",
                          copies=PAIR_SIGN, edits=[PAIR_SIGN_EDITS[0]],
                          checks=[("tdpd_solver_cmac.v", PAIR_SIGN_OPEN)],
-                         cuts=CMAC_NET_CUTS, engine="abc bmc3", mode="bmc", depth=32, expect="fail"),
+                         cuts=CMAC_NET_CUTS, engine="abc bmc3", aigsmt="none", mode="bmc", depth=32,
+                         expect="fail"),
     "m8_cmac_wrong": dict(kind="sby", top="tdpd_solver_cmac", files=CMAC_FILES, reader="read_slang",
                           copies=PAIR_SIGN, edits=[PAIR_SIGN_EDITS[0]],
                           checks=[("tdpd_solver_cmac.v", PAIR_SIGN_WRONG)],
-                          cuts=CMAC_NET_CUTS, engine="abc bmc3", mode="bmc", depth=32, expect="fail"),
+                          cuts=CMAC_NET_CUTS, engine="abc bmc3", aigsmt="none", mode="bmc", depth=32,
+                          expect="fail"),
     "m8_spacing_wrong": dict(kind="sby", top="tdpd_solver", files=SOLVER,
                              checks=[("tdpd_solver.v", CLOSE_SPACING_WRONG)],
                              cuts=SOLVER_CUTS, engine="abc pdr", depth=2, expect="fail"),
@@ -532,10 +536,8 @@ def prove_sby(name, proof):
 
     engine = proof.get("engine", "smtbmc yices")
     lines = ["[options]", f"mode {proof.get('mode', 'prove')}", f"depth {proof['depth']}"]
-    # The trace of an abc engine does not convert back on a design that
-    # read_slang flattened, and that error would hide the FAIL.
     if engine.startswith("abc"):
-        lines.append("aigsmt none")
+        lines.append(f"aigsmt {proof.get('aigsmt', 'z3')}")
     lines += ["", "[engines]", engine, "",
               "[script]", proof.get("reader", "read_verilog -formal") + " " + " ".join(sources),
               f"prep -top {proof['top']}"]
