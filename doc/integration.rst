@@ -475,10 +475,9 @@ assume of the block.
   guides (R10), and was not taken.
 - The mutant check catches 26 of 30 mutants (86.7% against a bar of 85%)
   and 16 of 20 in the control logic (80% against 70%, R11), so one more
-  survivor would fail it. Of the survivors, three are proved equivalent, the
-  one in the solver's pair adder has no proof because its proof gave no
-  verdict, and the others change only the power or state that no output
-  reads.
+  survivor would fail it. Of the survivors, four are proved equivalent, the
+  one in the solver's pair adder among them (testbench notes, section 5.1),
+  and the others change only the power or state that no output reads.
 - The SRAM views are typical only. Paths through a macro are derated by 10%
   either way in the constraints, and the models at SS and FF are estimates
   wherever a macro is on the path.
