@@ -106,9 +106,24 @@ The read-back's timing is OpenROAD's on the hand-off netlist and SPEF. On the
 same layout sign-off gave +12.9 ps of setup at SS and +7.9 ps of hold at FF
 (R11), against +10.11 ps and +10.01 ps in the read-back.
 
-The following was not run or not checked. The damaged copies of the
-read-back (``make views-readback-damaged``) were not run again, because the
-read-back's scripts are those that R08 saw fail on all nine. No sign-off run
+The damaged copies of the read-back (``make views-readback-damaged``) were
+run on the views of R11 afterwards, on 2026-12-25. Each of the nine copies
+failed, as in R08:
+
+.. code-block:: text
+
+   damaged lef_pin_removed: caught
+   damaged lef_size: caught
+   damaged lib_arc_removed: caught
+   damaged lib_no_estimate: caught
+   damaged netlist_port_removed: caught
+   damaged scan_flop_renamed: caught
+   damaged sdc_unmatched: caught
+   damaged spef_unmatched: caught
+   damaged gds_empty_cell: caught
+   damaged views: 9 caught, 0 missed
+
+The following was not run or not checked. No sign-off run
 was made on the views, and no chip top read them. The integration top's
 slack is printed but not judged, because its registers have no clock latency
 (ref_valid at SS misses hold by 191.51 ps, orx_valid by 184.80 ps). The three
