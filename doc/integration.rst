@@ -472,7 +472,10 @@ assume of the block.
   repairs after it add more in the guides handed to detailed routing.
   Detailed routing is clean. A density cap in the middle band with shorter
   grid via stacks brought global route down to 2 edges but left 7 in the
-  guides (R10), and was not taken.
+  guides (R10), and was not taken. Every edge left sits where an M5 strap
+  pair crosses an M8 strap pair. Guides from a full route after the repairs
+  leave 7 instead of 15, and shorter stacks leave 3 but move placement and
+  break the core_clk skew limit (R13). Neither was taken.
 - The mutant check catches 26 of 30 mutants (86.7% against a bar of 85%)
   and 16 of 20 in the control logic (80% against 70%, R11), so one more
   survivor would fail it. Of the eight survivors, five are proved equivalent,
