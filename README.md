@@ -22,7 +22,10 @@ from a clean checkout of commit f97b0e8 (tag `release-1.0`) gave SIGNOFF PASS
 (29 checks passed, none failed) and passed all eight of the project's own
 checks, on 2026-12-24 (run R11, `runs/r11_release.rst`). The run did not use
 `--release`, so the one release-only fault, which takes about two hours, was
-not planted.
+not planted. One goal of the closure work, no overflow in global route
+before detailed routing, was missed by three attempts (section 2). It stands
+in `signoff/pending` as a row of the project's own, which sign-off does not
+judge.
 
 The table gives each target of the specification against the figure of run
 R11, with the script or sign-off check that measured it. The runs are listed
@@ -58,18 +61,26 @@ the table above.
 | No control output unknown after the minimum resets, four-state simulation of the RTL and the final netlist | `make check-xcheck` | R11 |
 | Each own check fails on a planted fault (ten planted in R11, the idle-power fault only at a release) | sign-off `faults` | R11 |
 | Hand-off views built and read back, 11 of 11 steps | `make views-readback` | R12 |
+| Each of nine damaged copies of the views fails the read-back | `make views-readback-damaged` | R12 |
+| Every mutant survivor proved equivalent or caught by a unit testbench | `make mutant-proofs`, `tests/unit/run_all.sh` | R11 draw |
 
 ## 2 Open
 
-The remaining weaknesses are listed below. None is a sign-off miss, and
-`signoff/pending` is empty.
+The remaining weaknesses are listed below. None is a sign-off miss.
+`signoff/pending` holds one row of the project's own, the global-route
+overflow, which sign-off does not judge.
 
 - Global route leaves 5 gcell edges over its reserve in the main pass and 15
   in the guides after power recovery (R11), at a reserve of 20% on M2 and 10%
-  on M4 and M6. Detailed routing is clean. Two attempts lowered it (hold
-  repair no longer padding met ends, R07: 18 to 7; a density cap at the term
-  file fan-out and shorter grid stacks, R10: 7 to 2 in the main pass) and the
-  second was not kept, because it broke the core_clk skew limit (62.2 ps).
+  on M4 and M6. Detailed routing is clean. The goal of no overflow before
+  detailed routing was missed by three attempts. Hold repair no longer
+  padding met ends took it from 18 to 7 (R07). A density cap at the term
+  file fan-out with shorter grid stacks gave 2 in the main pass but broke
+  the core_clk skew limit (62.2 ps, R10). Every edge left sits on an
+  M5-to-M8 via stack of the grid where the term file's nets cross the lane
+  fence edges. Guides from a full route after the repairs halve the guides'
+  count to 7, and four-row stacks leave 3, but moved placement and broke the
+  skew limit again (75.3 ps, R13). Neither R10 nor R13 was kept.
 - core_clk skew is 52.6 ps at SS against 60 after the register-leaf trim.
   The earliest solver leaves cannot be stepped down further without
   breaking 60 ps of clock slew.
@@ -78,13 +89,16 @@ The remaining weaknesses are listed below. None is a sign-off miss, and
   R09.
 - The bench check took 55.6 s in R11's sign-off on three cores, 34 s of it
   in building the testbench; the eleven runs took about 22 s.
-- Mutants that survive in R11: in the whole draw, the pair adder's s2_sign
-  (tdpd_fp_add.v:45, whose own proof gave no verdict), the divider's
-  round_up and the basis bound (both proved equivalent), and the lanes
-  branch gate enable stuck at 1 (power only); in the control draw, a lane's
-  read_en not reset, its read address loaded when idle, lanes_on stuck at 1
-  (power only) and the error-sum enable (proved equivalent). Sign-off takes
-  one of them as equivalent by its own proof (testbench notes, section 5).
+- Eight mutants survive the top-level testbench in R11, four in each draw.
+  Five are proved equivalent by the project's proofs: the pair adder's
+  s2_sign (tdpd_fp_add.v:45), the divider's round_up, the basis bound, a
+  lane's read address loaded when idle and the error-sum enable. The other
+  three change only the power or state that no output reads (the lanes
+  branch gate enable, lanes_on, a lane's read_en not reset). The testbench
+  may not reach inside the design, so unit testbenches catch these three.
+  The sign-off score stays 26 of 30 and 16 of 20, and sign-off takes one
+  survivor of each draw as equivalent by its own proof (testbench notes,
+  section 5).
 - The multicycle paths of the two tx/core hand-overs rest on assertions in
   the capture and control unit tests, not on a proof.
 - The equivalence proof covers functional mode only: the scan clock
@@ -93,8 +107,6 @@ The remaining weaknesses are listed below. None is a sign-off miss, and
   there.
 - The SRAM views are typical only, so every path that touches a macro, and
   the SS and FF Liberty of the block, are estimates.
-- The model test tests/unit/lanes/test_lanes_model.py is written for pytest,
-  which nothing installs or runs.
 - The release-only fault (idle power) was tried once in a one-entry copy of
   the configuration, not in a `--release` run of release 1.0.
 
@@ -125,6 +137,7 @@ The earlier runs are recorded in the commits listed in the table below.
 | R09 | register-leaf trim of the core tree | 3dd57ab |
 | R10 | global-route trial, not kept | 2ef8c21 |
 | R11 | release 1.0, whole `make signoff` from a clean checkout | 09fcff5 |
+| R13 | global-route trials (guides from a full route, shorter stacks), not kept | 3c47de8 |
 
 ## 4 Tools needed
 
@@ -145,7 +158,8 @@ every unit test suite, the flow at full size through the final layout, the
 floorplan check, `signoff run --early` on the placed layout, the placement,
 macro, grid, routing and slack checks of `signoff` on the routed layout, and
 the equivalence proof of the final netlist. A miss listed in
-`signoff/pending` would not fail it; the list is empty. On this machine a clean checkout took 34
+`signoff/pending` would not fail it; the list holds only the project's own
+global-route row. On this machine a clean checkout took 34
 minutes at eight threads while other work ran.
 
 The other entry points are given in the table below.
