@@ -1,0 +1,38 @@
+# ------------------------------------------------------------------------------
+# ref_capture.sby : tx to core handoff of the reference capture
+# ------------------------------------------------------------------------------
+
+[tasks]
+proof   divider
+stops
+restart
+early   divider
+wrong
+reach
+
+[options]
+mode prove
+multiclock on
+
+[engines]
+abc pdr
+
+[script]
+divider: read_slang --top ref_capture_handoff -G TX_MODEL=0 handoff_clocks.sv ref_capture_handoff.sv memory_stubs.sv tdpd_ref_capture.v tdpd_sync_bit.v tdpd_mem_sp256x64.v
+stops: read_slang --top ref_capture_handoff -G TX_MODEL=1 handoff_clocks.sv ref_capture_handoff.sv memory_stubs.sv tdpd_ref_capture.v tdpd_sync_bit.v tdpd_mem_sp256x64.v
+restart: read_slang --top ref_capture_handoff -G TX_MODEL=2 handoff_clocks.sv ref_capture_handoff.sv memory_stubs.sv tdpd_ref_capture.v tdpd_sync_bit.v tdpd_mem_sp256x64.v
+wrong: read_slang --top ref_capture_handoff -G WRONG_PHASE=1 handoff_clocks.sv ref_capture_handoff.sv memory_stubs.sv tdpd_ref_capture.v tdpd_sync_bit.v tdpd_mem_sp256x64.v
+reach: read_slang --top ref_capture_handoff -G REACH=1 handoff_clocks.sv ref_capture_handoff.sv memory_stubs.sv tdpd_ref_capture.v tdpd_sync_bit.v tdpd_mem_sp256x64.v
+prep -top ref_capture_handoff
+# read_slang keeps gclk as a plain wire, so the registers on it are made
+# global-clock flops here: one step each.
+formalff -clk2ff w:gclk %co:+[CLK] t:* %i
+
+[files]
+handoff_clocks.sv
+ref_capture_handoff.sv
+memory_stubs.sv
+../../../rtl/tdpd_sync_bit.v
+../../../rtl/tdpd_mem_sp256x64.v
+~early: ../../../rtl/tdpd_ref_capture.v
+early: tdpd_ref_capture.v ../../../build/formal/handoff/mutants/tdpd_ref_capture_early.v
