@@ -3,19 +3,22 @@
 # ------------------------------------------------------------------------------
 
 [tasks]
-proof   divider
-stops
-restart
-early   divider
-wrong
-reach
+proof     divider rtl
+induction divider rtl
+stops     rtl
+restart   rtl
+early     divider
+wrong     rtl
+reach     rtl
 
 [options]
 mode prove
+induction: depth 24
 multiclock on
 
 [engines]
-abc pdr
+~induction: abc pdr
+induction: smtbmc z3
 
 [script]
 divider: read_slang --top ref_capture_handoff -G TX_MODEL=0 handoff_clocks.sv ref_capture_handoff.sv memory_stubs.sv tdpd_ref_capture.v tdpd_sync_bit.v tdpd_mem_sp256x64.v
@@ -34,5 +37,5 @@ ref_capture_handoff.sv
 memory_stubs.sv
 ../../../rtl/tdpd_sync_bit.v
 ../../../rtl/tdpd_mem_sp256x64.v
-~early: ../../../rtl/tdpd_ref_capture.v
+rtl: ../../../rtl/tdpd_ref_capture.v
 early: tdpd_ref_capture.v ../../../build/formal/handoff/mutants/tdpd_ref_capture_early.v

@@ -50,6 +50,10 @@ module ref_capture_handoff #(
     // Start from any state through one reset edge of each domain
     // ========================================================================
 
+    // The checks start in the step after both reset edges, because a
+    // register without reset can still load at the reset edge from the state
+    // before it.
+
     reg stepped         = 1'b0;
     reg past_rst_n;
     reg past_tx_rst_n;
@@ -58,7 +62,7 @@ module ref_capture_handoff #(
 
     wire core_reset_edge = stepped && clk && !past_rst_n;
     wire tx_reset_edge   = stepped && tx_clk && !past_tx_rst_n;
-    wire started         = (core_reset_done || core_reset_edge) && (tx_reset_done || tx_reset_edge);
+    wire started         = core_reset_done && tx_reset_done;
 
     always @(posedge gclk) begin
         stepped       <= 1'b1;
