@@ -3,11 +3,15 @@
 # ------------------------------------------------------------------------------
 
 [tasks]
+# Proofs
 proof     divider rtl
 induction divider rtl
 stops     rtl
+
+# Must fail
+stopphase rtl
 restart   rtl
-early     divider
+early
 late
 wrong     rtl
 reach     rtl
@@ -22,9 +26,11 @@ multiclock on
 induction: smtbmc z3
 
 [script]
-divider: read_slang --top coef_out_handoff -G TX_MODEL=0 handoff_clocks.sv coef_out_handoff.sv memory_stubs.sv tdpd_coef_out.v tdpd_coef_store.v tdpd_mem_sp256x34.v
+divider: read_slang --top coef_out_handoff handoff_clocks.sv coef_out_handoff.sv memory_stubs.sv tdpd_coef_out.v tdpd_coef_store.v tdpd_mem_sp256x34.v
 stops: read_slang --top coef_out_handoff -G TX_MODEL=1 -G PHASE_RULE=0 handoff_clocks.sv coef_out_handoff.sv memory_stubs.sv tdpd_coef_out.v tdpd_coef_store.v tdpd_mem_sp256x34.v
+stopphase: read_slang --top coef_out_handoff -G TX_MODEL=1 handoff_clocks.sv coef_out_handoff.sv memory_stubs.sv tdpd_coef_out.v tdpd_coef_store.v tdpd_mem_sp256x34.v
 restart: read_slang --top coef_out_handoff -G TX_MODEL=2 -G PHASE_RULE=0 handoff_clocks.sv coef_out_handoff.sv memory_stubs.sv tdpd_coef_out.v tdpd_coef_store.v tdpd_mem_sp256x34.v
+early: read_slang --top coef_out_handoff handoff_clocks.sv coef_out_handoff.sv memory_stubs.sv tdpd_coef_out.v tdpd_coef_store.v tdpd_mem_sp256x34.v
 late: read_slang --top coef_out_handoff -G PHASE_RULE=0 handoff_clocks.sv coef_out_handoff.sv memory_stubs.sv tdpd_coef_out.v tdpd_coef_store.v tdpd_mem_sp256x34.v
 wrong: read_slang --top coef_out_handoff -G WRONG_PHASE=1 handoff_clocks.sv coef_out_handoff.sv memory_stubs.sv tdpd_coef_out.v tdpd_coef_store.v tdpd_mem_sp256x34.v
 reach: read_slang --top coef_out_handoff -G REACH=1 handoff_clocks.sv coef_out_handoff.sv memory_stubs.sv tdpd_coef_out.v tdpd_coef_store.v tdpd_mem_sp256x34.v

@@ -175,10 +175,9 @@ module coef_out_handoff #(
                 change_after_tx_edge: assert (tx_at_last_core_edge);
 
             // A tx edge that loads the output registers takes a value that
-            // has not changed at the core edge before it. A change at the
-            // same edge is the hold check of the constraints.
+            // changes neither at that edge nor at the core edge before it.
             if (tx_load)
-                load_of_settled_value: assert (!changed_at_last_core_edge);
+                load_of_settled_value: assert (!changed && !changed_at_last_core_edge);
         end
 
         // Wrong on purpose: changes fall on the tx edge itself

@@ -3,11 +3,16 @@
 # ------------------------------------------------------------------------------
 
 [tasks]
+# Proofs
 proof     divider rtl
 induction divider rtl
 stops     rtl
 restart   rtl
-early     divider
+
+# Must fail
+early     early_rtl
+settled   early_rtl
+late
 wrong     rtl
 reach     rtl
 
@@ -21,9 +26,12 @@ multiclock on
 induction: smtbmc z3
 
 [script]
-divider: read_slang --top ref_capture_handoff -G TX_MODEL=0 handoff_clocks.sv ref_capture_handoff.sv memory_stubs.sv tdpd_ref_capture.v tdpd_sync_bit.v tdpd_mem_sp256x64.v
+divider: read_slang --top ref_capture_handoff handoff_clocks.sv ref_capture_handoff.sv memory_stubs.sv tdpd_ref_capture.v tdpd_sync_bit.v tdpd_mem_sp256x64.v
 stops: read_slang --top ref_capture_handoff -G TX_MODEL=1 handoff_clocks.sv ref_capture_handoff.sv memory_stubs.sv tdpd_ref_capture.v tdpd_sync_bit.v tdpd_mem_sp256x64.v
 restart: read_slang --top ref_capture_handoff -G TX_MODEL=2 handoff_clocks.sv ref_capture_handoff.sv memory_stubs.sv tdpd_ref_capture.v tdpd_sync_bit.v tdpd_mem_sp256x64.v
+early: read_slang --top ref_capture_handoff -G CHECKS=1 handoff_clocks.sv ref_capture_handoff.sv memory_stubs.sv tdpd_ref_capture.v tdpd_sync_bit.v tdpd_mem_sp256x64.v
+settled: read_slang --top ref_capture_handoff -G CHECKS=4 handoff_clocks.sv ref_capture_handoff.sv memory_stubs.sv tdpd_ref_capture.v tdpd_sync_bit.v tdpd_mem_sp256x64.v
+late: read_slang --top ref_capture_handoff -G CHECKS=2 handoff_clocks.sv ref_capture_handoff.sv memory_stubs.sv tdpd_ref_capture.v tdpd_sync_bit.v tdpd_mem_sp256x64.v
 wrong: read_slang --top ref_capture_handoff -G WRONG_PHASE=1 handoff_clocks.sv ref_capture_handoff.sv memory_stubs.sv tdpd_ref_capture.v tdpd_sync_bit.v tdpd_mem_sp256x64.v
 reach: read_slang --top ref_capture_handoff -G REACH=1 handoff_clocks.sv ref_capture_handoff.sv memory_stubs.sv tdpd_ref_capture.v tdpd_sync_bit.v tdpd_mem_sp256x64.v
 prep -top ref_capture_handoff
@@ -38,4 +46,5 @@ memory_stubs.sv
 ../../../rtl/tdpd_sync_bit.v
 ../../../rtl/tdpd_mem_sp256x64.v
 rtl: ../../../rtl/tdpd_ref_capture.v
-early: tdpd_ref_capture.v ../../../build/formal/handoff/mutants/tdpd_ref_capture_early.v
+early_rtl: tdpd_ref_capture.v ../../../build/formal/handoff/mutants/tdpd_ref_capture_early.v
+late: tdpd_ref_capture.v ../../../build/formal/handoff/mutants/tdpd_ref_capture_late.v

@@ -4,6 +4,7 @@
 
 module ref_capture_handoff #(
     parameter TX_MODEL    = 0,
+    parameter CHECKS      = 7,
     parameter WRONG_PHASE = 0,
     parameter REACH       = 0
 ) (
@@ -88,21 +89,28 @@ module ref_capture_handoff #(
     wire [67:0] hand = {dut.hand_word, dut.hand_word_valid, dut.hand_start, dut.hand_done, dut.hand_gap};
 
     reg  [67:0] past_hand;
+    reg         past_hand_load;
     reg         tx_at_last_core_edge;
 
     always @(posedge gclk) begin
-        past_hand <= hand;
+        past_hand      <= hand;
+        past_hand_load <= dut.hand_load;
         if (clk)
             tx_at_last_core_edge <= tx_clk;
     end
 
     // hand_load is the enable of every clk register that reads a hand_*
     // register, and a register enabled after core edge n takes its input at
-    // edge n + 1.
+    // edge n + 1. No load may fall on a tx edge or on the core edge after it.
+    // CHECKS selects the assertions, so that each can be seen to fail alone
+    wire checked = started && WRONG_PHASE == 0 && REACH == 0;
+
     always @* begin
-        if (started && tx_clk && WRONG_PHASE == 0 && REACH == 0)
+        if (checked && tx_clk && CHECKS[0])
             load_after_tx_edge: assert (!dut.hand_load);
-        if (started && clk && dut.hand_load && WRONG_PHASE == 0 && REACH == 0)
+        if (checked && tx_clk && CHECKS[1])
+            load_at_tx_edge: assert (!past_hand_load);
+        if (checked && clk && dut.hand_load && CHECKS[2])
             load_of_settled_value: assert (hand == past_hand);
 
         // Wrong on purpose: the load cycle is the second after a tx edge

@@ -3,8 +3,12 @@
 # ------------------------------------------------------------------------------
 
 [tasks]
+# Proofs
 proof    rtl
+
+# Must fail
 ungated
+wdata
 
 [options]
 mode prove
@@ -29,3 +33,4 @@ memory_stubs.sv
 ../../../rtl/tdpd_mem_sp256x64.v
 rtl: ../../../rtl/tdpd_ref_capture.v
 ungated: tdpd_ref_capture.v ../../../build/formal/handoff/mutants/tdpd_ref_capture_ungated.v
+wdata: tdpd_ref_capture.v ../../../build/formal/handoff/mutants/tdpd_ref_capture_wdata.v

@@ -15,18 +15,20 @@ failed=0
 # ------------------------------------------------------------------------------
 # RTL mutants
 # ------------------------------------------------------------------------------
-# Each patch moves or widens one hand-over load, and a patch that no longer
-# applies fails the run.
+# Each patch moves one hand-over load or reads a hand-over register outside
+# it, and a patch that no longer applies fails the run.
 
-for mutant in tdpd_ref_capture:ref_capture_early tdpd_ref_capture:ref_capture_ungated \
+for mutant in tdpd_ref_capture:ref_capture_early tdpd_ref_capture:ref_capture_late \
+              tdpd_ref_capture:ref_capture_ungated tdpd_ref_capture:ref_capture_wdata \
               tdpd_coef_out:coef_out_early tdpd_coef_out:coef_out_late; do
     module=${mutant%%:*}
     patch_name=${mutant#*:}
     variant=${patch_name##*_}
-    rm -f "$build/mutants/${module}_$variant.v"
-    if ! patch -s -o "$build/mutants/${module}_$variant.v" "$root/rtl/$module.v" \
-            "$root/tests/cases/handoff/$patch_name.patch"; then
+    output=$build/mutants/${module}_$variant.v
+    rm -f "$output" "$output.rej"
+    if ! patch -s -o "$output" "$root/rtl/$module.v" "$root/tests/cases/handoff/$patch_name.patch"; then
         echo "mutant $patch_name: patch does not apply"
+        rm -f "$output" "$output.rej"
         failed=$((failed + 1))
     fi
 done
@@ -39,23 +41,27 @@ done
 # undecided proof is a failure.
 
 checks="
-ref_capture proof     PASS
-ref_capture induction PASS
-ref_capture stops     PASS
-ref_capture restart   PASS
-ref_capture early     FAIL load_after_tx_edge
-ref_capture wrong     FAIL load_in_second_cycle
-ref_capture reach     FAIL no_word_taken
-ref_capture_loads proof   PASS
-ref_capture_loads ungated FAIL same_control
-coef_out    proof     PASS
-coef_out    induction PASS
-coef_out    stops     PASS
-coef_out    restart   FAIL load_of_settled_value
-coef_out    early     FAIL change_after_tx_edge
-coef_out    late      FAIL load_of_settled_value
-coef_out    wrong     FAIL change_at_tx_edge
-coef_out    reach     FAIL no_coefficient_taken
+ref_capture       proof     PASS
+ref_capture       induction PASS
+ref_capture       stops     PASS
+ref_capture       restart   PASS
+ref_capture       early     FAIL load_after_tx_edge
+ref_capture       settled   FAIL load_of_settled_value
+ref_capture       late      FAIL load_at_tx_edge
+ref_capture       wrong     FAIL load_in_second_cycle
+ref_capture       reach     FAIL no_word_taken
+ref_capture_loads proof     PASS
+ref_capture_loads ungated   FAIL same_control
+ref_capture_loads wdata     FAIL same_memory_port
+coef_out          proof     PASS
+coef_out          induction PASS
+coef_out          stops     PASS
+coef_out          stopphase FAIL change_after_tx_edge
+coef_out          restart   FAIL load_of_settled_value
+coef_out          early     FAIL change_after_tx_edge
+coef_out          late      FAIL load_of_settled_value
+coef_out          wrong     FAIL change_at_tx_edge
+coef_out          reach     FAIL no_coefficient_taken
 "
 
 printf '%-18s %-10s %-9s %-11s %6s\n' unit task expected result time
