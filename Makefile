@@ -322,6 +322,14 @@ ci-layout: final
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_LAYOUT) -j 2 --out build/signoff/$(DESIGN).layout
 
 # ------------------------------------------------------------------------------
+# Formal proofs
+# ------------------------------------------------------------------------------
+
+.PHONY: formal-handoff
+formal-handoff:
+	taskset -c $(CHECK_CPUS) tests/formal/handoff/run.sh
+
+# ------------------------------------------------------------------------------
 # Housekeeping
 # ------------------------------------------------------------------------------
 
