@@ -102,7 +102,7 @@ module ref_capture_handoff #(
     // hand_load is the enable of every clk register that reads a hand_*
     // register, and a register enabled after core edge n takes its input at
     // edge n + 1. No load may fall on a tx edge or on the core edge after it.
-    // CHECKS selects the assertions, so that each can be seen to fail alone
+    // CHECKS selects the assertions, so that each can be seen to fail alone.
     wire checked = started && WRONG_PHASE == 0 && REACH == 0;
 
     always @* begin
