@@ -37,7 +37,9 @@ reach: read_slang --top coef_out_handoff -G REACH=1 handoff_clocks.sv coef_out_h
 prep -top coef_out_handoff
 # read_slang keeps gclk as a plain wire, so the registers on it are made
 # global-clock flops here: one step each.
+select -assert-min 1 w:gclk %co:+[CLK] t:* %i
 formalff -clk2ff w:gclk %co:+[CLK] t:* %i
+select -assert-none w:gclk %co:+[CLK] t:* %i
 
 [files]
 handoff_clocks.sv

@@ -2,19 +2,12 @@
 // handoff_clocks.sv : core_clk and tx_clk on the formal global clock
 // ----------------------------------------------------------------------------
 
-// Every global step is half a core_clk period, and core_clk is high exactly
-// in the steps that begin with its rising edge. A tx_clk rising edge always
-// falls on a core_clk rising edge, as the PLL gives them, and tx_clk is high
-// for that step only. Only rising edges matter, because every register of
-// the design is rising-edge triggered. TX_MODEL selects the spacing of the
-// tx_clk rising edges:
-//   0  exactly every third core edge, in a free phase (tx_run unused)
-//   1  as 0, but an edge is left out while tx_run is low, so a stopped
-//      tx_clk comes back in the phase of the divider
-//   2  any core edge at least three core edges after the previous one while
-//      tx_run is high, so a stopped tx_clk may come back in any phase
-
 module handoff_clocks #(
+    // 0: tx_clk rises on exactly every third core edge, in a free phase
+    // 1: as 0, but an edge is left out while tx_run is low, so a stopped
+    //    tx_clk comes back in the phase of the divider
+    // 2: on any core edge at least three core edges after the previous tx
+    //    edge while tx_run is high, so tx_clk may come back in any phase
     parameter TX_MODEL = 0
 ) (
     input  wire gclk,
@@ -34,7 +27,11 @@ module handoff_clocks #(
     always @* assume (divider <= 2'd2);
     always @* assume (!tx_clk || core_clk);
 
-    // Divider and gap count core edges
+    // Each step is half a core_clk period, and core_clk is high exactly in
+    // the steps that begin with its rising edge. A tx_clk rising edge always
+    // falls on a core_clk rising edge, as the PLL gives them, and tx_clk is
+    // high for that step only, because every register of the design is
+    // rising-edge triggered.
     always @(posedge gclk) begin
         core_clk <= core_rises;
         tx_clk   <= tx_rises;

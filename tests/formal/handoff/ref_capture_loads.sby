@@ -22,7 +22,10 @@ read_slang --top ref_capture_loads handoff_clocks.sv ref_capture_loads.sv memory
 prep -top ref_capture_loads
 # read_slang keeps gclk as a plain wire, so the registers on it are made
 # global-clock flops here: one step each.
+select -assert-min 1 w:gclk %co:+[CLK] t:* %i
 formalff -clk2ff w:gclk %co:+[CLK] t:* %i
+select -assert-none w:gclk %co:+[CLK] t:* %i
+select -assert-count 5 w:shadow.hand_word w:shadow.hand_word_valid w:shadow.hand_start w:shadow.hand_done w:shadow.hand_gap
 cutpoint w:shadow.hand_word w:shadow.hand_word_valid w:shadow.hand_start w:shadow.hand_done w:shadow.hand_gap
 
 [files]

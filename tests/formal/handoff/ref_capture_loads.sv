@@ -2,12 +2,6 @@
 // ref_capture_loads.sv : core side reads the handoff only under hand_load
 // ----------------------------------------------------------------------------
 
-// Two copies of tdpd_ref_capture run on the same clocks and inputs. The
-// script cuts the hand_* registers of the shadow copy, so they take any value
-// in every step, except that they equal the design's while hand_load is
-// high. Every clk register of the two copies must still agree, which holds
-// only if no clk register reads a hand_* register outside hand_load.
-
 module ref_capture_loads (
     input  wire        rst_n,
     input  wire        tx_rst_n,
@@ -47,6 +41,11 @@ module ref_capture_loads (
         .ref_rd_data ()
     );
 
+    // The script cuts the hand_* registers of the shadow copy, so they take
+    // any value in every step, except that they equal the design's while
+    // hand_load is high. Every clk register of the two copies must still
+    // agree, which holds only if no clk register reads a hand_* register
+    // outside hand_load.
     tdpd_ref_capture shadow (
         .clk         (clk),
         .rst_n       (rst_n),
