@@ -304,13 +304,14 @@ $(addprefix own-,$(OWN_CHECKS)): own-%:
 # (unconstrained endpoints and exceptions that match nothing), the sign-off
 # checks of the routed layout that CI must see (taps and legality, macros,
 # supplies, router DRC and opens, slack), and the equivalence proof of the
-# final netlist. Misses listed in signoff/pending pass.
+# final netlist, and the tx/core hand-over proofs. Misses listed in
+# signoff/pending pass.
 
 SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
 SIGNOFF_LAYOUT   ?= placement,macros,grid,routing,slack
 
 .PHONY: ci ci-function ci-unit ci-layout
-ci: ci-function ci-unit final check-floorplan early ci-layout equivalence
+ci: ci-function ci-unit formal-handoff final check-floorplan early ci-layout equivalence
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_FUNCTION) --out build/signoff/$(DESIGN).function
