@@ -237,3 +237,15 @@ and the netlists were not part of this reading.
        core reset in Idle. All nine trials set ERROR[7] before the fix.
        A second ARM placed in each ns around a reference-gap error of the
        first covers the stale busy level.
+   * - D8
+     - Minor. tx_clk that stops and comes back in another phase of its
+       divider can have a coefficient written at the port one core cycle
+       after the hand-over registers changed, a path that the constraints
+       time in two cycles. The core side loads in the slots that the old
+       phase predicts until it sees the stop. Found by the formal proof of
+       the hand-overs (tx edges at core edges n and n + 5, load at n + 4).
+     - Open in the design. The specification and the integration notes now
+       require tx_clk to restart in its divider's phase, in which the writes
+       are proved safe.
+     - make formal-handoff (coefficient side, stops model: pass; restart in
+       any phase: fails as recorded in the proofs' notes).

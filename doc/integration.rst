@@ -57,7 +57,10 @@ tx_clk must be derived from the same PLL as core_clk and reach the block's
 pins edge-aligned with it, so that every tx_clk edge coincides with a core_clk
 edge. The hand-over between the two has no FIFO. Data crosses in two core
 cycles under multicycle constraints, and the toggle and valid registers cross
-in one core cycle. Inside the block the tx_clk tree is balanced to the
+in one core cycle. The two-cycle timing of the hand-over registers is proved
+formally on the RTL (``make formal-handoff``). tx_clk may be stopped, but it
+must come back in the phase of its divider. After a restart in another phase
+a coefficient can be written one core cycle after it changed. Inside the block the tx_clk tree is balanced to the
 core_clk arrival at the crossing registers, where the two arrivals lay 17.8 ps
 apart at SS in run R11 (13.7 ps at TT, 15.8 ps at FF) against a limit of
 60 ps.

@@ -586,7 +586,9 @@ A send is cut short only by a reset or by tx_clk stopping. Every write at the
 port carries a whole coefficient, and a cut send writes no further
 coefficient. A core reset takes coef_wr low as given in section 3.2. A tx
 reset, or tx_clk stopping, ends the send with ERROR[3], and the set stays
-stale. ABORT never cuts a send.
+stale. ABORT never cuts a send. tx_clk may stop, but it must come back in
+the phase of its divider, so that its edges stay on the core_clk edges that
+they fell on before the stop.
 
 8. Interrupt
 ============

@@ -1652,6 +1652,13 @@ tx edge, and the tx registers take them at the next tx edge, two core periods
 later. This is the coefficient direction of the two-cycle handoff of section
 9.3. The unit testbench checks the rule at every core edge.
 
+While tx_clk is stopped the core side keeps loading in the slots that the
+divider's phase predicts, until it sees the stop, and the tx registers take
+nothing. tx_clk must therefore come back in the phase of its divider, with
+each rising edge a whole number of tx periods after the edges before the
+stop. After a restart in another phase a coefficient can be written one core
+cycle after its hand-over registers changed.
+
 The one exception is the hand-over valid bit, which a core reset or a stop of
 tx_clk can clear at any core edge. The hand-over data registers have no reset
 and keep their value, so the tx edge after such a clear takes either the
