@@ -63,6 +63,7 @@ the table above.
 | Hand-off views built and read back, 11 of 11 steps | `make views-readback` | R12 |
 | Each of nine damaged copies of the views fails the read-back | `make views-readback-damaged` | R12 |
 | Every mutant survivor proved equivalent or caught by a unit testbench | `make mutant-proofs`, `tests/unit/run_all.sh` | R11 draw |
+| The tx/core multicycle hand-overs load two core cycles after a change, proved formally with 13 must-fail checks | `make formal-handoff` (in `make ci`) | RTL |
 
 ## 2 Open
 
@@ -99,8 +100,11 @@ overflow, which sign-off does not judge.
   The sign-off score stays 26 of 30 and 16 of 20, and sign-off takes one
   survivor of each draw as equivalent by its own proof (testbench notes,
   section 5).
-- The multicycle paths of the two tx/core hand-overs rest on assertions in
-  the capture and control unit tests, not on a proof.
+- The two-cycle tx/core hand-overs are proved on the RTL only, and only
+  while tx_clk keeps or resumes its divider's phase. After a restart in
+  another phase a coefficient can be written one core cycle after it
+  changed, so the specification now requires that phase (design review,
+  D8).
 - The equivalence proof covers functional mode only: the scan clock
   multiplexers are fixed to their functional clock in the copies that the
   equivalence checker reads, and glitches and crossings are not checked
