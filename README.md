@@ -158,7 +158,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the lock, design, bench, mutant and coverage checks of `signoff`,
-every unit test suite, the flow at full size through the final layout, the
+every unit test suite, the formal proofs of the tx/core hand-overs, the flow at full size through the final layout, the
 floorplan check, `signoff run --early` on the placed layout, the placement,
 macro, grid, routing and slack checks of `signoff` on the routed layout, and
 the equivalence proof of the final netlist. A miss listed in
