@@ -86,8 +86,8 @@ overflow, which sign-off does not judge.
   The earliest solver leaves cannot be stepped down further without
   breaking 60 ps of clock slew.
 - The clock slew check judges nothing, because the constraints set no
-  clock-path transition limit. The worst clock-pin slew was 90.3 ps at SS on
-  R09.
+  clock-path transition limit. The worst clock-pin slew was 95.0 ps at SS in
+  R11.
 - The bench check took 55.6 s in R11's sign-off on three cores, 34 s of it
   in building the testbench; the eleven runs took about 22 s.
 - Eight mutants survive the top-level testbench in R11, four in each draw.
