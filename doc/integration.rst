@@ -18,9 +18,11 @@ the Tamarind-DPD specification.
 The views described here come from the routed layout of run R11 and were
 written and read back in run R12. Each figure names the run that gave it. A
 figure from run R06 or R08 is kept only where R11 and R12 give none, and the
-text says so. The block is signed off on R11. ``make signoff`` rebuilt it from
-a clean checkout and gave SIGNOFF PASS in both modes, and every one of the
-project's own checks passed. Section 8 lists the weaknesses that remain.
+text says so. Release 1.0 (commit 91cf932) is signed off on run R14: ``make
+signoff SIGNOFF_ARGS=--release`` rebuilt the same layout from a clean
+checkout and gave SIGNOFF PASS in both modes, every one of the project's own
+checks passed, and the figures of R14 and of the read-back of its views that
+the run record compares equal those of R11 and R12. Section 8 lists the weaknesses that remain.
 
 2. Clocks
 =========

@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. r11_release.rst : whole sign-off of release 1.0
+.. r11_release.rst : whole sign-off of commit f97b0e8
 .. ----------------------------------------------------------------------------
 
 ==============================================
@@ -7,7 +7,7 @@ R11: whole sign-off from a clean checkout
 ==============================================
 
 R11 is one ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit
-f97b0e8 (tag release-1.0), with an empty build folder, on 2026-12-24. It
+f97b0e8, with an empty build folder, on 2026-12-24. It
 synthesized the RTL (81,745 cells), laid it out on the frozen outline at eight
 threads, ran the whole ``signoff run`` on cores 0 to 11 and the eight own
 checks beside it on cores 12 to 14. It took from 20:43 to 22:33 UTC. The
@@ -121,6 +121,8 @@ Not run
 -------
 
 The run used no --release, so the release-only idle-power fault (about two
-hours) was not planted. The clock slew check judges nothing, because the
+hours) was not planted. Run R14 planted it in a ``--release`` run at commit
+91cf932, whose layout inputs are those of f97b0e8, and release 1.0 is that
+commit. The clock slew check judges nothing, because the
 constraints set no clock-path transition limit. The hand-off views of this
 layout and their read-back are run R12.

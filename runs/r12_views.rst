@@ -23,7 +23,7 @@ chain ends and the lockup latches. The views hold the same files, pins and
 model arcs as in R08.
 
 After R11, ``make views-readback`` ran again in the clean checkout of
-release-1.0 in which R11 had run (22:33 to 22:42), and passed 11 of 11 steps.
+f97b0e8 in which R11 had run (22:33 to 22:42), and passed 11 of 11 steps.
 The LEF, the Liberty and SPEF of each corner, the netlist, both SDC files and
 the chain order were byte for byte equal to the views above. The GDS has the
 same length and differs in 952 bytes, the first in the library's date record;

@@ -29,6 +29,7 @@ R10    2026-12-24  5         81,727  routed       +17.6       0          +6.6   
 R11    2026-12-24  5         81,745  sign-off     +12.9       0          +7.9      5         0, deck 0    66% of 33,295 core
 R13a   2026-12-25  5         81,745  routed       -           -          -         5         0            66% of 33,295 core
 R13b   2026-12-25  5         81,745  routed       -           -          -         6         0            66% of 33,295 core
+R14    2026-12-25  5         81,745  sign-off     +12.9       0          +7.9      5         0, deck 0    66% of 33,295 core
 =====  ==========  ========  ======  ===========  ==========  =========  ========  ========  ===========  ====================
 
 The function checks of sign-off are recorded in R03 (r03_function_checks.rst).
@@ -36,7 +37,9 @@ The function checks of sign-off are recorded in R03 (r03_function_checks.rst).
 Records: R01 (r01_first_synthesis.rst), R02 (r02_trial_placement.rst), R04
 (r04_routed.rst), R05 (r05_signoff.rst), R06 (r06_grid_stacks.rst), R07 (r07_clock_entry.rst), R09 (r09_leaf_trim.rst), R10
 (r10_global_route.rst, not taken into the flow), R11 (r11_release.rst, the
-whole sign-off of release 1.0), R13 (r13_guides.rst, trials A and B, not taken
-into the flow), and R08
+whole sign-off of f97b0e8), R13 (r13_guides.rst, trials A and B, not taken
+into the flow), R14 (r14_release.rst, the whole sign-off of release 1.0 with
+--release, and the views of its layout), and R08
 (r08_views.rst) for the hand-off views of R06 and R12 (r12_views.rst) for those of R11, which ran no flow. The main figures of the last whole
-sign-off run are in signoff.csv, written by sign-off itself.
+sign-off run are in signoff.csv, written by sign-off itself in R11 and
+found unchanged by its record check in R14.

@@ -9,60 +9,61 @@ to the forward path. It is built in ASAP7 for 1474.56 MHz at SS (0.63 V,
 100 C) in two modes, `func` and `shift`, with LANES = 5 set from the first
 synthesis (run R01), so the block has 17 SRAM macros.
 
-![Routed layout of run R11, standard cells coloured by unit](doc/layout.png)
+![Routed layout of run R14, standard cells coloured by unit](doc/layout.png)
 
-The picture shows the routed layout of run R11, release 1.0 (227.718 x
+The picture shows the routed layout of run R14, release 1.0 (227.718 x
 153.36 um die), drawn by `make picture` without power straps, fill, taps or
 decaps. Standard cells are coloured by their top-level unit, and cells that
 synthesis left without a hierarchical name take the unit of the cells they
 connect to. The macros are labelled by role.
 
-**Status: signed off, release 1.0.** One `make signoff SIGNOFF_ARGS=--record`
-from a clean checkout of commit f97b0e8 (tag `release-1.0`) gave SIGNOFF PASS
-(29 checks passed, none failed) and passed all eight of the project's own
-checks, on 2026-12-24 (run R11, `runs/r11_release.rst`). The run did not use
-`--release`, so the one release-only fault, which takes about two hours, was
-not planted. One goal of the closure work, no overflow in global route
-before detailed routing, was missed by three attempts (section 2). It stands
-in `signoff/pending` as a row of the project's own, which sign-off does not
-judge.
+**Status: signed off, release 1.0.** One `make signoff SIGNOFF_ARGS=--release`
+from a clean checkout of commit 91cf932 gave SIGNOFF PASS (30 checks passed,
+none failed, every planted fault caught, the release-only one included) and
+passed all eight of the project's own checks, on 2026-12-25 (run R14,
+`runs/r14_release.rst`). One goal of the closure work, no overflow in global
+route before detailed routing, was missed by three attempts (section 2). It
+stands in `signoff/pending` as a row of the project's own, which sign-off
+does not judge.
 
 The table gives each target of the specification against the figure of run
-R11, with the script or sign-off check that measured it. The runs are listed
+R14, with the script or sign-off check that measured it. Run R11, the same
+sign-off without `--release` at commit f97b0e8, whose layout inputs are the
+same, gave every figure of the table alike. The runs are listed
 in `runs/table.rst`.
 
 | Target | Limit | Result | Measured by | Run |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, both modes | slack >= 0 | +12.9 ps worst | sign-off `slack` | R11 |
-| Hold at SS, TT, FF, both modes | slack >= 0 | +7.9 ps worst (FF) | sign-off `slack` | R11 |
-| Clock skew per domain, every corner and mode | <= 60 ps | core_clk 52.6 ps at SS; tx 7.2 ps; scan_clk in shift 52.6 ps across all trees | `make check-clocks` (`checks/clock_tree.tcl`) | R11 |
-| core_clk insertion delay | <= 380 ps | 353.7 ps at SS | `make check-clocks` (`checks/clock_tree.tcl`) | R11 |
-| tx_clk against core_clk at the crossing registers | <= 60 ps | 17.8 ps at SS | `make check-clocks` (`checks/clock_tree.tcl`) | R11 |
-| Hold buffers | < 7% of cell area | 3.71% (6,829 buffers) | `make check-hold` (`checks/hold_buffers.py`) | R11 |
-| Idle power, armed against accumulating | <= 15% | 8.4% TT, 13.0% SS, 8.0% FF (extracted) | `make check-power` (`checks/idle_power.py`) | R11 |
-| SLVT share | <= 25% of cells | 15.87% | `make check-slvt` (`checks/slvt_share.py`) | R11 |
-| Static IR drop | <= 3% per rail | 2.08% VDD (14.5 mV), 2.17% VSS (15.2 mV) | sign-off `ir` | R11 |
-| Throughput | ceil(324 / LANES) cycles per sample | 65 at LANES = 5 | sign-off `bench`, test=workload | R11 |
-| Size | about 82,000 cells | 81,745 synthesized | sign-off `size` | R11 |
-| Outline | 1.5:1 at 62% starting utilization | 223.398 x 149.04 um core (fixed at RTL freeze) | outline of RTL freeze (specification, section 10.1), `make check-floorplan` | R05, R11 |
-| Mutants | >= 26 of 30, control >= 14 of 20 | 26 of 30, control 16 of 20 | sign-off `mutants` | R11 |
+| Setup at SS, 5% OCV, both modes | slack >= 0 | +12.9 ps worst | sign-off `slack` | R14 |
+| Hold at SS, TT, FF, both modes | slack >= 0 | +7.9 ps worst (FF) | sign-off `slack` | R14 |
+| Clock skew per domain, every corner and mode | <= 60 ps | core_clk 52.6 ps at SS; tx 7.2 ps; scan_clk in shift 52.6 ps across all trees | `make check-clocks` (`checks/clock_tree.tcl`) | R14 |
+| core_clk insertion delay | <= 380 ps | 353.7 ps at SS | `make check-clocks` (`checks/clock_tree.tcl`) | R14 |
+| tx_clk against core_clk at the crossing registers | <= 60 ps | 17.8 ps at SS | `make check-clocks` (`checks/clock_tree.tcl`) | R14 |
+| Hold buffers | < 7% of cell area | 3.71% (6,829 buffers) | `make check-hold` (`checks/hold_buffers.py`) | R14 |
+| Idle power, armed against accumulating | <= 15% | 8.4% TT, 13.0% SS, 8.0% FF (extracted) | `make check-power` (`checks/idle_power.py`) | R14 |
+| SLVT share | <= 25% of cells | 15.87% | `make check-slvt` (`checks/slvt_share.py`) | R14 |
+| Static IR drop | <= 3% per rail | 2.08% VDD (14.5 mV), 2.17% VSS (15.2 mV) | sign-off `ir` | R14 |
+| Throughput | ceil(324 / LANES) cycles per sample | 65 at LANES = 5 | sign-off `bench`, test=workload | R14 |
+| Size | about 82,000 cells | 81,745 synthesized | sign-off `size` | R14 |
+| Outline | 1.5:1 at 62% starting utilization | 223.398 x 149.04 um core (fixed at RTL freeze) | outline of RTL freeze (specification, section 10.1), `make check-floorplan` | R05, R14 |
+| Mutants | >= 26 of 30, control >= 14 of 20 | 26 of 30, control 16 of 20 | sign-off `mutants` | R14 |
 
 ## 1 Closed
 
-The items below are closed on the layout of run R11, besides the targets of
+The items below are closed on the layout of run R14, besides the targets of
 the table above.
 
 | Item | Measured by | Run |
 |---|---|---|
-| Whole sign-off in both modes, drc, lvs, gatesim, rtl, equiv, crossings and faults included | `make signoff` | R11 |
-| No router DRC violation, open or short | sign-off `routing` | R11 |
-| Scan shift of 3,840 bits through 24 chains on the final netlist, with the reset pins high and low, no wrong bit | `make check-scan` (`checks/scan_shift.py`) | R11 |
-| Final netlist equal to the RTL in functional mode | sign-off `equiv` | R11 |
-| No control output unknown after the minimum resets, four-state simulation of the RTL and the final netlist | `make check-xcheck` | R11 |
-| Each own check fails on a planted fault (ten planted in R11, the idle-power fault only at a release) | sign-off `faults` | R11 |
-| Hand-off views built and read back, 11 of 11 steps | `make views-readback` | R12 |
-| Each of nine damaged copies of the views fails the read-back | `make views-readback-damaged` | R12 |
-| Every mutant survivor proved equivalent or caught by a unit testbench | `make mutant-proofs`, `tests/unit/run_all.sh` | R11 draw |
+| Whole sign-off in both modes with `--release`, drc, lvs, gatesim, rtl, equiv, crossings and faults included | `make signoff SIGNOFF_ARGS=--release` | R14 |
+| No router DRC violation, open or short | sign-off `routing` | R14 |
+| Scan shift of 3,840 bits through 24 chains on the final netlist, with the reset pins high and low, no wrong bit | `make check-scan` (`checks/scan_shift.py`) | R14 |
+| Final netlist equal to the RTL in functional mode | sign-off `equiv` | R14 |
+| No control output unknown after the minimum resets, four-state simulation of the RTL and the final netlist | `make check-xcheck` | R14 |
+| Each own check fails on a planted fault (eleven planted, the release-only idle-power fault included) | sign-off `faults` | R14 |
+| Hand-off views built and read back, 11 of 11 steps | `make views-readback` | R12, R14 |
+| Each of nine damaged copies of the views fails the read-back | `make views-readback-damaged` | R12, R14 |
+| Every mutant survivor proved equivalent or caught by a unit testbench | `make mutant-proofs`, `tests/unit/run_all.sh` | R11 and R14 draw |
 | The tx/core multicycle hand-overs load two core cycles after a change, proved formally with 13 must-fail checks | `make formal-handoff` (in `make ci`) | RTL |
 
 ## 2 Open
@@ -72,7 +73,7 @@ The remaining weaknesses are listed below. None is a sign-off miss.
 overflow, which sign-off does not judge.
 
 - Global route leaves 5 gcell edges over its reserve in the main pass and 15
-  in the guides after power recovery (R11), at a reserve of 20% on M2 and 10%
+  in the guides after power recovery (R11, R14), at a reserve of 20% on M2 and 10%
   on M4 and M6. Detailed routing is clean. The goal of no overflow before
   detailed routing was missed by three attempts. Hold repair no longer
   padding met ends took it from 18 to 7 (R07). A density cap at the term
@@ -82,15 +83,16 @@ overflow, which sign-off does not judge.
   fence edges. Guides from a full route after the repairs halve the guides'
   count to 7, and four-row stacks leave 3, but moved placement and broke the
   skew limit again (75.3 ps, R13). Neither R10 nor R13 was kept.
-- core_clk skew is 52.6 ps at SS against 60 after the register-leaf trim.
-  The earliest solver leaves cannot be stepped down further without
+- core_clk skew is 52.6 ps at SS against 60 after the register-leaf trim
+  (R14). The earliest solver leaves cannot be stepped down further without
   breaking 60 ps of clock slew.
 - The clock slew check judges nothing, because the constraints set no
   clock-path transition limit. The worst clock-pin slew was 95.0 ps at SS in
-  R11.
+  R11 and R14.
 - The bench check took 55.6 s in R11's sign-off on three cores, 34 s of it
   in building the testbench; the eleven runs took about 22 s.
-- Eight mutants survive the top-level testbench in R11, four in each draw.
+- Eight mutants survive the top-level testbench in R11 and R14, four in each
+  draw.
   Five are proved equivalent by the project's proofs: the pair adder's
   s2_sign (tdpd_fp_add.v:45), the divider's round_up, the basis bound, a
   lane's read address loaded when idle and the error-sum enable. The other
@@ -111,18 +113,23 @@ overflow, which sign-off does not judge.
   there.
 - The SRAM views are typical only, so every path that touches a macro, and
   the SS and FF Liberty of the block, are estimates.
-- The release-only fault (idle power) was tried once in a one-entry copy of
-  the configuration, not in a `--release` run of release 1.0.
 
 ## 3 Release 1.0 and the figures' commit
 
-Release 1.0 is commit f97b0e8, tagged `release-1.0`. On 2026-12-24 one
-`make signoff SIGNOFF_ARGS=--record` from a clean clone of that commit, with
-an empty build folder, gave the verdict SIGNOFF PASS and OWN CHECKS PASS (8
-of 8), and every figure of the targets table (run R11). The recorded figures
-(`runs/signoff.csv`), the run record and the layout picture of that run were
-committed after it, in 09fcff5, and change no input of the flow. The
-hand-off views were built and read back from the same layout (run R12).
+Release 1.0 is commit 91cf932. On 2026-12-25 one
+`make signoff SIGNOFF_ARGS=--release` from a clean clone of that commit, with
+an empty build folder, gave the verdict SIGNOFF PASS (30 checks, the eleven
+planted faults and the record check included) and OWN CHECKS PASS (8 of 8),
+and every figure of the targets table (run R14). Its record check found the
+figures of `runs/signoff.csv` unchanged. `make views`, `make views-readback`
+(11 of 11 steps) and `make views-readback-damaged` (9 of 9 caught) ran in a
+second clean clone of the same commit on the layout of R14. The run record
+was committed after it and changes no input of the flow.
+
+Run R11, one `make signoff SIGNOFF_ARGS=--record` from a clean clone of
+commit f97b0e8 on 2026-12-24, gave SIGNOFF PASS with 29 checks and the same
+figures, without the release-only fault. No input of the layout changed
+between f97b0e8 and 91cf932. The views of R11 were read back in run R12.
 
 The RTL was frozen at commit 22ed2bc (`rtl/` and `sim/`) and has since
 changed for the review's faults (design review, D1, D2 and D7) and the basis
@@ -140,8 +147,10 @@ The earlier runs are recorded in the commits listed in the table below.
 | R08 | hand-off views of the R06 layout and their read-back | f1742be |
 | R09 | register-leaf trim of the core tree | 3dd57ab |
 | R10 | global-route trial, not kept | 2ef8c21 |
-| R11 | release 1.0, whole `make signoff` from a clean checkout | 09fcff5 |
+| R11 | whole `make signoff` from a clean checkout of f97b0e8, without `--release` | 09fcff5 |
+| R12 | hand-off views of the R11 layout and their read-back | 6ba2489, 6a1bb35 |
 | R13 | global-route trials (guides from a full route, shorter stacks), not kept | 3c47de8 |
+| R14 | release 1.0, whole `make signoff` with `--release` from a clean checkout of 91cf932 | RECORD_COMMIT |
 
 ## 4 Tools needed
 
@@ -170,9 +179,9 @@ The other entry points are given in the table below.
 
 | Command | Result |
 |---|---|
-| `make signoff` | rebuilds the layout through GDS from a clean checkout, runs the whole `signoff` with the project's own checks beside it (clock trees, clock slew, hold buffers, SLVT share, scan shift, reset X-check, idle power at TT, SS and FF, floorplan) and ends with their table; R11 took 1 h 50 min |
+| `make signoff` | rebuilds the layout through GDS from a clean checkout, runs the whole `signoff` with the project's own checks beside it (clock trees, clock slew, hold buffers, SLVT share, scan shift, reset X-check, idle power at TT, SS and FF, floorplan) and ends with their table; R11 took 1 h 50 min, and R14 with `--release`, which adds the idle-power fault, 3 h 6 min |
 | `make views` | writes the hand-off views into `build/views`: GDS, LEF, Liberty and SPEF for SS, TT and FF, the scan-inserted netlist, the scan chain order and the SDC of both modes |
-| `make views-readback` | reads the views back as the chip team would (run R12, on the views of the R11 layout) |
+| `make views-readback` | reads the views back as the chip team would (runs R12 and R14, on the views of the R11 and R14 layouts) |
 | `make picture` | draws `doc/layout.png` from the final layout |
 
 The Tamarind-DPD integration notes describe the views, clocks, resets, power
