@@ -124,7 +124,7 @@ and every figure of the targets table (run R14). Its record check found the
 figures of `runs/signoff.csv` unchanged. `make views`, `make views-readback`
 (11 of 11 steps) and `make views-readback-damaged` (9 of 9 caught) ran in a
 second clean clone of the same commit on the layout of R14. The run record
-was committed after it and changes no input of the flow.
+was committed after it, in 5e8ee4a, and changes no input of the flow.
 
 Run R11, one `make signoff SIGNOFF_ARGS=--record` from a clean clone of
 commit f97b0e8 on 2026-12-24, gave SIGNOFF PASS with 29 checks and the same
@@ -150,7 +150,7 @@ The earlier runs are recorded in the commits listed in the table below.
 | R11 | whole `make signoff` from a clean checkout of f97b0e8, without `--release` | 09fcff5 |
 | R12 | hand-off views of the R11 layout and their read-back | 6ba2489, 6a1bb35 |
 | R13 | global-route trials (guides from a full route, shorter stacks), not kept | 3c47de8 |
-| R14 | release 1.0, whole `make signoff` with `--release` from a clean checkout of 91cf932 | RECORD_COMMIT |
+| R14 | release 1.0, whole `make signoff` with `--release` from a clean checkout of 91cf932 | 5e8ee4a |
 
 ## 4 Tools needed
 
