@@ -73,8 +73,8 @@ The remaining weaknesses are listed below. None is a sign-off miss.
 overflow, which sign-off does not judge.
 
 - Global route leaves 5 gcell edges over its reserve in the main pass and 15
-  in the guides after power recovery (R11, R14), at a reserve of 20% on M2 and 10%
-  on M4 and M6. Detailed routing is clean. The goal of no overflow before
+  in the guides after power recovery (R11, R14), at a reserve of 20% on M2
+  and 10% on M4 and M6. Detailed routing is clean. The goal of no overflow before
   detailed routing was missed by three attempts. Hold repair no longer
   padding met ends took it from 18 to 7 (R07). A density cap at the term
   file fan-out with shorter grid stacks gave 2 in the main pass but broke
@@ -92,8 +92,7 @@ overflow, which sign-off does not judge.
 - The bench check took 55.6 s in R11's sign-off on three cores, 34 s of it
   in building the testbench; the eleven runs took about 22 s.
 - Eight mutants survive the top-level testbench in R11 and R14, four in each
-  draw.
-  Five are proved equivalent by the project's proofs: the pair adder's
+  draw. Five are proved equivalent by the project's proofs: the pair adder's
   s2_sign (tdpd_fp_add.v:45), the divider's round_up, the basis bound, a
   lane's read address loaded when idle and the error-sum enable. The other
   three change only the power or state that no output reads (the lanes
@@ -156,7 +155,8 @@ The earlier runs are recorded in the commits listed in the table below.
 
 The flow needs `signoff` (the sign-off command, version 1.6d, see `signoff
 help`), OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD,
-KLayout with its Python module, Verilator and Python 3. The team's synthesis,
+KLayout with its Python module, Verilator, SymbiYosys with the z3 and yices solvers
+(the hand-over and mutant proofs) and Python 3. The team's synthesis,
 place-and-route, simulation and equivalence tools are also needed. Their
 versions and the step that each tool runs are listed in `tools/README.rst`.
 
@@ -167,8 +167,8 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the lock, design, bench, mutant and coverage checks of `signoff`,
-every unit test suite, the formal proofs of the tx/core hand-overs, the flow at full size through the final layout, the
-floorplan check, `signoff run --early` on the placed layout, the placement,
+every unit test suite, the formal proofs of the tx/core hand-overs, the flow
+at full size through the final layout, the floorplan check, `signoff run --early` on the placed layout, the placement,
 macro, grid, routing and slack checks of `signoff` on the routed layout, and
 the equivalence proof of the final netlist. A miss listed in
 `signoff/pending` would not fail it; the list holds only the project's own
