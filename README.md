@@ -70,7 +70,7 @@ the table above.
 
 The remaining weaknesses are listed below. None is a sign-off miss.
 `signoff/pending` holds one row of the project's own, the global-route
-overflow, which sign-off does not judge.
+overflow (`global_route_overflow`), which sign-off does not judge.
 
 - Global route leaves 5 gcell edges over its reserve in the main pass and 15
   in the guides after power recovery (R11, R14), at a reserve of 20% on M2
