@@ -62,10 +62,10 @@ cycles under multicycle constraints, and the toggle and valid registers cross
 in one core cycle. The two-cycle timing of the hand-over registers is proved
 formally on the RTL (``make formal-handoff``). tx_clk may be stopped, but it
 must come back in the phase of its divider. After a restart in another phase
-a coefficient can be written one core cycle after it changed. Inside the block the tx_clk tree is balanced to the
-core_clk arrival at the crossing registers, where the two arrivals lay 17.8 ps
-apart at SS in run R11 (13.7 ps at TT, 15.8 ps at FF) against a limit of
-60 ps.
+a coefficient can be written one core cycle after it changed (design review,
+D8). Inside the block the tx_clk tree is balanced to the core_clk arrival at
+the crossing registers, where the two arrivals lay 17.8 ps apart at SS in run
+R11 (13.7 ps at TT, 15.8 ps at FF) against a limit of 60 ps.
 
 Any skew that the chip leaves between the tx_clk and core_clk pins is taken
 from the slack of the crossing paths. The table below gives their worst slack
@@ -512,8 +512,17 @@ assume of the block.
   an estimate.
 - Idle power at SS is 13.0% against 15% (R11), two points of margin. At TT,
   the corner of sign-off's power check, it is 8.4%.
-- The multicycle paths of the two tx/core hand-overs rest on assertions in
-  the unit testbenches, not on a proof.
+- The multicycle paths of the two tx/core hand-overs are proved formally in
+  func mode on the RTL only, not on the netlist (``make formal-handoff``, run
+  by ``make ci``). The reference side is proved for any restart of tx_clk,
+  the coefficient side only for a restart in its divider's phase (section
+  2.2). The proofs leave out the single-cycle crossings (hand_toggle,
+  tx_alive, tx_toggle, coef_wr, hand_valid, capture_arm) and the memory
+  contents, and they do not check that the constraints match these registers
+  in the netlist. The unit testbenches of the reference capture and the
+  coefficient output assert the two-cycle rule at every core edge in
+  simulation, and the latter also checks that hand_valid changes only in its
+  load slot or falls in a core reset or a stop of tx_clk.
 - The equivalence proof covers func mode only. The scan clock multiplexers
   are fixed to their functional clock in the copies that the equivalence
   checker reads, and glitches and crossings are not checked there.

@@ -1650,7 +1650,8 @@ the core side knows, one core cycle after each tx edge, where that edge was.
 The hand-over registers load only at the core edge one core period after a
 tx edge, and the tx registers take them at the next tx edge, two core periods
 later. This is the coefficient direction of the two-cycle handoff of section
-9.3. The unit testbench checks the rule at every core edge.
+9.3. The rule is proved formally on the RTL (``make formal-handoff``) and
+asserted at every core edge in the unit testbench.
 
 While tx_clk is stopped the core side keeps loading in the slots that the
 divider's phase predicts, until it sees the stop, and the tx registers take
@@ -1936,8 +1937,11 @@ constraints are listed in the table below.
    ==============================================  ======================  ====================================
 
 Each multicycle exception holds because the registers at its end take the
-data only in the second core cycle after the tx edge. The unit testbenches
-assert that rule at every core edge. hand_valid is left out of the exception
+data only in the second core cycle after the tx edge. That rule is proved
+formally on the RTL for every state reached after reset
+(``make formal-handoff``), on the coefficient side for a tx_clk that stops
+and starts in its divider's phase (section 7.7.1). The unit testbenches
+assert it at every core edge. hand_valid is left out of the exception
 because a core reset or a stop of tx_clk can clear it at any core edge.
 
 9.4 Asynchronous crossings

@@ -64,7 +64,7 @@ the table above.
 | Hand-off views built and read back, 11 of 11 steps | `make views-readback` | R12, R14 |
 | Each of nine damaged copies of the views fails the read-back | `make views-readback-damaged` | R12, R14 |
 | Every mutant survivor proved equivalent or caught by a unit testbench | `make mutant-proofs`, `tests/unit/run_all.sh` | R11 and R14 draw |
-| The tx/core multicycle hand-overs load two core cycles after a change, proved formally with 13 must-fail checks | `make formal-handoff` (in `make ci`) | RTL |
+| The tx/core multicycle hand-overs load two core cycles after a change, proved formally in 8 proofs with 13 must-fail checks (coefficient side for a tx_clk restart in its divider's phase only) | `make formal-handoff` (in `make ci`) | RTL |
 
 ## 2 Open
 
@@ -101,11 +101,12 @@ overflow (`global_route_overflow`), which sign-off does not judge.
   The sign-off score stays 26 of 30 and 16 of 20, and sign-off takes one
   survivor of each draw as equivalent by its own proof (testbench notes,
   section 5).
-- The two-cycle tx/core hand-overs are proved on the RTL only, and only
-  while tx_clk keeps or resumes its divider's phase. After a restart in
-  another phase a coefficient can be written one core cycle after it
-  changed, so the specification now requires that phase (design review,
-  D8).
+- The two-cycle tx/core hand-overs are proved on the RTL only, and on the
+  coefficient side only while tx_clk keeps or resumes its divider's phase.
+  After a restart in another phase a coefficient can be written one core
+  cycle after it changed, so the specification now requires that phase
+  (design review, D8). The single-cycle crossings beside them, hand_valid
+  among them, rest on the unit testbenches.
 - The equivalence proof covers functional mode only: the scan clock
   multiplexers are fixed to their functional clock in the copies that the
   equivalence checker reads, and glitches and crossings are not checked
