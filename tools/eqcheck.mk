@@ -98,15 +98,12 @@ $(EQCHECK_REF): $(RTL_FILES)
 EQCHECK_JOB = $(EQCHECK_RUN_DIR)/job.yaml
 EQCHECK_LOG = $(EQCHECK_RUN_DIR)/eqcheck.log
 
-.PHONY: eqcheck eqcheck-synth eqcheck-ref equivalence
+.PHONY: equivalence equivalence-synth equivalence-ref
 
-# The project's name for the proof, used by CI
-equivalence: eqcheck
+equivalence-synth: $(EQCHECK_HINTS)/hints.lec
+equivalence-ref: $(EQCHECK_REF)
 
-eqcheck-synth: $(EQCHECK_HINTS)/hints.lec
-eqcheck-ref: $(EQCHECK_REF)
-
-eqcheck: $(EQCHECK_HINTS)/hints.lec $(EQCHECK_REF)
+equivalence: $(EQCHECK_HINTS)/hints.lec $(EQCHECK_REF)
 	$(if $(EQCHECK_STAGE),,$(error no placed, clock tree or routed stage in $(RESULTS_DIR)))
 	rm -rf $(EQCHECK_RUN_DIR)
 	mkdir -p $(EQCHECK_IN_DIR)

@@ -13,8 +13,8 @@ EQCHECK_UNIT_DIR := build/eqcheck/unit
 BASIS_GOLDEN_REV ?= a4c93f2
 BASIS_UNIT_DIR   := $(EQCHECK_UNIT_DIR)/tdpd_basis
 
-.PHONY: eqcheck-basis
-eqcheck-basis: rtl/tdpd_basis.v rtl/tdpd_fe_mul_wide.v tools/eqcheck_unit.sh
+.PHONY: prove-basis-stores
+prove-basis-stores: rtl/tdpd_basis.v rtl/tdpd_fe_mul_wide.v tools/eqcheck_unit.sh
 	mkdir -p $(BASIS_UNIT_DIR)/text
 	git show $(BASIS_GOLDEN_REV):rtl/tdpd_basis.v > $(BASIS_UNIT_DIR)/text/tdpd_basis_golden.v
 	tools/eqcheck_unit.sh -t tdpd_basis -c clk -o $(BASIS_UNIT_DIR) \
@@ -28,8 +28,6 @@ eqcheck-basis: rtl/tdpd_basis.v rtl/tdpd_fe_mul_wide.v tools/eqcheck_unit.sh
 
 MUTANT_PROOFS ?=
 
-.PHONY: equivalence-basis mutant-proofs
-equivalence-basis: eqcheck-basis
-
+.PHONY: mutant-proofs
 mutant-proofs:
 	python3 tools/mutant_proofs.py $(MUTANT_PROOFS)
