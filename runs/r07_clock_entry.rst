@@ -77,11 +77,9 @@ register leaves on the routed tree, like that of the macro clock buffers, is
 the next step and was not run.
 
 The equivalence proof (make equivalence) shows the R07 netlist equal to the
-RTL in functional mode:
-
-.. code-block:: text
-
-   [eqcheck] Verdict: EQUIVALENT (exit 0) ... boxes, compared at their pins alone: 17
+RTL in functional mode. The checker ended with exit 0 and the verdict
+equivalent, with the 17 SRAM macros compared at their pins alone. Its
+verdict line is kept with the log excerpts of the tools notes, section 8.
 
 Sign-off's placement, macros, grid, routing and slack checks pass on R07
 (``signoff run --only placement,macros,grid,routing,slack -j 2``):

@@ -28,8 +28,11 @@ all counted on M6, in the window x 120 to 143 um, y 61 to 83 um:
    capacity:20 usage:21  (125.97, 60.99) - (126.54, 61.56)
    capacity:19 usage:20  (120.84, 71.82) - (121.41, 72.39)
    capacity:19 usage:20  (136.80, 82.65) - (137.37, 83.22)
-   [INFO GRT-9011] Tightest area (136.8, 87.8) (139.1, 90.1) um: 115% of what
-                   detailed routing can fill; 1.7% of the die is above 100%.
+
+The router put its most crowded area at (136.8, 87.8) to (139.1, 90.1) um, at
+115% of the capacity that detailed routing can use, and 1.7% of the die
+above 100%. Its message is kept with the log excerpts of the tools notes,
+section 8.
 
 The window holds the term file in the band between the north and south lane
 fences (y 67.7 to 85.6 um), with the fence edges of lanes 0 and 1 above it and
