@@ -1851,7 +1851,7 @@ in the table below.
 
 Setup uncertainty is 3% of each period and hold uncertainty 8 ps. Every tree
 has at most 60 ps of skew, and the core_clk tree at most 380 ps of insertion
-delay.
+delay. Section 9.7 derives the transition limit of the clock paths.
 
 9.2 Clock branches and root gates
 ---------------------------------
@@ -2045,6 +2045,92 @@ and the latch holds the shifted bit for half a scan_clk period, so the trees
 can differ by far more than the hold uncertainty. The first stage of a
 synchronizer never ends a chain or feeds a lockup latch, so that it keeps a
 single destination. scan_en is distributed by a buffer tree.
+
+9.7 Clock-path transition
+-------------------------
+
+The transition on every clock path is limited to 68 ps, one limit for every
+clock of both modes. It stands in the constraints of each mode as
+``set_max_transition -clock_path 68.0 [all_clocks]`` and holds at every pin
+from the clock ports to the leaves: root multiplexers, buffers, inverters,
+clock gates, and the clock pins of flops, latches and macros. The trees are
+built to it at SS, the slowest corner. ``make check-slew`` (section 12.1)
+reads the slew at each of these pins on the final layout at every corner in
+both modes and fails on any pin over the limit, and sign-off's electrical
+check reads the same limit from the constraints.
+
+The limit is a tenth of the core_clk period (67.8 ps), and the clock-pin
+tables of the SS libraries support it. The figures read are listed in the
+table below. They come from asap7sc7p5t_SEQ_LVT_SS_nldm_220123 and
+asap7sc7p5t_SEQ_SLVT_SS_nldm_220123 for the flops and clock gates,
+asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122 for the buffers, and the macros' own
+views, all in the platform's NLDM folder. Each figure is the worst of the
+cell's conditional tables, at 20 ps on the data pin, 2.88 fF on a flop output
+and 46.08 fF on a buffer output, which are index points of the tables. The
+two value columns are the transition at the clock pin, or at the buffer
+input.
+
+.. table:: Clock-pin and buffer figures at SS (ps)
+
+   ==============  =============  ================================  ======  ======  ======
+   Cell            Arc            Table                             20 ps   80 ps   Change
+   ==============  =============  ================================  ======  ======  ======
+   SDFHx1 (LVT)    CLK to QN      cell_rise                         72.9    83.5    +10.6
+   SDFHx1 (LVT)    D to CLK       setup_rising, rise_constraint     24.1    18.2    -5.9
+   SDFHx1 (LVT)    D to CLK       hold_rising, fall_constraint      3.4     12.8    +9.4
+   SDFHx1 (LVT)    SI to CLK      hold_rising, fall_constraint      6.0     19.3    +13.3
+   SDFHx1 (LVT)    CLK high       min_pulse_width, rise_constraint  40.0    80.6    +40.6
+   SDFHx1 (SLVT)   CLK to QN      cell_rise                         59.1    65.9    +6.8
+   DFFHQNx1 (LVT)  CLK to QN      cell_rise                         71.4    81.8    +10.4
+   ICGx1 (LVT)     ENA to CLK     setup_rising, rise_constraint     45.2    56.8    +11.6
+   ICGx8DC (LVT)   CLK low        min_pulse_width, fall_constraint  80.0    110.8   +30.8
+   BUFx12 (SLVT)   A to Y         cell_rise                         40.4    49.9    +9.4
+   BUFx12 (SLVT)   A to Y         cell_fall                         41.1    54.7    +13.7
+   BUFx8 (SLVT)    A to Y         cell_rise                         48.6    57.9    +9.3
+   fakeram_256x64  clk to rd_out  cell_rise, typical view           218.0   218.0   0
+   ==============  =============  ================================  ======  ======  ======
+
+The clock pins of the standard cells are characterized on the index points 5,
+10, 20, 40, 80, 160 and 320 ps. Up to 80 ps the timer interpolates between
+points at most 40 ps apart, and above it across spans of 80 and 160 ps, so the
+limit keeps every clock pin below the 80 ps point. Between 20 and 80 ps of
+clock transition the clock-to-q delay of a scan flop grows by 10.6 ps and its
+hold requirement by 9 to 13 ps, while its setup requirement falls by 6 ps. Two
+registers whose clock pins see 20 and 68 ps thus differ by about 9 ps in
+clock-to-q and 10 ps in hold requirement. The skew, taken at the 50% point,
+does not show this, and it is as large as the 8 ps hold uncertainty. The
+enable setup of the clock gates grows by 8 to 17 ps over the same range. The
+macro clock pins (clk of fakeram_256x64, fakeram7_256x34 and fakeram7_128x64,
+rclk and wclk of fakeregfile_128x64) are characterized from 9 to 227 ps in
+typical-only views whose tables are flat, so they bound nothing below 227 ps.
+
+The high and low phases of core_clk are 339.1 ps. Above 40 ps the minimum
+pulse width of the flops and clock gates follows the transition itself. At
+68 ps it is 69 ps for the high phase of SDFHx1 and 105 ps for the low phase
+of the DC clock gates (ICGx8DC and smaller), the largest of the clock cells,
+interpolated from the tables. Slow edges also distort the duty cycle. A
+BUFx12 (SLVT) with 68 ps at its input delays the falling edge 3.9 ps more
+than the rising edge (0.7 ps at 20 ps), so each such stage takes about 4 ps
+from the low phase. Even eight such stages would leave 308 ps against 105 ps.
+The macros give a minimum period of 157 ps and no pulse width. Pulse width
+therefore does not bind at 68 ps.
+
+A BUFx12 (SLVT) into 46 fF is 7.9 ps slower on its rising edge with 68 ps at
+its input than with 20 ps, 0.16 ps for each ps of transition (0.23 ps on the
+falling edge), and BUFx8 (SLVT) has the same slope within 0.1 ps. The 5%
+early and late derates put 10% of each stage delay between the launch and
+capture sides of every level below the common point, 4.8 ps for that stage
+instead of 4.0 ps, which adds 0.8 ps per level. Transitions that differ by
+10 ps between the stages of one level move their delays a further 1.6 ps
+apart. Both terms stay small at 68 ps.
+
+The slower clocks would allow 203 ps (tx_clk) to 1 ns (pclk) by the same rule,
+but they take the core_clk limit. Their flops, clock gates and macro pins are
+the same cells with the same tables, and the terms above act on hold, which
+does not depend on the period, and on the 60 ps window between the tx_clk and
+core_clk arrivals at the crossing registers. In shift mode scan_clk drives all
+four trees through the root multiplexers (section 9.5), so every tree is
+judged in both modes and is built to one limit.
 
 10. Physical plan
 =================
@@ -2353,8 +2439,8 @@ whole sign-off and ends with a table of their verdicts and main figures.
                                                 layers, core height at LANES = 3
    check-clocks     checks/clock_tree.tcl       skew per domain, core_clk insertion, tx/core       60 ps, 380 ps,
                                                 window, at SS, TT and FF in both modes             60 ps
-   check-slew       checks/clock_slew.tcl       slew at every clock-tree pin, each corner and      SDC clock-path
-                                                mode                                               limit, if any
+   check-slew       checks/clock_slew.tcl       slew at every clock-tree pin, each corner and      section 9.7
+                                                mode
    check-hold       checks/hold_buffers.py      hold-buffer area against standard-cell area        under 7%
    check-slvt       checks/slvt_share.py        SLVT cells against all standard cells              25%
    check-scan       checks/scan_shift.py        3,840 bits shifted through the 24 chains           no wrong bit
@@ -2364,9 +2450,8 @@ whole sign-off and ends with a table of their verdicts and main figures.
                                                 at TT, SS and FF
    ===============  ==========================  =================================================  ===================
 
-The constraints set no clock-path slew limit, so the slew check records the
-worst slew of each clock and judges nothing. The clock-tree check takes
-scan_clk in shift mode as one domain across all trees.
+The slew check reads its limit from the constraints of each mode. The
+clock-tree check takes scan_clk in shift mode as one domain across all trees.
 
 12.2 Idle power
 ---------------
@@ -2387,7 +2472,7 @@ sign-off's fault check in a copy of the project. The faults are listed in the
 table below. The clock checks are run at SS in func mode for this, because
 scan_clk in shift mode misses the skew limit on the clean layout (section
 12.4). The slew fault is judged against a 120 ps clock-path limit in test
-constraints, since the design constraints set none. The idle-power fault
+constraints. The idle-power fault
 takes about an hour for each of its two runs, so it is planted only in a
 release run. Because a release run is always a whole sign-off, it was tried
 through the fault check with a copy of the configuration that holds this one
