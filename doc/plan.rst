@@ -2097,12 +2097,13 @@ limit keeps every clock pin below the 80 ps point. Between 20 and 80 ps of
 clock transition the clock-to-q delay of a scan flop grows by 10.6 ps and its
 hold requirement by 9 to 13 ps, while its setup requirement falls by 6 ps. Two
 registers whose clock pins see 20 and 68 ps thus differ by about 9 ps in
-clock-to-q and 10 ps in hold requirement. The skew, taken at the 50% point,
-does not show this, and it is as large as the 8 ps hold uncertainty. The
-enable setup of the clock gates grows by 8 to 17 ps over the same range. The
-macro clock pins (clk of fakeram_256x64, fakeram7_256x34 and fakeram7_128x64,
-rclk and wclk of fakeregfile_128x64) are characterized from 9 to 227 ps in
-typical-only views whose tables are flat, so they bound nothing below 227 ps.
+clock-to-q and 8 to 11 ps in hold requirement. The skew, taken at the 50%
+point, does not show this, and it is as large as the 8 ps hold uncertainty.
+The enable setup of the clock gates grows by 8 to 17 ps over the same range.
+The macro clock pins (clk of fakeram_256x64, fakeram7_256x34 and
+fakeram7_128x64, rclk and wclk of fakeregfile_128x64) are characterized from
+9 to 227 ps in typical-only views whose tables are flat, so they bound
+nothing below 227 ps.
 
 The high and low phases of core_clk are 339.1 ps. Above 40 ps the minimum
 pulse width of the flops and clock gates follows the transition itself. At
