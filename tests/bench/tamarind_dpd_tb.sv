@@ -2848,7 +2848,9 @@ module tamarind_dpd_tb;
   function automatic realtime check_anchor_ns();
     longint orx_edge_ps;
     longint rise;
-    orx_edge_ps = longint'($rtoi((obs_last_ns - SKEW) * 1000.0 + 0.5));
+    // Rounded in 64 bits, because the edge passes 2^31 ps after 2.1 ms of a
+    // run, which the full abort sweep reaches.
+    orx_edge_ps = longint'($floor((obs_last_ns - SKEW) * 1000.0 + 0.5));
     rise = (orx_edge_ps - core_half_ps) / (2 * core_half_ps) + 1;
     return (2 * rise + 1) * core_half_ps / 1000.0;
   endfunction
