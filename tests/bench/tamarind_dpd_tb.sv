@@ -191,6 +191,7 @@ module tamarind_dpd_tb;
   // Checks and ending
   // ==========================================================================
   task automatic finish_run();
+    $display("simulated time %0.0f ns", $realtime);
     if (fail_count == 0) begin
       $display("checks passed: %0d", check_count);
       $display("BENCH PASS");
@@ -2328,7 +2329,7 @@ module tamarind_dpd_tb;
       first = 11;
     end
     if (!$value$plusargs("last=%d", last)) begin
-      last = 13;
+      last = $test$plusargs("full") ? 16 : 13;
     end
     void'($value$plusargs("tail_first=%d", tail_first));
     void'($value$plusargs("tail_last=%d", tail_last));
@@ -2514,11 +2515,12 @@ module tamarind_dpd_tb;
     load_case(0, "burst_a");
     prepare(0);
 
-    // Every mask word in Idle, the first 32 in Armed, coefficients in Armed
+    // Every mask word in Idle, the first 32 in Armed (all with +full),
+    // coefficients in Armed
     mask_sweep(0, mask_words, "Idle");
     arm();
     expect_reg(ADDR_STATE, S_ARMED, 32'h7);
-    mask_sweep(1, 32, "Armed");
+    mask_sweep(1, $test$plusargs("full") ? mask_words : 32, "Armed");
     mem_write(1'b1, 12 * 32 + 30, 64'h2_0F0F_1234);
     mem_read(1'b1, 12 * 32 + 30, word);
     check(word === 64'h2_0F0F_1234, $sformatf("Armed: coefficient word reads 0x%016h", word));
@@ -3537,6 +3539,9 @@ module tamarind_dpd_tb;
       for (int phase = P_CAPTURE; phase < phase_count; phase++) begin
         reset_in_phase(domain, phase);
       end
+    end
+    if ($test$plusargs("full")) begin
+      adapt(0, "adaptation after the resets");
     end
   endtask
 
