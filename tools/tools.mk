@@ -57,3 +57,10 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TIMING_REPAIR_TCL)
 POWER_EXE ?= poppy
 POWER_SIM  = taskset -c $(CHECK_CPUS) $(POWER_EXE) sim -f $(POWER_FILES) --top $(1) -nospecify --threads 2 \
              +test=workload +seed=1 $(2) > $(3) 2>&1
+
+# ------------------------------------------------------------------------------
+# Testbench
+# ------------------------------------------------------------------------------
+# BENCH_SIM builds the top-level testbench and runs it four-state.
+
+BENCH_SIM ?= tools/bench_sim.sh
