@@ -196,7 +196,7 @@ define clock_check
 	exit $$status
 endef
 
-.PHONY: check-clocks check-slew check-hold check-slvt check-power check-xcheck check-scan
+.PHONY: check-clocks check-slew check-hold check-slvt check-power check-xcheck check-scan check-bench-full
 
 check-clocks:
 	$(call clock_check,clock_tree)
@@ -253,6 +253,19 @@ check-xcheck:
 	taskset -c $(CHECK_CPUS) tools/reset_xcheck.sh rtl
 	taskset -c $(CHECK_CPUS) tools/reset_xcheck.sh netlist $(XCHECK_NETLIST)
 
+# The testbench runs that sign-off's bench check shortens, with their full
+# sweeps, on the RTL of BENCH_FULL_RTL. BENCH_SIM is in tools/tools.mk.
+BENCH_FULL_DIR     ?= build/bench_full
+BENCH_FULL_RTL     ?= rtl
+BENCH_FULL_RUNS    ?= abort arm_window memory_access resets
+BENCH_FULL_JOBS    ?= 3
+BENCH_FULL_TIMEOUT ?= 1200
+
+check-bench-full:
+	$(if $(BENCH_SIM),,$(error BENCH_SIM is not defined in tools/tools.mk))
+	taskset -c $(CHECK_CPUS) python3 checks/bench_full.py --simulator $(BENCH_SIM) --build $(BENCH_FULL_DIR) \
+	    --rtl $(BENCH_FULL_RTL) --runs "$(BENCH_FULL_RUNS)" --jobs $(BENCH_FULL_JOBS) --timeout $(BENCH_FULL_TIMEOUT)
+
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
@@ -261,7 +274,7 @@ check-xcheck:
 # into a log of its own. Every step runs even when another fails, the table of
 # the own checks comes last, and the target fails if anything failed.
 
-OWN_CHECKS   := check-power check-clocks check-slew check-scan check-xcheck check-floorplan check-hold check-slvt
+OWN_CHECKS   := check-power check-clocks check-slew check-scan check-xcheck check-bench-full check-floorplan check-hold check-slvt
 OWN_DIR      := $(CHECK_DIR)/own
 CHECK_JOBS   ?= 3
 SIGNOFF_CPUS ?= 0-11

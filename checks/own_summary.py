@@ -71,6 +71,10 @@ def xcheck(text, _):
     return "%d of 2 runs clean" % passed + (", %d unknown samples shown" % unknown if unknown else "")
 
 
+def bench_full(text, _):
+    return last(r"^BENCH FULL (?:PASS|FAIL): (.*)", text)
+
+
 def power(text, _):
     shares = re.findall(r"armed standard-cell power is ([\d.]+%) of accumulation .*?corner (\w+)", text)
     return ", ".join("%s %s" % (corner, share) for share, corner in shares) or "-"
@@ -84,6 +88,7 @@ FIGURES = {
     "check-slvt": lambda text, _: "SLVT " + last(r"SLVT share ([\d.]+%)", text),
     "check-scan": scan,
     "check-xcheck": xcheck,
+    "check-bench-full": bench_full,
     "check-power": power,
 }
 

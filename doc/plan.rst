@@ -2340,29 +2340,32 @@ solver, whose branch runs only in Solve and Write.
 
 The targets that sign-off does not measure are held by the project's own
 checks, each a make target that reads the final layout of the base variant
-(the placed layout for the floorplan check) and exits non-zero on a miss. They
-are listed in the table below. ``make signoff`` runs all of them beside the
-whole sign-off and ends with a table of their verdicts and main figures.
+(the placed layout for the floorplan check, the RTL for the bench sweeps) and
+exits non-zero on a miss. They are listed in the table below.
+``make signoff`` runs all of them beside the whole sign-off and ends with a
+table of their verdicts and main figures.
 
 .. table:: Own checks
 
-   ===============  ==========================  =================================================  ===================
-   Target           Script                      Holds                                              Limit
-   ===============  ==========================  =================================================  ===================
-   check-floorplan  checks/floorplan_check.py   outline, macro keep-outs and channels, pin edges,  section 10
-                                                layers, core height at LANES = 3
-   check-clocks     checks/clock_tree.tcl       skew per domain, core_clk insertion, tx/core       60 ps, 380 ps,
-                                                window, at SS, TT and FF in both modes             60 ps
-   check-slew       checks/clock_slew.tcl       slew at every clock-tree pin, each corner and      SDC clock-path
-                                                mode                                               limit, if any
-   check-hold       checks/hold_buffers.py      hold-buffer area against standard-cell area        under 7%
-   check-slvt       checks/slvt_share.py        SLVT cells against all standard cells              25%
-   check-scan       checks/scan_shift.py        3,840 bits shifted through the 24 chains           no wrong bit
-   check-xcheck     tools/reset_xcheck.sh       control outputs after the minimum resets, RTL      no unknown
-                                                and final netlist, from an all-X start
-   check-power      checks/idle_power.py        armed against accumulation standard-cell power,    15% at each corner
-                                                at TT, SS and FF
-   ===============  ==========================  =================================================  ===================
+   ================  ==========================  =================================================  ===================
+   Target            Script                      Holds                                              Limit
+   ================  ==========================  =================================================  ===================
+   check-floorplan   checks/floorplan_check.py   outline, macro keep-outs and channels, pin edges,  section 10
+                                                 layers, core height at LANES = 3
+   check-clocks      checks/clock_tree.tcl       skew per domain, core_clk insertion, tx/core       60 ps, 380 ps,
+                                                 window, at SS, TT and FF in both modes             60 ps
+   check-slew        checks/clock_slew.tcl       slew at every clock-tree pin, each corner and      SDC clock-path
+                                                 mode                                               limit, if any
+   check-hold        checks/hold_buffers.py      hold-buffer area against standard-cell area        under 7%
+   check-slvt        checks/slvt_share.py        SLVT cells against all standard cells              25%
+   check-scan        checks/scan_shift.py        3,840 bits shifted through the 24 chains           no wrong bit
+   check-xcheck      tools/reset_xcheck.sh       control outputs after the minimum resets, RTL      no unknown
+                                                 and final netlist, from an all-X start
+   check-power       checks/idle_power.py        armed against accumulation standard-cell power,    15% at each corner
+                                                 at TT, SS and FF
+   check-bench-full  checks/bench_full.py        abort, arm_window, memory_access and resets        BENCH PASS in
+                                                 with their full sweeps (+full), on the RTL         every run
+   ================  ==========================  =================================================  ===================
 
 The constraints set no clock-path slew limit, so the slew check records the
 worst slew of each clock and judges nothing. The clock-tree check takes

@@ -179,7 +179,7 @@ The other entry points are given in the table below.
 
 | Command | Result |
 |---|---|
-| `make signoff` | rebuilds the layout through GDS from a clean checkout, runs the whole `signoff` with the project's own checks beside it (clock trees, clock slew, hold buffers, SLVT share, scan shift, reset X-check, idle power at TT, SS and FF, floorplan) and ends with their table; R11 took 1 h 50 min, and R14 with `--release`, which adds the idle-power fault, 3 h 6 min |
+| `make signoff` | rebuilds the layout through GDS from a clean checkout, runs the whole `signoff` with the project's own checks beside it (clock trees, clock slew, hold buffers, SLVT share, scan shift, reset X-check, idle power at TT, SS and FF, floorplan, and the full testbench sweeps on the RTL, `make check-bench-full`) and ends with their table; R11 took 1 h 50 min, and R14 with `--release`, which adds the idle-power fault, 3 h 6 min |
 | `make views` | writes the hand-off views into `build/views`: GDS, LEF, Liberty and SPEF for SS, TT and FF, the scan-inserted netlist, the scan chain order and the SDC of both modes |
 | `make views-readback` | reads the views back as the chip team would (runs R12 and R14, on the views of the R11 and R14 layouts) |
 | `make picture` | draws `doc/layout.png` from the final layout |
