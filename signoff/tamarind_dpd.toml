@@ -245,6 +245,14 @@ command = "make check-xcheck"
 says    = "XCHECK FAIL: netlist run failed"
 needs   = ["build/flow/results/asap7/tamarind_dpd/base/6_final.v"]
 
+# The shortened bench runs pass with this fault, and only the sweep of every
+# mask word in Armed sees it, so just that run is taken (seconds).
+[[fault]]
+name    = "bench_full_mask_upper"
+patch   = "tests/cases/bench_full/mask_upper_refused.patch"
+command = "make check-bench-full BENCH_FULL_RUNS=memory_access"
+says    = "BENCH FULL FAIL"
+
 # About an hour for each of the clean and the damaged run
 [[fault]]
 name    = "power_gates_forced_on"
