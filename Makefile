@@ -207,6 +207,12 @@ check-slew:
 check-hold:
 	taskset -c $(CHECK_CPUS) python3 checks/hold_buffers.py --def $(CHECK_DEF) $(addprefix --lef ,$(CHECK_LEFS))
 
+# Hold buffers of every stage DEF in RESULTS_DIR, and the paths that those of
+# the tree stage serve. A report, not a check.
+.PHONY: report-hold-stages
+report-hold-stages:
+	taskset -c $(CHECK_CPUS) python3 checks/hold_stages.py --results $(RESULTS_DIR) $(addprefix --lef ,$(CHECK_LEFS))
+
 check-slvt:
 	taskset -c $(CHECK_CPUS) python3 checks/slvt_share.py $(CHECK_DEF)
 
