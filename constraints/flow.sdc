@@ -29,6 +29,7 @@ set scan_period 10000.0
 create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
 set_clock_uncertainty -setup [expr {0.03 * $scan_period}] [get_clocks scan_clk]
 set_clock_uncertainty -hold  8.0 [get_clocks scan_clk]
+set_max_transition -clock_path 68.0 [get_clocks scan_clk]
 
 # The root multiplexers pass either the functional clocks or scan_clk, never
 # both, so no path runs between the two sets.

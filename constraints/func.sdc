@@ -24,6 +24,11 @@ set_clock_uncertainty -setup [expr {0.03 * $orx_period}]  [get_clocks orx_clk]
 set_clock_uncertainty -setup [expr {0.03 * $apb_period}]  [get_clocks pclk]
 set_clock_uncertainty -hold  8.0 [get_clocks {core_clk tx_clk orx_clk pclk}]
 
+# Clock-path transition
+# One bound for every tree, a tenth of the core_clk period at SS, because all
+# four trees use the same cells and feed the same clock pins.
+set_max_transition -clock_path 68.0 [all_clocks]
+
 # ------------------------------------------------------------------------------
 # Mode
 # ------------------------------------------------------------------------------

@@ -13,6 +13,10 @@ create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
 set_clock_uncertainty -setup [expr {0.03 * $scan_period}] [get_clocks scan_clk]
 set_clock_uncertainty -hold  8.0 [get_clocks scan_clk]
 
+# Clock-path transition
+# scan_clk drives the functional trees, so it takes their bound.
+set_max_transition -clock_path 68.0 [all_clocks]
+
 # ------------------------------------------------------------------------------
 # Mode
 # ------------------------------------------------------------------------------
