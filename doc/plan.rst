@@ -2496,8 +2496,8 @@ Each check was seen to fail on a damaged copy of its input, planted by
 sign-off's fault check in a copy of the project. The faults are listed in the
 table below. The clock checks are run at SS in func mode for this, because
 scan_clk in shift mode misses the skew limit on the clean layout (section
-12.4). The slew fault is judged against a 120 ps clock-path limit in test
-constraints. The idle-power fault
+12.4). The slew fault is judged against the 68 ps clock-path limit of the
+design constraints (section 9.7). The idle-power fault
 takes about an hour for each of its two runs, so it is planted only in a
 release run. Because a release run is always a whole sign-off, it was tried
 through the fault check with a copy of the configuration that holds this one

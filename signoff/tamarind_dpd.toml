@@ -201,12 +201,10 @@ command = "make check-clocks CLOCK_CORNERS=SS CLOCK_MODES=func"
 says    = "FAIL: clock tree misses a limit in func at SS"
 needs   = ["build/flow/results/asap7/tamarind_dpd/base/6_final.def", "build/flow/results/asap7/tamarind_dpd/base/6_final.spef"]
 
-# The constraints set no clock-path slew limit, so this fault is judged
-# against a 120 ps limit that the R06 tree meets.
 [[fault]]
 name    = "slew_weak_leaf_buffer"
 build   = "python3 tests/faults/weak_clock_buffer.py --def build/flow/results/asap7/tamarind_dpd/base/6_final.def --widest-leaf"
-command = "make check-slew CLOCK_CORNERS=SS CLOCK_MODES=func CLOCK_SDC_DIR=tests/cases/checks/clock_slew_limit"
+command = "make check-slew CLOCK_CORNERS=SS CLOCK_MODES=func"
 says    = "FAIL: clock-path slew over the limit in func at SS"
 needs   = ["build/flow/results/asap7/tamarind_dpd/base/6_final.def", "build/flow/results/asap7/tamarind_dpd/base/6_final.spef"]
 
