@@ -31,16 +31,24 @@ export OPENROAD_EXE = $(PNR_EXE)
 # bound, which includes the builder's reserve for routing, is CTS_MAX_SKEW.
 # Strong SLVT buffers and a slew aim of 60 ps at SS, about 45 ps at TT
 # against sign-off's 60 ps, keep the levels few and the insertion delay short.
+# The builder holds that aim at the register pins only, and left trunk nets of
+# 45 to 62 fF over 200 um at up to 95 ps. Each new cell may therefore drive a
+# tenth of its own capacitance limit (37 fF for BUFx8 and BUFx12), which
+# splits those trunks before routing.
 CTS_MAX_SKEW ?= 60
 export CTS_MAX_SKEW
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -root_buf BUFx12_ASAP7_75t_SL \
                   -buf_list {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} \
-                  -max_skew $(CTS_MAX_SKEW) -max_slew 60
+                  -max_skew $(CTS_MAX_SKEW) -max_slew 60 -sink_buffer_max_cap_derate 0.1
 
 # The layout tool evens out the clock trees again after the tree hook has
 # moved leaves into the lane fences and hung the macro clock pins.
 export CLOCK_TREE_EVEN_TCL = $(PROJECT_DIR)/tools/clock_even.tcl
+
+# After detailed routing the trees are evened out once more on extracted
+# wires, ahead of the project's register leaf trim.
+export ROUTED_CLOCK_EVEN_TCL = $(PROJECT_DIR)/tools/clock_even_routed.tcl
 
 # Timing repair of every stage leaves hold ends that meet the margin as they
 # are. The placement repair reads the script as its own hook, the other
