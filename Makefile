@@ -81,7 +81,7 @@ LAYOUT_INPUTS_2 := $(SYNTH_NETLIST) flow/config.mk flow/pins.tcl flow/macros.tcl
                    flow/scan_swap.tcl $(wildcard constraints/*.sdc) tools/tools.mk
 LAYOUT_INPUTS_3 := flow/scan_stitch.tcl flow/repair_post.tcl tools/repair_hold.tcl
 LAYOUT_INPUTS_4 := flow/cts_pre.tcl flow/cts_post.tcl tools/clock_even.tcl
-LAYOUT_INPUTS_5 := flow/route_pre.tcl flow/clock_trim.tcl
+LAYOUT_INPUTS_5 := flow/route_pre.tcl flow/clock_trim.tcl flow/clock_slew.tcl tools/clock_even_routed.tcl
 LAYOUT_INPUTS_6 := flow/final_pre.tcl
 LAYOUT_SETTINGS := THREADS=$(THREADS) CTS_MAX_SKEW=$(CTS_MAX_SKEW)
 

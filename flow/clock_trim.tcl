@@ -1,17 +1,17 @@
 # ------------------------------------------------------------------------------
-# clock_trim.tcl : macro and register clock buffers retuned on the routed tree
+# clock_trim.tcl : transitions, balance and trim of the routed trees
 # ------------------------------------------------------------------------------
-# The macro clock buffers of the tree hook are chosen on placement estimates,
-# and one of them can end its macro's clock ahead of every register of
-# core_clk, so that it alone sets the domain's skew. This ECO reads the
-# extracted arrivals at the slow corner, without derates, and steps the size
-# of each macro clock buffer whose pin arrives ahead of the registers down
-# (or behind them up) until it lies inside, routes the touched nets again and
-# repairs hold. It runs after detailed routing.
+# The routed trees are finished here on extracted wires at SS, without
+# derates: clock-path transitions are repaired, the tools balance the trees,
+# and the register clusters and macro clock buffers at either end of core_clk
+# are trimmed. Hold is repaired last. The touched nets are routed again after
+# each round.
 #
-# The register clusters at either end of the core tree are trimmed in the same
-# rounds. A late cluster gets the weakest buffers on its path from the root
-# gate stepped up, and an early cluster gets its own leaf stepped down.
+# An early cluster gets its own leaf (buffer or unit clock gate) stepped down.
+# A late cluster that hangs on a leaf buffer below a unit gate is one level
+# deeper than the gates around it, and its gate takes over the registers of
+# its leaf buffers. Leaves are not stepped up, because a larger leaf loads the
+# cell above it, which drives its siblings too.
 
 # Timing repair settings of the tools
 if {[info exists ::env(TIMING_REPAIR_TCL)] && $::env(TIMING_REPAIR_TCL) ne ""} {
@@ -28,13 +28,10 @@ set db    [ord::get_db]
 
 set buffer_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 
-# Register leaf trim
-# Clusters whose arrivals come within the band of either end are trimmed. A
-# buffer is only moved toward the middle of the window if every register
-# below it lies on that side of the middle, so that no cluster crosses over.
-# A downsized leaf must keep the tree's slew aim at SS.
+# Trim settings
 set leaf_band 3.0
 set leaf_slew_limit 60.0
+set gate_fanout 40
 
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
@@ -81,6 +78,99 @@ set_case_analysis 0 [get_ports test_mode]
 unset_timing_derate
 define_process_corner -ext_model_index 0 X
 
+# ==============================================================================
+# Clock transition repair
+# ==============================================================================
+# The tree builder bounds the slew at the register pins only, so a trunk net
+# can come out of routing over the constraints' clock-path limit. Each driver
+# of a tree net whose slowest load pin misses the aim at SS is stepped up one
+# size, and the touched nets are routed again. The aim leaves a margin under
+# the limit for the final extraction.
+set slew_aim 60.0
+set slew_rounds 3
+set split_count 0
+set gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
+                ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+
+proc tree_nets {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach root {core tx orx pclk} {
+        set pending [list [[[$block findInst u_clock_reset.u_${root}_mux.u_ao] findITerm Y] getNet]]
+        while {[llength $pending] > 0} {
+            set net [lindex $pending end]
+            set pending [lrange $pending 0 end-1]
+            lappend nets $net
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] ne "INPUT"} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {![regexp {^(BUF|INV|ICG|HB)} [[$inst getMaster] getName]]} {
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+proc worst_load_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set pin [get_pins -quiet [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+        if {$pin eq ""} {
+            continue
+        }
+        foreach property {slew_max_rise slew_max_fall} {
+            set slew [get_property $pin $property]
+            if {$slew ne "" && $slew > $worst} {
+                set worst $slew
+            }
+        }
+    }
+    return $worst
+}
+
+proc next_size {master sizes} {
+    set index [lsearch -exact $sizes $master]
+    if {$index < 0 || $index == [llength $sizes] - 1} {
+        return ""
+    }
+    return [lindex $sizes [expr {$index + 1}]]
+}
+
+source [file join [file dirname [info script]] clock_slew.tcl]
+
+# ==============================================================================
+# Routed tree balance
+# ==============================================================================
+# The tools' own balancing of the routed trees runs where there is one, and
+# the leaf trim works on the ends that it leaves. The balance moves and
+# resizes tree cells and may take a trunk pin back above the slew aim, but it
+# stayed under 66 ps at SS. A second transition repair would step up trunk
+# buffers there, move whole branches earlier and undo the balance (trial L of
+# run R15), so none follows.
+if {[info exists ::env(ROUTED_CLOCK_EVEN_TCL)] && $::env(ROUTED_CLOCK_EVEN_TCL) ne ""} {
+    source $::env(ROUTED_CLOCK_EVEN_TCL)
+}
+
+# ==============================================================================
+# Register leaf trim
+# ==============================================================================
+# Clusters whose arrivals come within the band of either end are trimmed. A
+# leaf is only moved toward the middle of the window if every register below
+# it lies on that side of the middle, so that no cluster crosses over. A
+# downsized leaf must keep the slew aim at SS.
+
 set last_span ""
 set last_leaves [dict create]
 for {set round 1} {$round <= $trim_rounds + 1} {incr round} {
@@ -114,6 +204,7 @@ for {set round 1} {$round <= $trim_rounds + 1} {incr round} {
         $round $early $late [lindex $all 0] [lindex $all end]]
 
     set resize [dict create]
+    set collapse [dict create]
     set downsized {}
     foreach entry $macros {
         lassign $entry arrival buffer
@@ -165,43 +256,68 @@ for {set round 1} {$round <= $trim_rounds + 1} {incr round} {
             set arrivals [lsort -real [lmap entry $entries { lindex $entry 0 }]]
             set inst [$block findInst $leaf]
 
-            # Late cluster: the weakest buffers between it and the root gate
-            if {[lindex $arrivals end] > $late - $leaf_band} {
-                set path {}
-                set weakest [llength $buffer_sizes]
-                while {$inst ne "NULL"} {
-                    set index [lsearch -exact $buffer_sizes [[$inst getMaster] getName]]
-                    if {$index >= 0 && $below_min([$inst getName]) > $middle} {
-                        lappend path [list $index $inst]
-                        set weakest [expr {min($weakest, $index)}]
-                    }
-                    if {![info exists ::parent_of([$inst getName])]} {
-                        break
-                    }
-                    set inst $::parent_of([$inst getName])
-                }
-                foreach entry $path {
-                    lassign $entry index buffer
-                    if {$index == $weakest && $index < [llength $buffer_sizes] - 1} {
-                        dict set resize [$buffer getName] [lindex $buffer_sizes [expr {$index + 1}]]
-                    }
+            # Late cluster: the buffer level below its unit gate
+            # A late leaf buffer that hangs on a unit gate is one level deeper
+            # than the gates around it. Stepping it up would only load the
+            # gate, which drives its siblings too, so the gate takes over the
+            # registers of all its leaf buffers instead.
+            set sizes [expr {[string match ICG* [[$inst getMaster] getName]] ? $gate_sizes : $buffer_sizes}]
+            set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+            if {[lindex $arrivals end] > $late - $leaf_band && $round == 1 && [string match BUF* [[$inst getMaster] getName]]} {
+                set gate $::parent_of($leaf)
+                if {$gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]] && ![string match u_clock_reset.* [$gate getName]]} {
+                    dict set collapse [$gate getName] 1
                 }
             }
 
-            # Early cluster: its own leaf
+            # Early cluster: its own leaf stepped down
             if {[lindex $arrivals 0] < $early + $leaf_band} {
-                set index [lsearch -exact $buffer_sizes [[$inst getMaster] getName]]
                 if {$index > 0 && $below_max($leaf) < $middle} {
-                    dict set resize $leaf [lindex $buffer_sizes [expr {$index - 1}]]
-                    lappend downsized [list $leaf [lindex $buffer_sizes $index] [lindex [lindex $entries 0] 1]]
+                    dict set resize $leaf [lindex $sizes [expr {$index - 1}]]
+                    lappend downsized [list $leaf [lindex $sizes $index] [lindex [lindex $entries 0] 1]]
                 }
             }
         }
     }
 
+    # Gates that take over their leaf registers, if every load of the gate
+    # is such a leaf and the registers stay within a leaf's usual fan-out
+    set merged [dict create]
+    dict for {name unused} $collapse {
+        set gate [$block findInst $name]
+        set output [[$gate findITerm GCLK] getNet]
+        set buffers {}
+        set sinks {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set buffer [$iterm getInst]
+            if {![string match BUF* [[$buffer getMaster] getName]]} {
+                set buffers {}
+                break
+            }
+            lappend buffers $buffer
+            foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+                if {[$load getIoType] ne "INPUT"} {
+                    continue
+                }
+                if {[regexp {^(BUF|INV|ICG|HB)} [[[$load getInst] getMaster] getName]]} {
+                    set buffers {}
+                    break
+                }
+                lappend sinks $load
+            }
+        }
+        if {[llength $buffers] > 0 && [llength $sinks] <= $gate_fanout} {
+            dict set merged $name [list $buffers $sinks]
+            dict set resize $name [lindex $gate_sizes end]
+        }
+    }
+
     set last_leaves [dict create]
     dict for {name master_name} $resize {
-        if {$round <= $trim_rounds && ![string match macro_clock_buffer_* $name]} {
+        if {$round <= $trim_rounds && ![string match macro_clock_buffer_* $name] && ![dict exists $merged $name]} {
             dict set last_leaves $name [[[$block findInst $name] getMaster] getName]
         }
     }
@@ -212,15 +328,35 @@ for {set round 1} {$round <= $trim_rounds + 1} {incr round} {
 
     # Only the resized buffers may move while they are legalized.
     global_route -start_incremental
+    set removed [dict create]
+    dict for {name entry} $merged {
+        foreach buffer [lindex $entry 0] {
+            dict set removed [$buffer getName] 1
+        }
+    }
     set fixed {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $resize [$inst getName]]} {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $resize [$inst getName]] && ![dict exists $removed [$inst getName]]} {
             $inst setPlacementStatus LOCKED
             lappend fixed $inst
         }
     }
     dict for {name master_name} $resize {
         [$block findInst $name] swapMaster [$db findMaster $master_name]
+    }
+    dict for {name entry} $merged {
+        lassign $entry buffers sinks
+        set output [[[$block findInst $name] findITerm GCLK] getNet]
+        foreach sink $sinks {
+            $sink disconnect
+            $sink connect $output
+        }
+        foreach buffer $buffers {
+            set leaf_net [[$buffer findITerm Y] getNet]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $leaf_net
+        }
+        utl::info FLW 968 "$name drives its [llength $sinks] registers directly, [llength $buffers] leaf buffers removed"
     }
 
     # A downsized leaf that misses the slew aim on the old wires keeps its size.

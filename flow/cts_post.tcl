@@ -103,10 +103,13 @@ proc macro_fence {macro} {
 # placement estimate gives them.
 set macro_buffer_delay 30.0
 set wire_delay_per_um 0.4
+set macro_reach_um 40.0
+set macro_feed_reach_um 100.0
 
 set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 set macro_buffers 0
+set macro_feeds 0
 set macro_buffer_master [$db findMaster BUFx12_ASAP7_75t_SL]
 set groups {}
 foreach entry $::macro_clock_pins {
@@ -131,7 +134,15 @@ dict for {key pins} $groups {
             lappend arrivals $arrival
         }
     }
+    # A far feeding net would carry a long stub to the buffer at the pin, and
+    # its slew would break the clock transition limit there and on the net's
+    # other loads. Such a net gets a feed buffer beside its driver, which
+    # drives the long wire, and the estimate counts the second buffer. Nets
+    # beyond macro_feed_reach_um are not taken, as even the feed's wire would
+    # be too slow.
     set best_net $net
+    set best_driver ""
+    set best_distance_um 0.0
     if {[llength $arrivals] > 0} {
         set arrivals [lsort -real $arrivals]
         set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
@@ -147,13 +158,38 @@ dict for {key pins} $groups {
             }
             lassign [inst_center [$driver getInst]] x y
             set distance_um [expr {(abs($x - [lindex $pin_point 0]) + abs($y - [lindex $pin_point 1])) / double([$block getDbUnitsPerMicron])}]
+            if {$distance_um > $macro_feed_reach_um} {
+                continue
+            }
             set estimate [expr {$arrival + $macro_buffer_delay + $wire_delay_per_um * $distance_um}]
+            if {$distance_um > $macro_reach_um} {
+                set estimate [expr {$estimate + $macro_buffer_delay}]
+            }
             set score [expr {abs($estimate - $target)}]
             if {$best_score < 0 || $score < $best_score} {
                 set best_score $score
                 set best_net $candidate
+                set best_driver [$driver getInst]
+                set best_distance_um $distance_um
             }
         }
+    }
+
+    if {$best_driver ne "" && $best_distance_um > $macro_reach_um} {
+        set feed_name "macro_clock_feed_[expr {$macro_buffers + 1}]"
+        set feed [odb::dbInst_create $block $macro_buffer_master $feed_name]
+        if {[$best_driver getGroup] ne "NULL"} {
+            [$best_driver getGroup] addInst $feed
+        }
+        set feed_net [odb::dbNet_create $block "${feed_name}_y"]
+        $feed_net setSigType CLOCK
+        [$feed findITerm A] connect $best_net
+        [$feed findITerm Y] connect $feed_net
+        lassign [inst_center $best_driver] x y
+        $feed setLocation $x $y
+        $feed setPlacementStatus PLACED
+        set best_net $feed_net
+        incr macro_feeds
     }
 
     set name "macro_clock_buffer_[incr macro_buffers]"
@@ -173,7 +209,7 @@ dict for {key pins} $groups {
     $buffer setPlacementStatus PLACED
 }
 unset_case_analysis [get_ports test_mode]
-utl::info FLW 941 "$macro_buffers macro clock buffers on the register trees"
+utl::info FLW 941 "$macro_buffers macro clock buffers on the register trees, $macro_feeds with a feed buffer"
 
 # The trees are evened out again around the moved leaves and the macro
 # buffers, by the tools' own step where there is one.
