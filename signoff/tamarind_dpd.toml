@@ -209,8 +209,8 @@ says    = "FAIL: clock-path slew over the limit in func at SS"
 needs   = ["build/flow/results/asap7/tamarind_dpd/base/6_final.def", "build/flow/results/asap7/tamarind_dpd/base/6_final.spef"]
 
 [[fault]]
-name    = "hold_repair_twice"
-build   = "python3 tests/faults/double_hold_buffers.py build/flow/results/asap7/tamarind_dpd/base/6_final.def"
+name    = "hold_repair_three_times"
+build   = "python3 tests/faults/repeat_hold_buffers.py build/flow/results/asap7/tamarind_dpd/base/6_final.def 2"
 command = "make check-hold"
 says    = "FAIL: hold-buffer area"
 needs   = ["build/flow/results/asap7/tamarind_dpd/base/6_final.def"]
