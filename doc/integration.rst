@@ -72,13 +72,15 @@ formally on the RTL (``make formal-handoff``). tx_clk may be stopped, but it
 must come back in the phase of its divider. After a restart in another phase
 a coefficient can be written one core cycle after it changed (design review,
 D8). Inside the block the tx_clk tree is balanced to the core_clk arrival at
-the crossing registers, where the two arrivals lay 17.8 ps apart at SS in run
-R11 (13.7 ps at TT, 15.8 ps at FF) against a limit of 60 ps.
+the crossing registers, where the two arrivals lie 13.7 ps apart at SS in run
+R16, release 1.1 (12.3 ps at TT, 10.0 ps at FF), against a limit of 60 ps.
 
 Any skew that the chip leaves between the tx_clk and core_clk pins is taken
 from the slack of the crossing paths. The table below gives their worst slack
 with both clocks ideal at the pins, read back from the hand-off views in run
-R12 (func mode, the corner's SPEF, 8 ps hold uncertainty included).
+R12 (func mode, the corner's SPEF, 8 ps hold uncertainty included). These
+views are of the release 1.0 layout. They were not rebuilt on release 1.1,
+whose trees differ, so the table is a guide only.
 
 .. table:: Slack of the tx_clk and core_clk crossings (R12)
 
@@ -117,11 +119,14 @@ ref_valid by 191.5 ps at SS in the integration top of the read-back (R12).
    pclk        280.6 / 287.6       215.3 / 220.4       177.0 / 180.9
    ==========  ==================  ==================  ==================
 
-The project's own clock check measured the core_clk tree at 353.7 ps of
-insertion and 52.6 ps of skew at SS on the R11 layout, with the port's
-driving buffer, against limits of 380 ps and 60 ps. The other trees had 7.2
-ps (tx_clk), 18.6 ps (orx_clk) and 1.2 ps (pclk) of skew. The core_clk skew
-was 46.7 ps at TT and 44.6 ps at FF.
+The models of the table are of the release 1.0 layout (R12). On the release
+1.1 layout the project's own clock check measured the core_clk tree at
+357.4 ps of insertion and 41.3 ps of skew at SS, with the port's driving
+buffer, against limits of 380 ps and 60 ps (R16). On release 1.0 it had
+measured 353.7 ps and 52.6 ps, so the maximum tree paths of the table are
+about 4 ps short for release 1.1. The other trees have 5.8 ps (tx_clk),
+29.7 ps (orx_clk) and 0.8 ps (pclk) of skew. The core_clk skew is 36.2 ps at
+TT and 35.3 ps at FF.
 
 3. Resets
 =========
@@ -469,27 +474,26 @@ at SS and +7.9 ps of hold at FF on the same layout (R11).
 The items below do not fail sign-off, but they bound what the chip may
 assume of the block.
 
-- The core_clk tree has 7.4 ps of margin. Its skew at SS is 52.6 ps against
-  60 ps (R11), set by the lanes branch, whose registers span 302.9 to
-  353.7 ps. In shift mode scan_clk spans the same 52.6 ps across all trees,
-  because every other tree lies inside the core tree. The register leaf trim
-  after routing took this skew from 57.0 ps to 48.4 ps on its first layout
-  (R09). A trial that eased the routing in the middle band raised it to
-  62.2 ps and was not taken into the flow (R10).
-- The clock-path transition limit of section 2.1 came into the constraints
-  after run R11, whose tree was not built to it. That tree reaches 95.0 ps at
-  SS at a core_clk tree buffer, so the views of R12 neither carry the limit
-  nor meet it.
-- Hold at FF has little margin. The hold repair after routing inserted 6,829
-  hold buffers, 3.71% of the cell area against 7% (R11). The worst hold slack
-  in sign-off is +7.9 ps at FF, into the write address of a lane bank macro,
-  so it rests on the typical-only SRAM view (R11).
-- The global router ends with 5 gcell edges over its reserve (R11), and the
-  repairs after it add more in the guides handed to detailed routing.
+- The core_clk tree has 18.7 ps of margin at SS. Its skew is 41.3 ps against
+  60 ps (R16), and the lanes branch alone spans 36.3 ps of it (321.1 to
+  357.4 ps). In shift mode scan_clk spans the same 41.3 ps across all trees.
+  The skew rests on a trim of the routed tree, and the trials of run R15 gave
+  41.3 to 68.0 ps for small changes of the tree steps.
+- The worst clock-path transition inside the block is 65.4 ps at SS against
+  the 68 ps limit, at the clock input of the solver's root gate (R16).
+- The hand-off views of release 1.1 were not built or read back. The
+  figures of sections 2.2, 2.3 and 7 that come from the views are of the
+  release 1.0 layout (R12).
+- Hold at FF has little margin. The hold repair inserted 6,348 hold buffers,
+  3.39% of the cell area against 7%, and the worst hold slack in sign-off is
+  +8.3 ps at FF (R16). It rests on the typical-only SRAM views, as in R11,
+  where the worst end was the write address of a lane bank macro.
+- The global router ends with 3 gcell edges over its reserve (R16), and the
+  repairs after it leave 5 in the guides handed to detailed routing.
   Detailed routing is clean. A density cap in the middle band with shorter
   grid via stacks brought global route down to 2 edges but left 7 in the
-  guides (R10), and was not taken. Every edge left sits where an M5 strap
-  pair crosses an M8 strap pair. Guides from a full route after the repairs
+  guides (R10), and was not taken. In R11 every edge left sat where an M5
+  strap pair crosses an M8 strap pair. Guides from a full route after the repairs
   leave 7 instead of 15, and shorter stacks leave 3 but move placement and
   break the core_clk skew limit (R13). Neither was taken.
 - The mutant check catches 26 of 30 mutants (86.7% against a bar of 85%)

@@ -1892,15 +1892,26 @@ every gated branch receives clock edges during a core reset.
 The root gates split core_clk into branches of unequal depth: the gated
 branches carry one more cell than the ungated one. The tree builder balances
 the gated and ungated branches to 60 ps of skew within the 380 ps insertion
-limit. Macro clock pins are taken off the builder's macro tree and joined to
-the register tree of their own branch, because the clock latency of a macro
-against the flops around it decides hold at the fast corner. Each macro pin
-gets a buffer of its own, hung on the tree net whose estimated arrival comes
-nearest the median of its branch's registers. After detailed routing an ECO
-reads the extracted arrivals at SS, steps each macro clock buffer whose pin
-lies outside the registers' window down or up in size, and repairs hold
-again. Clock gates that synthesis infers inside units sit below the root
-gates and take scan_en as their test enable too.
+limit. It holds its slew aim at the register pins only, so each new tree cell
+may drive no more than a tenth of its own capacitance limit, which keeps the
+trunks behind the root gates short enough for the clock-path limit of
+section 9.7. Macro clock pins are taken off the builder's macro tree and
+joined to the register tree of their own branch, because the clock latency of
+a macro against the flops around it decides hold at the fast corner. Each
+macro pin gets a buffer of its own, hung on the tree net within 100 um whose
+estimated arrival comes nearest the median of its branch's registers. A net
+whose driver is over 40 um from the pin feeds the macro's buffer through a
+second buffer beside that driver, so that no long stub hangs on the trunk.
+
+After detailed routing an ECO works on the extracted trees at SS. It steps up
+the driver of any tree net that misses a 60 ps slew aim, or copies a driver
+of the largest size and gives the copy the far half of its loads. The trees
+are then balanced again on the extracted wires. The ECO steps the early
+register leaves and the macro clock buffers outside the registers' window
+down or up in size, and a late unit gate with a buffer level below it takes
+over the registers of its leaf buffers. Hold is repaired last. Clock gates
+that synthesis infers inside units sit below the root gates and take scan_en
+as their test enable too.
 
 9.3 tx_clk and core_clk
 -----------------------
