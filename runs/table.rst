@@ -43,6 +43,8 @@ into the flow), R14 (r14_release.rst, the whole sign-off of release 1.0 with
 --release, and the views of its layout), R15 (r15_clock_trees.rst, the
 clock-tree trials of release 1.1; its row gives trial N, from sign-off's
 placement, routing, power, slack, clocks and electrical checks), and R08
-(r08_views.rst) for the hand-off views of R06 and R12 (r12_views.rst) for those of R11, which ran no flow. The main figures of the last whole
+(r08_views.rst) for the hand-off views of R06, R12 (r12_views.rst) for those
+of R11 and R17 (r17_views.rst) for those of release 1.1, the layout of R16,
+which ran no flow. The main figures of the last whole
 sign-off run are in signoff.csv, written by sign-off itself in R11 and
 found unchanged by its record check in R14.
