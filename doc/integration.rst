@@ -15,10 +15,10 @@ at SS (0.63 V, 100 C) and has two modes, func and shift. What is seen at its
 ports and registers is given in the Tamarind-DPD interface, and its design in
 the Tamarind-DPD specification.
 
-The views described here come from the routed layout of run R11 and were
-written and read back in run R12. Each figure names the run that gave it. A
-figure from run R06 or R08 is kept only where R11 and R12 give none, and the
-text says so. Release 1.0 (commit 91cf932) is signed off on run R14: ``make
+The views described here are those of release 1.1. They were written from
+the routed layout of run R16 and read back in run R17. Each figure names the
+run that gave it. A figure from run R06 or R08 is kept only where R11 and R12
+give none, and the text says so. Release 1.0 (commit 91cf932) is signed off on run R14: ``make
 signoff SIGNOFF_ARGS=--release`` rebuilt the same layout from a clean
 checkout and gave SIGNOFF PASS in both modes, every one of the project's own
 checks passed, and the figures of R14 and of the read-back of its views that
@@ -77,56 +77,54 @@ R16, release 1.1 (12.3 ps at TT, 10.0 ps at FF), against a limit of 60 ps.
 
 Any skew that the chip leaves between the tx_clk and core_clk pins is taken
 from the slack of the crossing paths. The table below gives their worst slack
-with both clocks ideal at the pins, read back from the hand-off views in run
-R12 (func mode, the corner's SPEF, 8 ps hold uncertainty included). These
-views are of the release 1.0 layout. They were not rebuilt on release 1.1,
-whose trees differ, so the table is a guide only.
+with both clocks ideal at the pins, read back from the hand-off views of
+release 1.1 in run R17 (func mode, the corner's SPEF, 8 ps hold uncertainty
+included).
 
-.. table:: Slack of the tx_clk and core_clk crossings (R12)
+.. table:: Slack of the tx_clk and core_clk crossings (R17)
 
    ======  ====================  ===================  ====================  ===================
    Corner  tx to core setup      tx to core hold      core to tx setup      core to tx hold
    ======  ====================  ===================  ====================  ===================
-   SS      370.54 ps             70.44 ps             355.55 ps             42.32 ps
-   TT      462.19 ps             44.58 ps             430.38 ps             25.89 ps
-   FF      514.08 ps             26.66 ps             467.01 ps             18.33 ps
+   SS      365.13 ps             39.34 ps             344.59 ps             37.45 ps
+   TT      452.69 ps             27.01 ps             424.89 ps             20.28 ps
+   FF      503.37 ps             12.32 ps             466.66 ps             10.84 ps
    ======  ====================  ===================  ====================  ===================
 
-Hold at FF binds. tx_clk may therefore arrive at its pin at most 26.6 ps
-before core_clk and at most 18.3 ps after it, and the chip should aim at
-aligned pins, so that the margin is left for its own variation.
+Hold at FF binds. tx_clk may therefore arrive at its pin at most 12.3 ps
+before core_clk and at most 10.8 ps after it, and the chip should aim at
+aligned pins, so that the margin is left for its own variation. The worst
+ends at FF are the first stages of the tx_alive and capture_arm
+synchronizers, and the worst hand-over register (coef_data) has 12.0 ps.
 
 2.3 Insertion delay
 -------------------
 
 Each clock pin carries the delay of the block's own tree to its registers.
 The Liberty models give it as minimum and maximum clock tree paths, and the
-table below lists them for a rising edge with 20 ps of slew at the pin (R12
-models of the R11 layout). The port budgets of section 4.1 are measured from
+table below lists them for a rising edge with 20 ps of slew at the pin (R17
+models of release 1.1). The port budgets of section 4.1 are measured from
 the mean arrival at the block's registers, so the chip must clock the
 registers that talk to the block's ports with about the same latency. A top
 register clocked at the pin with no latency of its own missed hold into
-ref_valid by 191.5 ps at SS in the integration top of the read-back (R12).
+ref_valid by 198.4 ps at SS in the integration top of the read-back (R17).
 
-.. table:: Clock insertion delay in the models (R12)
+.. table:: Clock insertion delay in the models (R17)
 
    ==========  ==================  ==================  ==================
    Clock       SS min / max (ps)   TT min / max (ps)   FF min / max (ps)
    ==========  ==================  ==================  ==================
-   core_clk    264.0 / 329.8       198.7 / 254.6       162.5 / 214.1
-   tx_clk      276.8 / 289.3       209.9 / 218.9       171.2 / 179.1
-   orx_clk     282.8 / 302.8       217.4 / 233.3       179.7 / 193.6
-   pclk        280.6 / 287.6       215.3 / 220.4       177.0 / 180.9
+   core_clk    275.3 / 333.4       207.3 / 254.4       168.8 / 211.9
+   tx_clk      301.8 / 313.0       229.0 / 237.4       186.1 / 194.1
+   orx_clk     304.5 / 321.3       231.8 / 244.6       190.6 / 201.0
+   pclk        303.5 / 310.8       231.5 / 236.9       189.0 / 193.3
    ==========  ==================  ==================  ==================
 
-The models of the table are of the release 1.0 layout (R12). On the release
-1.1 layout the project's own clock check measured the core_clk tree at
-357.4 ps of insertion and 41.3 ps of skew at SS, with the port's driving
-buffer, against limits of 380 ps and 60 ps (R16). On release 1.0 it had
-measured 353.7 ps and 52.6 ps, so the maximum tree paths of the table are
-about 4 ps short for release 1.1. The other trees have 5.8 ps (tx_clk),
-29.7 ps (orx_clk) and 0.8 ps (pclk) of skew. The core_clk skew is 36.2 ps at
-TT and 35.3 ps at FF.
+On the same layout the project's own clock check measured the core_clk tree
+at 357.4 ps of insertion and 41.3 ps of skew at SS, with the port's driving
+buffer, against limits of 380 ps and 60 ps (R16). The other trees have
+5.8 ps (tx_clk), 29.7 ps (orx_clk) and 0.8 ps (pclk) of skew. The core_clk
+skew is 36.2 ps at TT and 35.3 ps at FF.
 
 3. Resets
 =========
@@ -399,11 +397,11 @@ them held low. Shift-mode setup slack at SS was +4.48 ns in sign-off (R11).
 ---------
 
 ``make views`` writes the hand-off views of the final layout into
-``build/views`` and ``make views-readback`` reads them back. With the R11
-layout in place, ``make views`` took 4 min 4 s on two cores shared with
-other checks, and the read-back 9 min 9 s (R12). On less
-loaded cores they had taken 71 s to 139 s and 5 to 6 minutes (R08). The
-files are listed in the table below.
+``build/views`` and ``make views-readback`` reads them back. With the
+release 1.1 layout in place, ``make views`` took 1 min 37 s on one core with
+one thread, and the read-back 3 min 47 s (R17). On two cores shared with
+other checks they had taken 4 min 4 s and 9 min 9 s (R12). The files are
+listed in the table below.
 
 .. table:: Hand-off views
 
@@ -441,9 +439,9 @@ model.
 
 The read-back reads each view as the chip team would, and fails on a missing
 file, a finding or any warning of the timer after the views are loaded. Its
-results on the R11 views are given in the table below.
+results on the views of release 1.1 are given in the table below.
 
-.. table:: Read-back of the views (R12)
+.. table:: Read-back of the views (R17)
 
    ==============================  ================================================================
    Step                            Result
@@ -459,14 +457,17 @@ results on the R11 views are given in the table below.
    Scan chains                     24 chains, 17,179 flops and 3 lockups, every scan flop of the
                                    netlist on exactly one chain
    func SDC and SPEF, SS           no unmatched object, 0 unconstrained endpoints, setup
-                                   +10.11 ps, hold +22.03 ps
-   shift SDC and SPEF, SS          no unmatched object, setup +6.43 ns, hold +31.72 ps
-   func SDC and SPEF, TT and FF    no unmatched object, hold +15.75 ps (TT) and +10.01 ps (FF)
+                                   +5.97 ps, hold +20.03 ps
+   shift SDC and SPEF, SS          no unmatched object, setup +9.07 ns, hold +31.11 ps, no path
+                                   from scan_in or to an output timed (section 8)
+   func SDC and SPEF, TT and FF    no unmatched object, hold +14.53 ps (TT) and +9.71 ps (FF)
    ==============================  ================================================================
 
-The read-back's timing comes from OpenROAD on the hand-off netlist and SPEF,
-not from sign-off, whose extraction differs. Sign-off gave +12.9 ps of setup
-at SS and +7.9 ps of hold at FF on the same layout (R11).
+Each of nine damaged copies of the views (``make views-readback-damaged``)
+failed the read-back (R17). The read-back's timing comes from OpenROAD on the
+hand-off netlist and SPEF, not from sign-off, whose extraction differs.
+Sign-off gave +10.1 ps of setup at SS and +8.3 ps of hold at FF on the same
+layout (R16).
 
 8. Known weaknesses
 ===================
@@ -481,9 +482,9 @@ assume of the block.
   41.3 to 68.0 ps for small changes of the tree steps.
 - The worst clock-path transition inside the block is 65.4 ps at SS against
   the 68 ps limit, at the clock input of the solver's root gate (R16).
-- The hand-off views of release 1.1 were not built or read back. The
-  figures of sections 2.2, 2.3 and 7 that come from the views are of the
-  release 1.0 layout (R12).
+- The tx_clk and core_clk crossings leave the chip 12.3 ps of pin skew one
+  way and 10.8 ps the other at FF (R17, section 2.2), against 26.6 ps and
+  18.3 ps on release 1.0 (R12).
 - Hold at FF has little margin. The hold repair inserted 6,348 hold buffers,
   3.39% of the cell area against 7%, and the worst hold slack in sign-off is
   +8.3 ps at FF (R16). It rests on the typical-only SRAM views, as in R11,
@@ -512,13 +513,19 @@ assume of the block.
 - The models carry the constraints' OCV derates in their setup and hold arcs
   but not in their clock-to-output arcs (coef_wr at SS 452.89 ps with and
   without them, R08), so the chip must derate those arcs itself. The
-  comparison was not repeated on the R12 models.
+  comparison was not repeated on the R12 or R17 models.
 - The SPEF of the three corners hold the same parasitics, because the
   platform's extraction rules have one model.
 - OpenROAD passes no clock edge through an ASAP7 clock gate whose test enable
-  is held high. With the shift SDC it leaves 32,107 endpoints of the netlist
-  unclocked (16,127 scan inputs behind clock gates, 14,735 deselected D pins,
-  280 gate enables and the macro inputs, R12). Sign-off times them.
+  is held high. With the shift SDC it leaves 32,131 endpoints of the netlist
+  unclocked (16,152 scan inputs, 14,735 deselected D pins, 280 gate enables,
+  the macro inputs and 21 scan_out ports, R17). Sign-off times them.
+- The tester budgets of the shift SDC (scan_in and every output) take as
+  reference pin the register at the mean scan_clk arrival, which on release
+  1.1 is u_solver.u_rpath.u_diag_add.s3_mant[21], behind the solver's clock
+  gate. OpenROAD therefore times no path from scan_in or to an output in
+  shift mode, and its shift setup slack of +9.07 ns is that of an internal
+  path (R17). Sign-off passed shift mode on the same layout (R16).
 - The SRAM cells of the GDS are empty, because the ASAP7 macros have no
   layout. The chip's GDS merge must leave them empty too.
 - The IR margin is 0.83 points of the 3% (VSS, 2.17%, R11), with the worst
