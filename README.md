@@ -61,8 +61,8 @@ the table above.
 | Final netlist equal to the RTL in functional mode | sign-off `equiv` | R14 |
 | No control output unknown after the minimum resets, four-state simulation of the RTL and the final netlist | `make check-xcheck` | R14 |
 | Each own check fails on a planted fault (eleven planted, the release-only idle-power fault included) | sign-off `faults` | R14 |
-| Hand-off views built and read back, 11 of 11 steps | `make views-readback` | R12, R14 |
-| Each of nine damaged copies of the views fails the read-back | `make views-readback-damaged` | R12, R14 |
+| Hand-off views built and read back, 11 of 11 steps | `make views-readback` | R17 |
+| Each of nine damaged copies of the views fails the read-back | `make views-readback-damaged` | R17 |
 | Every mutant survivor proved equivalent or caught by a unit testbench | `make mutant-proofs`, `tests/unit/run_all.sh` | R11 and R14 draw |
 | The tx/core multicycle hand-overs load two core cycles after a change, proved formally in 8 proofs with 13 must-fail checks (coefficient side for a tx_clk restart in its divider's phase only) | `make formal-handoff` (in `make ci`) | RTL |
 
