@@ -16,7 +16,7 @@ R16. No flow stage ran, because the views target reads only the final stage
 and the chain order.
 
 The three targets ran one after the other on core 11 with one thread, while
-the sign-off of R16 held the other cores. The views took 1 min 37 s, the
+the sign-off of R16 ran on the other cores. The views took 1 min 37 s, the
 read-back 3 min 47 s and the damaged copies 2 min 34 s, with at most 1.4 GB
 in memory. R12 had taken 4 min 4 s and 9 min 9 s on two loaded cores.
 
@@ -114,7 +114,7 @@ of them are among the unclocked endpoints, and so is the SI pin of the first
 flop of every chain. The +9.07 ns is therefore an internal path (into
 u_ref_capture.hand_word[33]). R12's +6.43 ns fits an output with its 3 ns
 budget, but R12 kept no path report. Sign-off times shift mode with its own
-constraints and passed it in R16.
+constraints.
 
 The read-back's timing is OpenROAD's on the hand-off netlist and SPEF. On the
 same layout sign-off gave +10.1 ps of setup at SS and +8.3 ps of hold at FF
