@@ -525,7 +525,7 @@ assume of the block.
   1.1 is u_solver.u_rpath.u_diag_add.s3_mant[21], behind the solver's clock
   gate. OpenROAD therefore times no path from scan_in or to an output in
   shift mode, and its shift setup slack of +9.07 ns is that of an internal
-  path (R17). Sign-off passed shift mode on the same layout (R16).
+  path (R17). Sign-off times shift mode with its own constraints.
 - The SRAM cells of the GDS are empty, because the ASAP7 macros have no
   layout. The chip's GDS merge must leave them empty too.
 - The IR margin is 0.83 points of the 3% (VSS, 2.17%, R11), with the worst
