@@ -31,6 +31,7 @@ R13a   2026-12-25  5         81,745  routed       -           -          -      
 R13b   2026-12-25  5         81,745  routed       -           -          -         6         0            66% of 33,295 core
 R14    2026-12-25  5         81,745  sign-off     +12.9       0          +7.9      5         0, deck 0    66% of 33,295 core
 R15    2026-12-25  5         81,745  routed       +10.1       0          +8.3      3         0            65% of 33,295 core
+R16    2026-12-25  5         81,745  sign-off     +10.1       0          +8.3      3         0, deck 0    65% of 33,295 core
 =====  ==========  ========  ======  ===========  ==========  =========  ========  ========  ===========  ====================
 
 The function checks of sign-off are recorded in R03 (r03_function_checks.rst).
@@ -42,9 +43,12 @@ whole sign-off of f97b0e8), R13 (r13_guides.rst, trials A and B, not taken
 into the flow), R14 (r14_release.rst, the whole sign-off of release 1.0 with
 --release, and the views of its layout), R15 (r15_clock_trees.rst, the
 clock-tree trials of release 1.1; its row gives trial N, from sign-off's
-placement, routing, power, slack, clocks and electrical checks), and R08
+placement, routing, power, slack, clocks and electrical checks), R16
+(r16_release.rst, the whole sign-off of release 1.1 with --release), and R08
 (r08_views.rst) for the hand-off views of R06, R12 (r12_views.rst) for those
 of R11 and R17 (r17_views.rst) for those of release 1.1, the layout of R16,
 which ran no flow. The main figures of the last whole
-sign-off run are in signoff.csv, written by sign-off itself in R11 and
-found unchanged by its record check in R14.
+sign-off run are in signoff.csv, written by sign-off itself in R11, renewed
+on the release 1.1 layout by its placement, routing, power, slack, clocks,
+electrical, parasitics and corners checks (R15), and found unchanged by the
+record check in R16.
