@@ -9,58 +9,59 @@ to the forward path. It is built in ASAP7 for 1474.56 MHz at SS (0.63 V,
 100 C) in two modes, `func` and `shift`, with LANES = 5 set from the first
 synthesis (run R01), so the block has 17 SRAM macros.
 
-![Routed layout of run R14, standard cells coloured by unit](doc/layout.png)
+![Routed layout of run R16, standard cells coloured by unit](doc/layout.png)
 
-The picture shows the routed layout of run R14, release 1.0 (227.718 x
+The picture shows the routed layout of run R16, release 1.1 (227.718 x
 153.36 um die), drawn by `make picture` without power straps, fill, taps or
 decaps. Standard cells are coloured by their top-level unit, and cells that
 synthesis left without a hierarchical name take the unit of the cells they
 connect to. The macros are labelled by role.
 
-**Status: signed off, release 1.0.** One `make signoff SIGNOFF_ARGS=--release`
-from a clean checkout of commit 91cf932 gave SIGNOFF PASS (30 checks passed,
+**Status: signed off, release 1.1.** One `make signoff SIGNOFF_ARGS=--release`
+from a clean checkout of commit 00e55b1 gave SIGNOFF PASS (29 checks passed,
 none failed, every planted fault caught, the release-only one included) and
-passed all eight of the project's own checks, on 2026-12-25 (run R14,
-`runs/r14_release.rst`). One goal of the closure work, no overflow in global
-route before detailed routing, was missed by three attempts (section 2). It
-stands in `signoff/pending` as a row of the project's own, which sign-off
-does not judge.
+passed all nine of the project's own checks, on 2026-12-25 (run R16,
+`runs/r16_release.rst`). Release 1.1 bounds every clock path at 68 ps in the
+constraints of both modes and builds the trees to it, and core_clk skew is
+41.3 ps at SS against 60 (run R15, `runs/r15_clock_trees.rst`). One goal of
+the closure work, no overflow in global route before detailed routing, was
+missed by three attempts (section 2). It stands in `signoff/pending` as a
+row of the project's own, which sign-off does not judge.
 
 The table gives each target of the specification against the figure of run
-R14, with the script or sign-off check that measured it. Run R11, the same
-sign-off without `--release` at commit f97b0e8, whose layout inputs are the
-same, gave every figure of the table alike. The runs are listed
+R16, with the script or sign-off check that measured it. The runs are listed
 in `runs/table.rst`.
 
 | Target | Limit | Result | Measured by | Run |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, both modes | slack >= 0 | +12.9 ps worst | sign-off `slack` | R14 |
-| Hold at SS, TT, FF, both modes | slack >= 0 | +7.9 ps worst (FF) | sign-off `slack` | R14 |
-| Clock skew per domain, every corner and mode | <= 60 ps | core_clk 52.6 ps at SS; tx 7.2 ps; scan_clk in shift 52.6 ps across all trees | `make check-clocks` (`checks/clock_tree.tcl`) | R14 |
-| core_clk insertion delay | <= 380 ps | 353.7 ps at SS | `make check-clocks` (`checks/clock_tree.tcl`) | R14 |
-| tx_clk against core_clk at the crossing registers | <= 60 ps | 17.8 ps at SS | `make check-clocks` (`checks/clock_tree.tcl`) | R14 |
-| Hold buffers | < 7% of cell area | 3.71% (6,829 buffers) | `make check-hold` (`checks/hold_buffers.py`) | R14 |
-| Idle power, armed against accumulating | <= 15% | 8.4% TT, 13.0% SS, 8.0% FF (extracted) | `make check-power` (`checks/idle_power.py`) | R14 |
-| SLVT share | <= 25% of cells | 15.87% | `make check-slvt` (`checks/slvt_share.py`) | R14 |
-| Static IR drop | <= 3% per rail | 2.08% VDD (14.5 mV), 2.17% VSS (15.2 mV) | sign-off `ir` | R14 |
-| Throughput | ceil(324 / LANES) cycles per sample | 65 at LANES = 5 | sign-off `bench`, test=workload | R14 |
-| Size | about 82,000 cells | 81,745 synthesized | sign-off `size` | R14 |
-| Outline | 1.5:1 at 62% starting utilization | 223.398 x 149.04 um core (fixed at RTL freeze) | outline of RTL freeze (specification, section 10.1), `make check-floorplan` | R05, R14 |
-| Mutants | >= 26 of 30, control >= 14 of 20 | 26 of 30, control 16 of 20 | sign-off `mutants` | R14 |
+| Setup at SS, 5% OCV, both modes | slack >= 0 | +10.1 ps worst | sign-off `slack` | R16 |
+| Hold at SS, TT, FF, both modes | slack >= 0 | +8.3 ps worst (FF) | sign-off `slack` | R16 |
+| Clock skew per domain, every corner and mode | <= 60 ps | core_clk 41.3 ps at SS (36.2 TT, 35.3 FF); tx 5.8 ps; scan_clk in shift 41.3 ps across all trees | `make check-clocks` (`checks/clock_tree.tcl`) | R16 |
+| core_clk insertion delay | <= 380 ps | 357.4 ps at SS | `make check-clocks` (`checks/clock_tree.tcl`) | R16 |
+| tx_clk against core_clk at the crossing registers | <= 60 ps | 13.7 ps at SS | `make check-clocks` (`checks/clock_tree.tcl`) | R16 |
+| Clock-path transition, every clock, corner and mode | <= 68 ps (specification, section 9.7) | 65.4 ps at SS, 57.8 TT, 56.9 FF | `make check-slew` (`checks/clock_slew.tcl`), sign-off `electrical` | R16 |
+| Hold buffers | < 7% of cell area | 3.39% (6,348 buffers) | `make check-hold` (`checks/hold_buffers.py`) | R16 |
+| Idle power, armed against accumulating | <= 15% | 8.4% TT, 13.2% SS, 8.0% FF (extracted) | `make check-power` (`checks/idle_power.py`) | R16 |
+| SLVT share | <= 25% of cells | 18.41% | `make check-slvt` (`checks/slvt_share.py`) | R16 |
+| Static IR drop | <= 3% per rail | 2.08% VDD (14.5 mV), 2.17% VSS (15.2 mV) | sign-off `ir` | R16 |
+| Throughput | ceil(324 / LANES) cycles per sample | 65 at LANES = 5 | sign-off `bench`, test=workload | R16 |
+| Size | about 82,000 cells | 81,745 synthesized | sign-off `size` | R16 |
+| Outline | 1.5:1 at 62% starting utilization | 223.398 x 149.04 um core (fixed at RTL freeze) | outline of RTL freeze (specification, section 10.1), `make check-floorplan` | R05, R16 |
+| Mutants | >= 26 of 30, control >= 14 of 20 | 26 of 30, control 16 of 20 | sign-off `mutants` | R16 |
 
 ## 1 Closed
 
-The items below are closed on the layout of run R14, besides the targets of
+The items below are closed on the layout of run R16, besides the targets of
 the table above.
 
 | Item | Measured by | Run |
 |---|---|---|
-| Whole sign-off in both modes with `--release`, drc, lvs, gatesim, rtl, equiv, crossings and faults included | `make signoff SIGNOFF_ARGS=--release` | R14 |
-| No router DRC violation, open or short | sign-off `routing` | R14 |
-| Scan shift of 3,840 bits through 24 chains on the final netlist, with the reset pins high and low, no wrong bit | `make check-scan` (`checks/scan_shift.py`) | R14 |
-| Final netlist equal to the RTL in functional mode | sign-off `equiv` | R14 |
-| No control output unknown after the minimum resets, four-state simulation of the RTL and the final netlist | `make check-xcheck` | R14 |
-| Each own check fails on a planted fault (eleven planted, the release-only idle-power fault included) | sign-off `faults` | R14 |
+| Whole sign-off in both modes with `--release`, drc, lvs, gatesim, rtl, equiv, crossings and faults included | `make signoff SIGNOFF_ARGS=--release` | R16 |
+| No router DRC violation, open or short | sign-off `routing` | R16 |
+| Scan shift of 3,840 bits through 24 chains on the final netlist, with the reset pins high and low, no wrong bit | `make check-scan` (`checks/scan_shift.py`) | R16 |
+| Final netlist equal to the RTL in functional mode | sign-off `equiv` | R16 |
+| No control output unknown after the minimum resets, four-state simulation of the RTL and the final netlist | `make check-xcheck` | R16 |
+| Each own check fails on a planted fault (twelve planted, the release-only idle-power fault included) | sign-off `faults` | R16 |
 | Hand-off views built and read back, 11 of 11 steps | `make views-readback` | R17 |
 | Each of nine damaged copies of the views fails the read-back | `make views-readback-damaged` | R17 |
 | Every mutant survivor proved equivalent or caught by a unit testbench | `make mutant-proofs`, `tests/unit/run_all.sh` | R11 and R14 draw |
@@ -72,23 +73,33 @@ The remaining weaknesses are listed below. None is a sign-off miss.
 `signoff/pending` holds one row of the project's own, the global-route
 overflow (`global_route_overflow`), which sign-off does not judge.
 
-- Global route leaves 5 gcell edges over its reserve in the main pass and 15
-  in the guides after power recovery (R11, R14), at a reserve of 20% on M2
-  and 10% on M4 and M6. Detailed routing is clean. The goal of no overflow before
+- Global route leaves 3 gcell edges over its reserve in the main pass, 6
+  after timing repair and 5 in the guides after power recovery (R15, R16),
+  at a reserve of 20% on M2 and 10% on M4 and M6. It left 5, 16 and 15 in
+  R11 and R14. Detailed routing is clean. The goal of no overflow before
   detailed routing was missed by three attempts. Hold repair no longer
   padding met ends took it from 18 to 7 (R07). A density cap at the term
   file fan-out with shorter grid stacks gave 2 in the main pass but broke
-  the core_clk skew limit (62.2 ps, R10). Every edge left sits on an
+  the core_clk skew limit (62.2 ps, R10). In R11 every edge left sat on an
   M5-to-M8 via stack of the grid where the term file's nets cross the lane
   fence edges. Guides from a full route after the repairs halve the guides'
   count to 7, and four-row stacks leave 3, but moved placement and broke the
   skew limit again (75.3 ps, R13). Neither R10 nor R13 was kept.
-- core_clk skew is 52.6 ps at SS against 60 after the register-leaf trim
-  (R14). The earliest solver leaves cannot be stepped down further without
-  breaking 60 ps of clock slew.
-- The clock slew check judges nothing, because the constraints set no
-  clock-path transition limit. The worst clock-pin slew was 95.0 ps at SS in
-  R11 and R14.
+- The worst clock-path transition is 65.4 ps at SS against 68, at the
+  clock input of the solver's root gate (R15, R16). The routed-tree balance
+  leaves it there, and a second transition repair after the balance stepped
+  up root trunk buffers and undid 16 ps of the skew gained (R15, trial M).
+- core_clk skew is 41.3 ps at SS, and the lanes branch alone spans 36.3 ps
+  of it. It rests on a trim of the routed tree that in each run picks the
+  leaves at the ends, so a placement change moves it. The trials of R15 gave
+  41.3 to 68.0 ps for small changes of the tree steps.
+- The chip may leave less skew between the tx_clk and core_clk pins than on
+  release 1.0: at FF, tx_clk may arrive at most 12.3 ps before core_clk and
+  10.8 ps after it, against 26.6 and 18.3 ps (views of release 1.1, R17).
+- The shift-mode SDC of the views measures the scan port budgets from one
+  register behind the solver's clock gate, through which the timer passes no
+  clock in shift mode, so no path from scan_in or to scan_out is timed in the
+  read-back of the views (R17).
 - The bench check took 55.6 s in R11's sign-off on three cores, 34 s of it
   in building the testbench; the eleven runs took about 22 s.
 - Eight mutants survive the top-level testbench in R11 and R14, four in each
@@ -114,17 +125,27 @@ overflow (`global_route_overflow`), which sign-off does not judge.
 - The SRAM views are typical only, so every path that touches a macro, and
   the SS and FF Liberty of the block, are estimates.
 
-## 3 Release 1.0 and the figures' commit
+## 3 Releases and the figures' commit
+
+Release 1.1 is commit 00e55b1. On 2026-12-25 one
+`make signoff SIGNOFF_ARGS=--release` from a clean clone of that commit, with
+an empty build folder, gave the verdict SIGNOFF PASS (29 checks, the twelve planted faults and the record check included, lock not applicable) and OWN CHECKS PASS (9 of 9),
+and every figure of the targets table (run R16). The clone stood where no
+locked-limits folder lies beside it, so its lock check judged nothing, and
+`signoff run --only lock` on a clone of the same commit beside the locked
+limits passed. Its record check compared its figures with
+`runs/signoff.csv`, which sign-off renewed on the same layout before the
+release commit (ba7bc36). `make views`, `make views-readback` (11 of 11
+steps) and `make views-readback-damaged` (9 of 9 caught) ran on a copy of
+the same layout stages (run R17). The run records were committed after it
+and change no input of the flow.
 
 Release 1.0 is commit 91cf932. On 2026-12-25 one
-`make signoff SIGNOFF_ARGS=--release` from a clean clone of that commit, with
-an empty build folder, gave the verdict SIGNOFF PASS (30 checks, the eleven
-planted faults and the record check included) and OWN CHECKS PASS (8 of 8),
-and every figure of the targets table (run R14). Its record check found the
-figures of `runs/signoff.csv` unchanged. `make views`, `make views-readback`
-(11 of 11 steps) and `make views-readback-damaged` (9 of 9 caught) ran in a
-second clean clone of the same commit on the layout of R14. The run record
-was committed after it, in 5e8ee4a, and changes no input of the flow.
+`make signoff SIGNOFF_ARGS=--release` from a clean clone of that commit gave
+SIGNOFF PASS (30 checks, the eleven planted faults and the record check
+included) and OWN CHECKS PASS (8 of 8), with the figures of run R14
+(`runs/r14_release.rst`): core_clk skew 52.6 ps at SS, and no clock-path
+transition limit in its constraints. It stays buildable from its commit.
 
 Run R11, one `make signoff SIGNOFF_ARGS=--record` from a clean clone of
 commit f97b0e8 on 2026-12-24, gave SIGNOFF PASS with 29 checks and the same
@@ -151,6 +172,9 @@ The earlier runs are recorded in the commits listed in the table below.
 | R12 | hand-off views of the R11 layout and their read-back | 6ba2489, 6a1bb35 |
 | R13 | global-route trials (guides from a full route, shorter stacks), not kept | 3c47de8 |
 | R14 | release 1.0, whole `make signoff` with `--release` from a clean checkout of 91cf932 | 5e8ee4a |
+| R15 | clock-tree trials of release 1.1 | 00e55b1 |
+| R16 | release 1.1, whole `make signoff` with `--release` from a clean checkout of 00e55b1 | cafc8f6 |
+| R17 | hand-off views of the R16 layout and their read-back | dc49b17 |
 
 ## 4 Tools needed
 
@@ -180,9 +204,9 @@ The other entry points are given in the table below.
 
 | Command | Result |
 |---|---|
-| `make signoff` | rebuilds the layout through GDS from a clean checkout, runs the whole `signoff` with the project's own checks beside it (clock trees, clock slew, hold buffers, SLVT share, scan shift, reset X-check, idle power at TT, SS and FF, floorplan, and the full testbench sweeps on the RTL, `make check-bench-full`) and ends with their table; R11 took 1 h 50 min, and R14 with `--release`, which adds the idle-power fault, 3 h 6 min |
+| `make signoff` | rebuilds the layout through GDS from a clean checkout, runs the whole `signoff` with the project's own checks beside it (clock trees, clock slew, hold buffers, SLVT share, scan shift, reset X-check, idle power at TT, SS and FF, floorplan, and the full testbench sweeps on the RTL, `make check-bench-full`) and ends with their table; R11 took 1 h 50 min, and R14 and R16 with `--release`, which adds the idle-power fault, 3 h 6 min and 3 h 5 min |
 | `make views` | writes the hand-off views into `build/views`: GDS, LEF, Liberty and SPEF for SS, TT and FF, the scan-inserted netlist, the scan chain order and the SDC of both modes |
-| `make views-readback` | reads the views back as the chip team would (runs R12 and R14, on the views of the R11 and R14 layouts) |
+| `make views-readback` | reads the views back as the chip team would (runs R12, R14 and R17, on the views of the R11, R14 and R16 layouts) |
 | `make picture` | draws `doc/layout.png` from the final layout |
 
 The Tamarind-DPD integration notes describe the views, clocks, resets, power
