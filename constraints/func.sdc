@@ -141,6 +141,20 @@ set_false_path -to [get_ports scan_out[*]]
 # tx_clk and core_clk
 # ------------------------------------------------------------------------------
 
+# Pin-skew allowance of the chip. The targets put the tx_clk and core_clk
+# arrivals at the crossing registers within 60 ps of each other. The block's
+# own trees take 20 ps of that window, and the other 40 ps are the chip's: its
+# tx_clk pin may reach the block up to 40 ps before or after its core_clk pin,
+# at every corner (specification, section 9.3). The allowance is added to the
+# uncertainty of every path between the two clocks, in both directions and for
+# setup and hold, so that sign-off, the layout's hold repair and the hand-off
+# views all time the crossings with it.
+set tx_core_pin_skew 40.0
+set_clock_uncertainty -from [get_clocks tx_clk] -to [get_clocks core_clk] -setup [expr {0.03 * $core_period + $tx_core_pin_skew}]
+set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks tx_clk] -setup [expr {0.03 * $tx_period + $tx_core_pin_skew}]
+set_clock_uncertainty -from [get_clocks tx_clk] -to [get_clocks core_clk] -hold  [expr {8.0 + $tx_core_pin_skew}]
+set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks tx_clk] -hold  [expr {8.0 + $tx_core_pin_skew}]
+
 set reference_handoff [get_cells {u_ref_capture.hand_word* u_ref_capture.hand_start* u_ref_capture.hand_done* u_ref_capture.hand_gap*}]
 # The reference capture's hand-over registers change once per tx_clk cycle,
 # and the core side loads them only in the second core cycle after that edge,
