@@ -76,20 +76,61 @@ foreach delay {max min} {
               [dict get {max setup min hold} $delay] [sta::format_time [[lindex $ends 0] slack] 2]]
 }
 
-# Slack between tx_clk and core_clk, which bounds the skew that the chip may
-# leave between the two clock pins.
+# ------------------------------------------------------------------------------
+# tx_clk and core_clk pin skew
+# ------------------------------------------------------------------------------
+# The chip may skew the tx_clk pin against the core_clk pin by the allowance
+# of the specification, either way. The SDC adds it to the crossings'
+# uncertainty. With that addition taken out again, the worst crossing slack
+# is the skew that the chip may really leave. tx_clk early costs hold from
+# tx_clk and setup into tx_clk, tx_clk late the other two.
+
+set pin_skew_allowance [expr {[info exists ::env(VIEWS_PIN_SKEW)] ? $::env(VIEWS_PIN_SKEW) : 40.0}]
+
+proc crossing_slack {from to delay} {
+    set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay -sort_by_slack]
+    if {[llength $ends] == 0} {
+        views_fail "no [dict get {max setup min hold} $delay] path from $from to $to"
+        return ""
+    }
+    return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
 if {$mode eq "func"} {
+    set with_sdc {}
     foreach {from to} {tx_clk core_clk core_clk tx_clk} {
-        set slacks {}
         foreach delay {max min} {
-            set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay -sort_by_slack]
-            if {[llength $ends] == 0} {
-                views_fail "no $delay path from $from to $to"
-                continue
-            }
-            lappend slacks [sta::format_time [[lindex $ends 0] slack] 2]
+            dict set with_sdc $from $delay [crossing_slack $from $to $delay]
         }
-        puts "Crossing: $from to $to at $corner, setup and hold slack [join $slacks { and }] ps"
+    }
+    foreach {from to} {tx_clk core_clk core_clk tx_clk} {
+        unset_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -setup -hold
+    }
+    set without {}
+    foreach {from to} {tx_clk core_clk core_clk tx_clk} {
+        foreach delay {max min} {
+            set slack [crossing_slack $from $to $delay]
+            dict set without $from $delay $slack
+            set sdc_slack [dict get $with_sdc $from $delay]
+            if {$slack eq "" || $sdc_slack eq ""} continue
+            puts [format "Crossing: %s to %s at %s, %s slack %.2f ps with the SDC, %.2f ps without the allowance"                       $from $to $corner [dict get {max setup min hold} $delay] $sdc_slack $slack]
+            if {$slack - $sdc_slack < $pin_skew_allowance - 0.01} {
+                views_fail [format "the SDC adds %.2f ps to the %s to %s crossing, under the allowance of %.1f ps"                                 [expr {$slack - $sdc_slack}] $from $to $pin_skew_allowance]
+            }
+        }
+    }
+    set slacks [concat {*}[lmap {from checks} $without { dict values $checks }]]
+    if {"" ni $slacks} {
+        set early [expr {min([dict get $without tx_clk min], [dict get $without core_clk max])}]
+        set late  [expr {min([dict get $without core_clk min], [dict get $without tx_clk max])}]
+        puts [format "Pin skew: tx_clk may arrive %.2f ps early and %.2f ps late against core_clk at %s, allowance %.1f ps" \
+                  $early $late $corner $pin_skew_allowance]
+        foreach {side skew} [list early $early late $late] {
+            if {$skew < $pin_skew_allowance} {
+                views_fail [format "tx_clk may arrive only %.2f ps %s at %s, under the allowance of %.1f ps" \
+                                $skew $side $corner $pin_skew_allowance]
+            }
+        }
     }
 }
 
