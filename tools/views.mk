@@ -88,7 +88,7 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_ODB) $(VIEWS
 	grep -q '^  comment : "[^"]' $(VIEWS_DIR)/$(DESIGN)_$*.lib
 
 $(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc $(VIEWS_DIR)/$(DESIGN)_SS.lib tools/views_mode.tcl
-	VIEWS_LIBS="$(call views_libs,SS)" VIEWS_ODB=$(abspath $(VIEWS_ODB)) \
+	VIEWS_MODE=$* VIEWS_LIBS="$(call views_libs,SS)" VIEWS_ODB=$(abspath $(VIEWS_ODB)) \
 	VIEWS_ESTIMATE=$(VIEWS_ESTIMATE) PLATFORM_DIR=$(PLATFORM_DIR) \
 	VIEWS_SPEF=$(abspath $(VIEWS_DIR)/$(DESIGN)_SS.spef) VIEWS_SDC=$(abspath $<) VIEWS_OUT_SDC=$(abspath $@) \
 	    $(VIEWS_RUN) tools/views_mode.tcl > $(VIEWS_DIR)/mode_$*.log 2>&1
