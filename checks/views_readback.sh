@@ -53,7 +53,7 @@ run_openroad() {
     fi
     grep -q '^views: '"$marker"'$' "$log" || status=1
     grep -q '^PASS:' "$log" || status=1
-    grep -E '^(LEF|Liberty|Netlist|Top|SDC|Endpoints|Timing|Crossing):' "$log"
+    grep -E '^(LEF|Liberty|Netlist|Top|SDC|Endpoints|Timing|Crossing|Scan ports):' "$log"
     report "$name" "$status" "$log"
 }
 

@@ -48,10 +48,7 @@ if {$clocks ne $expected} {
 # Endpoints and slack
 # ------------------------------------------------------------------------------
 
-# In shift mode the timer passes no clock edge through an ICG whose test
-# enable is held high, so every register behind a clock gate is unclocked
-# there, as are the D pins that scan_en deselects. Those endpoints are counted
-# by pin and not judged, and func mode must leave none.
+# Every endpoint must be clocked and constrained in both modes.
 with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints }
 set endpoints [lrange [split [string trim $unconstrained] "\n"] 1 end]
 set by_pin {}
@@ -62,8 +59,8 @@ foreach endpoint $endpoints {
 }
 set counts [lsort -integer -decreasing -index 1 [lmap {pin count} $by_pin { list $pin $count }]]
 puts "Endpoints: $mode, [llength $endpoints] unconstrained[expr {[llength $endpoints] ? ", by pin: [join [lmap item [lrange $counts 0 7] { join $item { } }] {, }]" : ""}]"
-if {$mode eq "func" && [llength $endpoints]} {
-    views_fail "the func SDC leaves [llength $endpoints] endpoints unconstrained"
+if {[llength $endpoints]} {
+    views_fail "the $mode SDC leaves [llength $endpoints] endpoints unconstrained"
 }
 
 foreach delay {max min} {
@@ -91,6 +88,66 @@ if {$mode eq "func"} {
         }
         puts "Crossing: $from to $to at $corner, setup and hold slack [join $slacks { and }] ps"
     }
+}
+
+# ------------------------------------------------------------------------------
+# Scan ports
+# ------------------------------------------------------------------------------
+# Each chain must be timed from its scan_in to its first cell and from its
+# last cell to its scan_out, at setup and at hold, against the tester budgets.
+# The paths are looked up one by one, because check_setup counts a flop that
+# sees only the falling edge of its clock as constrained.
+
+if {$mode eq "shift"} {
+    package require json
+    set channel [open [views_file $views_dir/${design}_scan_chains.json]]
+    set chains [dict get [json::json2dict [read $channel]] chains]
+    close $channel
+
+    set scan_in_count  [llength [get_ports -quiet {scan_in[*]}]]
+    set scan_out_count [llength [get_ports -quiet {scan_out[*]}]]
+    if {$scan_in_count != [llength $chains] || $scan_out_count != [llength $chains]} {
+        views_fail "the netlist has $scan_in_count scan_in and $scan_out_count scan_out ports for [llength $chains] chains"
+    }
+
+    set worst {max {} min {}}
+    set timed {scan_in 0 scan_out 0}
+    foreach chain $chains {
+        set first [string map {\\ {}} [lindex [dict get $chain cells] 0 0]]
+        set last  [string map {\\ {}} [lindex [dict get $chain cells] end 0]]
+        foreach side {scan_in scan_out} {
+            set port [dict get $chain $side]
+            if {[llength [get_ports -quiet $port]] != 1} {
+                views_fail "$port of the chains file is no port of the netlist"
+                continue
+            }
+            if {$side eq "scan_in"} {
+                set span [list -from [get_ports $port] -to [get_cells $first]]
+                set cell $first
+            } else {
+                set span [list -from [get_cells $last] -to [get_ports $port]]
+                set cell $last
+            }
+            set both 1
+            foreach delay {max min} {
+                set paths [find_timing_paths {*}$span -path_delay $delay]
+                if {[llength $paths] == 0} {
+                    views_fail "$port has no timed [dict get {max setup min hold} $delay] path to or from $cell"
+                    set both 0
+                    continue
+                }
+                set slack [[lindex $paths 0] slack]
+                if {[dict get $worst $delay] eq "" || $slack < [dict get $worst $delay]} {
+                    dict set worst $delay $slack
+                }
+            }
+            if {$both} {
+                dict incr timed $side
+            }
+        }
+    }
+    set slacks [lmap delay {max min} { expr {[dict get $worst $delay] eq "" ? "none" : "[sta::format_time [dict get $worst $delay] 2] ps"} }]
+    puts "Scan ports: [dict get $timed scan_in] scan_in and [dict get $timed scan_out] scan_out of [llength $chains] chains timed at $corner, worst setup and hold slack [join $slacks { and }]"
 }
 
 report_checks -path_delay max -format end -group_path_count 1
