@@ -118,5 +118,15 @@ PYTHON
 [ -s "$dir/$design.gds" ] || { echo "damage_views.sh: no damaged GDS" >&2; exit 2; }
 expect_failure gds_empty_cell "gds" "cell stray_cell is empty"
 
+# Shift SDC with scan_en held at the port, which stops the clock at every gate
+dir=$(prepare shift_scan_en_at_port)
+damage "$dir" ${design}_shift.sdc '$a set_case_analysis 1 [get_ports {scan_en}]'
+VIEWS_SDC_RUNS=shift:SS expect_failure shift_scan_en_at_port "sdc" "scan_in\[[0-9]+\] has no timed setup path"
+
+# Shift SDC without the tester budget of one scan_out
+dir=$(prepare shift_scan_out_unbudgeted)
+damage "$dir" ${design}_shift.sdc '/^set_output_delay .*\[get_ports {scan_out\[5\]}\]$/d'
+VIEWS_SDC_RUNS=shift:SS expect_failure shift_scan_out_unbudgeted "sdc" "scan_out\[5\] has no timed setup path"
+
 echo "damaged views: $caught caught, $missed missed"
 [ "$missed" -eq 0 ]
