@@ -53,7 +53,8 @@ while read -r variant rising timed clean; do
     fi
 done <<< "$expected"
 
-# The arc that the constant disables, as the timer reports it
+# The arcs that the constant disables, as the timer reports them
+grep '^u_gate CLK GCLK' "$out_dir/handoff.log"
 sed -n '/^CLK -> GCLK/,/^variant /p' "$out_dir/handoff.log" | grep -v '^variant '
 
 echo "gate case: $passed passed, $failed failed"
