@@ -67,9 +67,13 @@ $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: $(VIEWS_ODB) tools/views_
 # The models are written from the functional constraints without the driving
 # cell of the inputs, which would count the slow library's buffer into every
 # arc of the block.
-$(VIEWS_DIR)/func_model.sdc: $(FUNC_SDC) $(VIEWS_MARKER)
-	grep -v '^[[:space:]]*set_driving_cell' $< > $@
-	! grep -q set_driving_cell $@
+# They are also written without the OCV derates. The model writer derates the
+# setup and hold arcs but not the clock-to-output arcs, so the chip could not
+# derate such a model evenly. With none inside, the chip derates the block's
+# cell as it does any hard macro.
+$(VIEWS_DIR)/func_model.sdc: $(FUNC_SDC) tools/views.mk $(VIEWS_MARKER)
+	grep -v -E '^[[:space:]]*(set_driving_cell|set_timing_derate)' $< > $@
+	! grep -q -E 'set_driving_cell|set_timing_derate' $@
 
 # The SRAM views are typical only, so the models at SS and FF are estimates
 # wherever a macro is on the path, and their header says so.
@@ -77,12 +81,13 @@ VIEWS_NOTE_TT       := SRAM macros timed with their typical views, which match t
 VIEWS_NOTE_ESTIMATE := Estimate: the SRAM macros have typical views only, so every path through a macro, the minimum period of core_clk included, is timed with typical macro delays at this corner.
 views_note = $(if $(filter TT,$(1)),$(VIEWS_NOTE_TT),$(VIEWS_NOTE_ESTIMATE))
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_ODB) $(VIEWS_DIR)/func_model.sdc tools/views_corner.tcl $(VIEWS_MARKER)
+$(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_ODB) $(VIEWS_DIR)/func_model.sdc tools/views_corner.tcl tools/views.mk $(VIEWS_MARKER)
 	VIEWS_DESIGN=$(DESIGN) VIEWS_CORNER=$* VIEWS_LIBS="$(call views_libs,$*)" VIEWS_RULES=$(VIEWS_RULES) \
 	VIEWS_ESTIMATE=$(VIEWS_ESTIMATE) PLATFORM_DIR=$(PLATFORM_DIR) \
 	VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_SDC=$(abspath $(VIEWS_DIR)/func_model.sdc) VIEWS_OUT=$(abspath $(VIEWS_DIR)) \
 	    $(VIEWS_RUN) tools/views_corner.tcl > $(VIEWS_DIR)/corner_$*.log 2>&1
-	sed -i -e '1a /* $(DESIGN) at $*, extracted from $(VIEWS_STAGE) with the func mode constraints less set_driving_cell. */' \
+	sed -i -e '1a /* $(DESIGN) at $*, extracted from $(VIEWS_STAGE) with the func mode constraints less set_driving_cell and set_timing_derate. */' \
+	       -e '1a /* No arc carries an OCV derate, and the chip must add its own. set_timing_derate -cell_delay on $(DESIGN) derates the clock-to-output arcs. The setup and hold arcs need a margin of their own, because -cell_check scales a negative setup arc the wrong way. */' \
 	       -e '1a /* $(call views_note,$*) */' \
 	       -e 's|^  comment : "";|  comment : "$(call views_note,$*)";|' $(VIEWS_DIR)/$(DESIGN)_$*.lib
 	grep -q '^  comment : "[^"]' $(VIEWS_DIR)/$(DESIGN)_$*.lib
