@@ -3,14 +3,16 @@
 # views_readback.sh : reads the hand-off views back as the chip team would
 # ------------------------------------------------------------------------------
 # Usage: checks/views_readback.sh VIEWS_DIR OUT_DIR [STEP ...]
-# Steps: files headers model gds scan sdc (all by default). VIEWS_SDC_RUNS lists
-# the mode:corner sessions of the sdc step. Exits 1 when any step fails.
+# Steps: files headers model gds scan sdc compare (all by default).
+# VIEWS_SDC_RUNS lists the mode:corner sessions of the sdc step and
+# VIEWS_COMPARE_CORNERS the corners of the compare step. Exits 1 when any step
+# fails.
 set -u
 
 views_dir=${1:?views folder}
 out_dir=${2:?log folder}
 shift 2
-steps=${*:-files headers model gds scan sdc}
+steps=${*:-files headers model gds scan sdc compare}
 
 design=tamarind_dpd
 platform_dir=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
@@ -18,6 +20,7 @@ cpus=${VIEWS_CPUS:-12,14}
 threads=${VIEWS_THREADS:-2}
 python=${PYTHON_EXE:-python3}
 sdc_runs=${VIEWS_SDC_RUNS:-func:SS shift:SS func:TT func:FF}
+compare_corners=${VIEWS_COMPARE_CORNERS:-SS FF}
 top_dir=$(cd "$(dirname "$0")/../tests/cases/views" && pwd)
 checks_dir=$(cd "$(dirname "$0")" && pwd)
 
@@ -53,7 +56,7 @@ run_openroad() {
     fi
     grep -q '^views: '"$marker"'$' "$log" || status=1
     grep -q '^PASS:' "$log" || status=1
-    grep -E '^(LEF|Liberty|Netlist|Top|SDC|Endpoints|Timing|Crossing):' "$log"
+    grep -E '^(LEF|Liberty|Netlist|Top|SDC|Endpoints|Timing|Crossing|Flat|Compare):' "$log"
     report "$name" "$status" "$log"
 }
 
@@ -152,6 +155,24 @@ if [[ " $steps " == *" sdc "* ]]; then
         corner=${run##*:}
         run_openroad "sdc_${mode}_$corner" netlist "$checks_dir/views_sdc.tcl" \
             VIEWS_DIR="$views_dir" VIEWS_MODE=$mode VIEWS_CORNER=$corner
+    done
+fi
+
+# ------------------------------------------------------------------------------
+# Models against flat timing
+# ------------------------------------------------------------------------------
+# The flat session leaves its slacks for the model session, which fails
+# without them.
+
+if [[ " $steps " == *" compare "* ]]; then
+    for corner in $compare_corners; do
+        rm -f "$out_dir/compare_flat_$corner.txt"
+        run_openroad "compare_flat_$corner" netlist "$checks_dir/views_compare.tcl" \
+            VIEWS_DIR="$views_dir" VIEWS_CORNER=$corner VIEWS_SIDE=flat \
+            VIEWS_TOP_DIR="$top_dir" VIEWS_COMPARE_DIR="$out_dir"
+        run_openroad "compare_$corner" block "$checks_dir/views_compare.tcl" \
+            VIEWS_DIR="$views_dir" VIEWS_CORNER=$corner VIEWS_SIDE=model \
+            VIEWS_TOP_DIR="$top_dir" VIEWS_COMPARE_DIR="$out_dir"
     done
 fi
 

@@ -1,0 +1,71 @@
+// -----------------------------------------------------------------------------
+// compare_top.v : block pins wired straight to the top ports
+// -----------------------------------------------------------------------------
+
+module compare_top (
+    input         core_clk,
+    input         tx_clk,
+    input         orx_clk,
+    input         pclk,
+    input         scan_clk,
+    input         core_rst_n,
+    input         tx_rst_n,
+    input         orx_rst_n,
+    input         presetn,
+    input  [31:0] ref_data,
+    input         ref_valid,
+    output [33:0] coef_data,
+    output [4:0]  coef_index,
+    output [3:0]  coef_set,
+    output        coef_wr,
+    input  [31:0] orx_data,
+    input         orx_valid,
+    input  [11:0] paddr,
+    input         psel,
+    input         penable,
+    input         pwrite,
+    input  [31:0] pwdata,
+    output [31:0] prdata,
+    output        pready,
+    output        pslverr,
+    output        irq,
+    input         scan_en,
+    input         test_mode,
+    input  [23:0] scan_in,
+    output [23:0] scan_out
+);
+
+    tamarind_dpd u_block (
+        .core_clk   (core_clk),
+        .tx_clk     (tx_clk),
+        .orx_clk    (orx_clk),
+        .pclk       (pclk),
+        .scan_clk   (scan_clk),
+        .core_rst_n (core_rst_n),
+        .tx_rst_n   (tx_rst_n),
+        .orx_rst_n  (orx_rst_n),
+        .presetn    (presetn),
+        .ref_data   (ref_data),
+        .ref_valid  (ref_valid),
+        .coef_data  (coef_data),
+        .coef_index (coef_index),
+        .coef_set   (coef_set),
+        .coef_wr    (coef_wr),
+        .orx_data   (orx_data),
+        .orx_valid  (orx_valid),
+        .paddr      (paddr),
+        .psel       (psel),
+        .penable    (penable),
+        .pwrite     (pwrite),
+        .pwdata     (pwdata),
+        .prdata     (prdata),
+        .pready     (pready),
+        .pslverr    (pslverr),
+        .irq        (irq),
+        .scan_en    (scan_en),
+        .test_mode  (test_mode),
+        .scan_in    (scan_in),
+        .scan_out   (scan_out)
+    );
+
+endmodule
