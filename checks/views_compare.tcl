@@ -40,7 +40,7 @@ set compared_ports {
 # between 5.2 and 11.5 fF. The model writer folds the clock insertion delay
 # into each arc and reduces every register behind a port to one table. These
 # leave under a picosecond, while a derate of a few percent moves these ports
-# by 10 to 20 ps.
+# by 10 to 25 ps.
 set tolerance 2.0
 
 # ------------------------------------------------------------------------------

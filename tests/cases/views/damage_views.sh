@@ -118,5 +118,36 @@ PYTHON
 [ -s "$dir/$design.gds" ] || { echo "damage_views.sh: no damaged GDS" >&2; exit 2; }
 expect_failure gds_empty_cell "gds" "cell stray_cell is empty"
 
+# Liberty at SS with the clock-to-output arcs of coef_wr 30 ps late
+dir=$(prepare lib_arc_shifted)
+rm -f "$dir/${design}_SS.lib"
+python3 - "$views_dir/${design}_SS.lib" "$dir/${design}_SS.lib" <<'PYTHON'
+import re
+import sys
+
+def shift(match):
+    return ",".join("%g" % (float(value) + 30.0) for value in match.group(0).split(","))
+
+lines = open(sys.argv[1]).read().split("\n")
+in_pin = False
+in_delay = False
+for index, line in enumerate(lines):
+    if line == '    pin("coef_wr") {':
+        in_pin = True
+    elif in_pin and line == "    }":
+        in_pin = False
+    if not in_pin:
+        continue
+    if re.match(r"\s*cell_(rise|fall)\(", line):
+        in_delay = True
+    elif re.match(r"\s*\}", line):
+        in_delay = False
+    elif in_delay and line.lstrip().startswith(("values(", '"')):
+        lines[index] = re.sub(r"-?[0-9.]+(,-?[0-9.]+)*", shift, line, count=1)
+open(sys.argv[2], "w").write("\n".join(lines))
+PYTHON
+cmp -s "$dir/${design}_SS.lib" "$views_dir/${design}_SS.lib" && { echo "damage_views.sh: coef_wr arcs unchanged" >&2; exit 2; }
+VIEWS_COMPARE_CORNERS=SS expect_failure lib_arc_shifted "compare" "SS coef_wr setup model .* apart, over"
+
 echo "damaged views: $caught caught, $missed missed"
 [ "$missed" -eq 0 ]
