@@ -128,5 +128,46 @@ dir=$(prepare shift_scan_out_unbudgeted)
 damage "$dir" ${design}_shift.sdc '/^set_output_delay .*\[get_ports {scan_out\[5\]}\]$/d'
 VIEWS_SDC_RUNS=shift:SS expect_failure shift_scan_out_unbudgeted "sdc" "scan_out\[5\] has no timed setup path"
 
+# Liberty at SS with the clock-to-output arcs of coef_wr 30 ps late
+dir=$(prepare lib_arc_shifted)
+rm -f "$dir/${design}_SS.lib"
+python3 - "$views_dir/${design}_SS.lib" "$dir/${design}_SS.lib" <<'PYTHON'
+import re
+import sys
+
+def shift(match):
+    return ",".join("%g" % (float(value) + 30.0) for value in match.group(0).split(","))
+
+lines = open(sys.argv[1]).read().split("\n")
+in_pin = False
+in_delay = False
+for index, line in enumerate(lines):
+    if line == '    pin("coef_wr") {':
+        in_pin = True
+    elif in_pin and line == "    }":
+        in_pin = False
+    if not in_pin:
+        continue
+    if re.match(r"\s*cell_(rise|fall)\(", line):
+        in_delay = True
+    elif re.match(r"\s*\}", line):
+        in_delay = False
+    elif in_delay and line.lstrip().startswith(("values(", '"')):
+        lines[index] = re.sub(r"-?[0-9.]+(,-?[0-9.]+)*", shift, line, count=1)
+open(sys.argv[2], "w").write("\n".join(lines))
+PYTHON
+cmp -s "$dir/${design}_SS.lib" "$views_dir/${design}_SS.lib" && { echo "damage_views.sh: coef_wr arcs unchanged" >&2; exit 2; }
+VIEWS_COMPARE_CORNERS=SS expect_failure lib_arc_shifted "compare" "SS coef_wr setup model .* apart, over"
+
+# func SDC without the chip's pin-skew allowance on the tx_clk and core_clk crossings
+dir=$(prepare func_no_pin_skew)
+damage "$dir" ${design}_func.sdc '/^set_clock_uncertainty -\(rise\|fall\)_from /d'
+expect_failure func_no_pin_skew "sdc" "the SDC adds 0.00 ps to the"
+
+# func SDC whose tx_clk tree arrives 50 ps later, as a block tree out of balance would
+dir=$(prepare func_tx_tree_late)
+damage "$dir" ${design}_func.sdc '$a set_clock_latency -source 50.0 [get_clocks {tx_clk}]'
+expect_failure func_tx_tree_late "sdc" "tx_clk may arrive only .* late"
+
 echo "damaged views: $caught caught, $missed missed"
 [ "$missed" -eq 0 ]
