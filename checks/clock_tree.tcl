@@ -32,7 +32,9 @@ unset_timing_derate
 
 set skew_limit      60.0
 set insertion_limit 380.0
-set crossing_limit  60.0
+# The block's share of the 60 ps tx/core window. The chip's pins take the
+# other 40 ps.
+set crossing_limit  20.0
 
 # ------------------------------------------------------------------------------
 # Crossing registers

@@ -1919,8 +1919,31 @@ as their test enable too.
 tx_clk is core_clk divided by three in the PLL and edge-aligned with it, so
 every tx_clk edge coincides with a core_clk edge. The two are timed as one
 clock family. The crossing registers of both directions sit on the ungated
-core branch, and the tx_clk tree is balanced to the core_clk arrival there,
-within 60 ps.
+core branch, and the tx_clk tree is balanced to the core_clk arrival there.
+
+The arrivals of the two clocks at the crossing registers must lie within
+60 ps of each other. That window is shared between the block and the chip,
+as the table below shows. The block's own trees take 20 ps of it, which holds
+the 13.7 to 17.8 ps that its trees have spanned (runs R14 to R16) with a few
+picoseconds to spare. The other 40 ps are the chip's pin-skew allowance: the
+tx_clk pin may reach the block up to 40 ps before or after the core_clk pin,
+at every corner. The functional constraints add the 40 ps to the setup and
+hold uncertainty of every path between tx_clk and core_clk, in both
+directions, so that sign-off, the layout's hold repair and the hand-off views
+time each crossing with it. The crossing ends take the hold delay that the
+allowance needs wherever the repair places it.
+
+.. table:: Window between tx_clk and core_clk at the crossing registers
+
+   ==============================  ========  ==========================================
+   Share                           Window    Held by
+   ==============================  ========  ==========================================
+   Block trees                     20 ps     tx/core window of the clock check, every
+                                             corner and mode
+   Chip pin skew, each way         40 ps     inter-clock uncertainty in the functional
+                                             constraints, read back from the views
+   Total                           60 ps     clock-tree target
+   ==============================  ========  ==========================================
 
 The handoff has no FIFO. Data crosses in two core cycles: the receiving side
 loads a register of the other clock only in the second core cycle after a
@@ -2449,30 +2472,13 @@ table of their verdicts and main figures.
 
 .. table:: Own checks
 
-   Target           Script                      Holds                                              Limit
-   ===============  ==========================  =================================================  ===================
-   check-floorplan  checks/floorplan_check.py   outline, macro keep-outs and channels, pin edges,  section 10
-                                                layers, core height at LANES = 3
-   check-clocks     checks/clock_tree.tcl       skew per domain, core_clk insertion, tx/core       60 ps, 380 ps,
-                                                window, at SS, TT and FF in both modes             60 ps
-   check-slew       checks/clock_slew.tcl       slew at every clock-tree pin, each corner and      section 9.7
-                                                mode
-   check-hold       checks/hold_buffers.py      hold-buffer area against standard-cell area        under 7%
-   check-slvt       checks/slvt_share.py        SLVT cells against all standard cells              25%
-   check-scan       checks/scan_shift.py        3,840 bits shifted through the 24 chains           no wrong bit
-   check-xcheck     tools/reset_xcheck.sh       control outputs after the minimum resets, RTL      no unknown
-                                                and final netlist, from an all-X start
-   check-power      checks/idle_power.py        armed against accumulation standard-cell power,    15% at each corner
-                                                at TT, SS and FF
-   ===============  ==========================  =================================================  ===================
-=======
    ================  ==========================  =================================================  ===================
    Target            Script                      Holds                                              Limit
    ================  ==========================  =================================================  ===================
    check-floorplan   checks/floorplan_check.py   outline, macro keep-outs and channels, pin edges,  section 10
                                                  layers, core height at LANES = 3
    check-clocks      checks/clock_tree.tcl       skew per domain, core_clk insertion, tx/core       60 ps, 380 ps,
-                                                 window, at SS, TT and FF in both modes             60 ps
+                                                 window, at SS, TT and FF in both modes             20 ps (section 9.3)
    check-slew        checks/clock_slew.tcl       slew at every clock-tree pin, each corner and      section 9.7
                                                  mode
    check-hold        checks/hold_buffers.py      hold-buffer area against standard-cell area        under 7%
