@@ -409,6 +409,38 @@ def tree_paths(results, cells, components, new, top):
           % (via_logic, logic_launch, unresolved))
 
 
+# A hold buffer serves a crossing between tx_clk and core_clk when a launch
+# on one of the two trees reaches an endpoint on the other through it.
+def crossing_buffers(results, cells):
+    path = os.path.join(results, dict(STAGES)["final"])
+    components = read_components(path)
+    netlist = Netlist(components, cells, *read_nets(path, components, cells))
+    holds = sorted(name for name in components if HOLD_NAME.fullmatch(name))
+    counts, area, ends = collections.Counter(), collections.Counter(), collections.defaultdict(set)
+    for buffer in holds:
+        endpoints, _ = endpoints_of(netlist, buffer)
+        launches, _ = nearest_launches(netlist, buffer)
+        launch_branches = {branch_of(netlist, *launch)[0] for launch in launches}
+        launched = {"tx -> core": "tx" in launch_branches,
+                    "core -> tx": any(branch.startswith("core/") for branch in launch_branches)}
+        for direction, capture_test in (("tx -> core", lambda branch: branch.startswith("core/")),
+                                        ("core -> tx", lambda branch: branch == "tx")):
+            if not launched[direction]:
+                continue
+            served = {(owner, pin) for _, owner, pin in endpoints
+                      if owner and capture_test(branch_of(netlist, owner, pin)[0])}
+            if served:
+                counts[direction] += 1
+                area[direction] += cells[components[buffer]]["area"]
+                ends[direction] |= served
+
+    print()
+    print("Hold buffers on tx_clk and core_clk crossings (%s, %d hold buffers)" % (path, len(holds)))
+    print("%-16s %8s %10s %10s" % ("Direction", "Buffers", "Endpoints", "Area um2"))
+    for direction in ("tx -> core", "core -> tx"):
+        print("%-16s %8d %10d %10.2f" % (direction, counts[direction], len(ends[direction]), area[direction]))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--results", required=True, help="folder of the stage DEFs")
@@ -424,6 +456,7 @@ def main():
         cells = read_lef(args.lef)
         components, new = stage_table(args.results, cells)
         tree_paths(args.results, cells, components, new, args.top)
+        crossing_buffers(args.results, cells)
     except (OSError, ReadError, KeyError, IndexError) as error:
         print("FAIL: %s" % error)
         return 2
