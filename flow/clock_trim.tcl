@@ -140,6 +140,28 @@ proc worst_load_slew {net} {
     return $worst
 }
 
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return "NULL"
+}
+
+proc feeds_tree_cell {inst} {
+    set net [output_net $inst]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [regexp {^(BUF|INV|ICG|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc next_size {master sizes} {
     set index [lsearch -exact $sizes $master]
     if {$index < 0 || $index == [llength $sizes] - 1} {
@@ -204,13 +226,22 @@ for {set round 1} {$round <= $trim_rounds + 1} {incr round} {
         $round $early $late [lindex $all 0] [lindex $all end]]
 
     set resize [dict create]
+    set delayed [dict create]
     set collapse [dict create]
     set downsized {}
     foreach entry $macros {
         lassign $entry arrival buffer
         set index [lsearch -exact $buffer_sizes [[$buffer getMaster] getName]]
         if {$arrival < $early && $index > 0} {
-            dict set resize [$buffer getName] [lindex $buffer_sizes [expr {$index - 1}]]
+            # A macro buffer that also feeds another macro's buffer keeps its
+            # size, since a smaller one would delay that macro and slow its
+            # buffer's input edge. Its own macro gets a buffer of its own.
+            if {![feeds_tree_cell $buffer]} {
+                dict set resize [$buffer getName] [lindex $buffer_sizes [expr {$index - 1}]]
+                lappend downsized [list [$buffer getName] [lindex $buffer_sizes $index]]
+            } elseif {$round <= $trim_rounds} {
+                dict set delayed [$buffer getName] 1
+            }
         } elseif {$arrival > $late && $index >= 0 && $index < [llength $buffer_sizes] - 1} {
             dict set resize [$buffer getName] [lindex $buffer_sizes [expr {$index + 1}]]
         }
@@ -274,7 +305,7 @@ for {set round 1} {$round <= $trim_rounds + 1} {incr round} {
             if {[lindex $arrivals 0] < $early + $leaf_band} {
                 if {$index > 0 && $below_max($leaf) < $middle} {
                     dict set resize $leaf [lindex $sizes [expr {$index - 1}]]
-                    lappend downsized [list $leaf [lindex $sizes $index] [lindex [lindex $entries 0] 1]]
+                    lappend downsized [list $leaf [lindex $sizes $index]]
                 }
             }
         }
@@ -322,7 +353,7 @@ for {set round 1} {$round <= $trim_rounds + 1} {incr round} {
         }
     }
 
-    if {[dict size $resize] == 0} {
+    if {[dict size $resize] == 0 && [dict size $delayed] == 0} {
         break
     }
 
@@ -344,6 +375,30 @@ for {set round 1} {$round <= $trim_rounds + 1} {incr round} {
     dict for {name master_name} $resize {
         [$block findInst $name] swapMaster [$db findMaster $master_name]
     }
+    set touched_nets {}
+    dict for {name unused} $delayed {
+        set buffer [$block findInst $name]
+        set feed_net [output_net $buffer]
+        set delay [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_SL] "${name}_delay"]
+        if {[$buffer getGroup] ne "NULL"} {
+            [$buffer getGroup] addInst $delay
+        }
+        set delay_net [odb::dbNet_create $block "${name}_delay_y"]
+        $delay_net setSigType CLOCK
+        foreach iterm [$feed_net getITerms] {
+            if {[$iterm getIoType] eq "INPUT" && ![regexp {^(BUF|INV|ICG|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                $iterm disconnect
+                $iterm connect $delay_net
+            }
+        }
+        [$delay findITerm A] connect $feed_net
+        [$delay findITerm Y] connect $delay_net
+        lassign [$buffer getLocation] x y
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        lappend touched_nets $feed_net
+        utl::info FLW 969 "$name feeds another macro buffer, so its macro gets ${name}_delay"
+    }
     dict for {name entry} $merged {
         lassign $entry buffers sinks
         set output [[[$block findInst $name] findITerm GCLK] getNet]
@@ -359,10 +414,11 @@ for {set round 1} {$round <= $trim_rounds + 1} {incr round} {
         utl::info FLW 968 "$name drives its [llength $sinks] registers directly, [llength $buffers] leaf buffers removed"
     }
 
-    # A downsized leaf that misses the slew aim on the old wires keeps its size.
+    # A downsized leaf that misses the slew aim at any load on the old wires
+    # keeps its size.
     foreach entry $downsized {
-        lassign $entry leaf old_master sink
-        set slew [get_property $sink slew_max_rise]
+        lassign $entry leaf old_master
+        set slew [worst_load_slew [output_net [$block findInst $leaf]]]
         if {$slew > $leaf_slew_limit} {
             [$block findInst $leaf] swapMaster [$db findMaster $old_master]
             dict unset resize $leaf
@@ -382,6 +438,11 @@ for {set round 1} {$round <= $trim_rounds + 1} {incr round} {
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
+        }
+    }
+    foreach net $touched_nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
         }
     }
     global_route -end_incremental
