@@ -449,18 +449,22 @@ for {set round 1} {$round <= $trim_rounds + 1} {incr round} {
     detailed_route -verbose 0
 }
 
-# Hold repair
+# Setup and hold repair
 # A macro clock that now arrives later takes hold margin from the paths into
 # its pins, so hold is repaired again on the extracted layout at both corners,
-# with the derates of the constraints, and the new buffers are routed.
+# with the derates of the constraints, and the new buffers are routed. Setup
+# is repaired first, with a few picoseconds to spare, because a leaf moved
+# late can leave a path from it that also carries a hold buffer short.
+set setup_margin 5.0
 unset_case_analysis [get_ports test_mode]
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -verbose 0
