@@ -164,10 +164,11 @@ dir=$(prepare func_no_pin_skew)
 damage "$dir" ${design}_func.sdc '/^set_clock_uncertainty -\(rise\|fall\)_from /d'
 expect_failure func_no_pin_skew "sdc" "the SDC adds 0.00 ps to the"
 
-# func SDC whose tx_clk tree arrives 50 ps later, as a block tree out of balance would
+# func SDC whose tx_clk tree arrives 50 ps later, as a block tree out of
+# balance would, read at FF where hold binds
 dir=$(prepare func_tx_tree_late)
 damage "$dir" ${design}_func.sdc '$a set_clock_latency -source 50.0 [get_clocks {tx_clk}]'
-expect_failure func_tx_tree_late "sdc" "tx_clk may arrive only .* late"
+VIEWS_SDC_RUNS=func:FF expect_failure func_tx_tree_late "sdc" "tx_clk may arrive only .* late"
 
 echo "damaged views: $caught caught, $missed missed"
 [ "$missed" -eq 0 ]
