@@ -37,24 +37,24 @@ row above it unless the row says otherwise.
 
 .. table:: Layout trials with the pin-skew allowance, SS
 
-   =====  ======================================================  ==========  ============  ==========
-   Trial  Change                                                  Skew (ps)   Worst slew    tx/core
-   =====  ======================================================  ==========  ============  ==========
-   R16    release 1.1, no allowance                               41.3        65.4          13.7
-   A      allowance in the func constraints                       50.0        77.9 (2 over) 19.7
-   B      trim: no step-down of a macro buffer that feeds another 53.2        67.2          19.7
+   =====  ========================================================  ===========  =============  ========
+   Trial  Change                                                    Skew (ps)    Worst slew     tx/core
+   =====  ========================================================  ===========  =============  ========
+   R16    release 1.1, no allowance                                 41.3         65.4           13.7
+   A      allowance in the func constraints                         50.0         77.9 (2 over)  19.7
+   B      trim: no step-down of a macro buffer that feeds another   53.2         67.2           19.7
           macro's buffer, slew aim held at every load of a
           downsized leaf
-   C      B, macro buffers never fed from a macro buffer's net    58.8 (trim) -             -
+   C      B, macro buffers never fed from a macro buffer's net      58.8 (trim)  -              -
           (tree stage)
-   D      C, step-up of the highest buffer whose registers are    58.0 (trim) -             -
+   D      C, step-up of the highest buffer whose registers are      58.0 (trim)  -              -
           all late
-   E      B, the early macro behind such a buffer gets a BUFx4    42.9        73.1 (1 over) 19.7
+   E      B, the early macro behind such a buffer gets a BUFx4      42.9         73.1 (1 over)  19.7
           of its own
-   F      E with a BUFx8                                          42.9        67.2          19.7
-   G      F, setup repaired with 5 ps of margin ahead of the      42.9        67.2          19.7
+   F      E with a BUFx8                                            42.9         67.2           19.7
+   G      F, setup repaired with 5 ps of margin ahead of the        42.9         67.2           19.7
           final hold repair
-   =====  ======================================================  ==========  ============  ==========
+   =====  ========================================================  ===========  =============  ========
 
 B left u_ref_mem1 at 302.6 ps, 10.3 ps before the earliest register. C
 changed the tree stage and so the whole tree. Its routed balance undid its
