@@ -15,14 +15,15 @@ at SS (0.63 V, 100 C) and has two modes, func and shift. What is seen at its
 ports and registers is given in the Tamarind-DPD interface, and its design in
 the Tamarind-DPD specification.
 
-The views described here are those of release 1.1. They were written from
-the routed layout of run R16 and read back in run R17. Each figure names the
-run that gave it. A figure from run R06 or R08 is kept only where R11 and R12
-give none, and the text says so. Release 1.0 (commit 91cf932) is signed off on run R14: ``make
-signoff SIGNOFF_ARGS=--release`` rebuilt the same layout from a clean
-checkout and gave SIGNOFF PASS in both modes, every one of the project's own
-checks passed, and the figures of R14 and of the read-back of its views that
-the run record compares equal those of R11 and R12. Section 8 lists the weaknesses that remain.
+The views described here are those of release 1.2 (commit 7e72988). They
+were written from the routed layout of run R19, the release run, in its own
+build folder, and read back there. Each figure names the run that gave it.
+The pin, grid and scan figures of sections 4 to 6 are
+kept from the earlier runs that they name, because the netlist, the
+floorplan and the chains have not changed since, and they were not read
+again on R19. ``make signoff SIGNOFF_ARGS=--release`` rebuilt the layout from a
+clean checkout and gave SIGNOFF PASS in both modes, and every one of the
+project's own checks passed. Section 8 lists the weaknesses that remain.
 
 2. Clocks
 =========
@@ -71,60 +72,72 @@ in one core cycle. The two-cycle timing of the hand-over registers is proved
 formally on the RTL (``make formal-handoff``). tx_clk may be stopped, but it
 must come back in the phase of its divider. After a restart in another phase
 a coefficient can be written one core cycle after it changed (design review,
-D8). Inside the block the tx_clk tree is balanced to the core_clk arrival at
-the crossing registers, where the two arrivals lie 13.7 ps apart at SS in run
-R16, release 1.1 (12.3 ps at TT, 10.0 ps at FF), against a limit of 60 ps.
+D8).
 
-Any skew that the chip leaves between the tx_clk and core_clk pins is taken
-from the slack of the crossing paths. The table below gives their worst slack
-with both clocks ideal at the pins, read back from the hand-off views of
-release 1.1 in run R17 (func mode, the corner's SPEF, 8 ps hold uncertainty
-included).
+The arrivals of the two clocks at the crossing registers must lie within
+60 ps of each other. The block takes 20 ps of that window for its own trees
+and leaves 40 ps to the chip (Tamarind-DPD specification, section 9.3). The
+chip must therefore bring tx_clk to its pin no more than 40 ps before and no
+more than 40 ps after core_clk, at every corner, counting its own tree,
+on-chip variation and the skew of the PLL outputs. The block's trees span
+19.7 ps at SS, 16.3 ps at TT and 16.1 ps at FF between the two clocks at the
+crossing registers (R19, release 1.2).
 
-.. table:: Slack of the tx_clk and core_clk crossings (R17)
+The func constraints add the 40 ps to the setup and hold uncertainty of every
+path between tx_clk and core_clk, in both directions, on top of the 8 ps of
+hold uncertainty and 3% of the period for setup. Sign-off, the layout's hold
+repair and the func SDC of the views therefore time every crossing with the
+allowance in place, and a chip that times the block flat with that SDC needs
+no further margin for it. The table below gives the worst slack of the
+crossings read back from the views of release 1.2 without the allowance,
+which is the skew that the chip may really leave (R19). tx_clk early costs
+hold from tx_clk to core_clk and setup from core_clk to tx_clk, and tx_clk
+late the other two.
 
-   ======  ====================  ===================  ====================  ===================
-   Corner  tx to core setup      tx to core hold      core to tx setup      core to tx hold
-   ======  ====================  ===================  ====================  ===================
-   SS      365.13 ps             39.34 ps             344.59 ps             37.45 ps
-   TT      452.69 ps             27.01 ps             424.89 ps             20.28 ps
-   FF      503.37 ps             12.32 ps             466.66 ps             10.84 ps
-   ======  ====================  ===================  ====================  ===================
+.. table:: Slack of the tx_clk and core_clk crossings without the allowance (R19)
 
-Hold at FF binds. tx_clk may therefore arrive at its pin at most 12.3 ps
-before core_clk and at most 10.8 ps after it, and the chip should aim at
-aligned pins, so that the margin is left for its own variation. The worst
-ends at FF are the first stages of the tx_alive and capture_arm
-synchronizers, and the worst hand-over register (coef_data) has 12.0 ps.
+   ======  ==============  ==============  ==============  ==============  ============  ============
+   Corner  tx to core      tx to core      core to tx      core to tx      tx_clk may    tx_clk may
+           setup (ps)      hold (ps)       setup (ps)      hold (ps)       lead (ps)     lag (ps)
+   ======  ==============  ==============  ==============  ==============  ============  ============
+   SS      316.49          134.33          208.63          140.81          134.33        140.81
+   TT      417.99          93.08           333.45          87.66           93.08         87.66
+   FF      473.52          67.11           400.16          58.65           67.11         58.65
+   ======  ==============  ==============  ==============  ==============  ============  ============
+
+Hold at FF binds, and the chip's 40 ps leaves 27.1 ps (tx_clk leading) and
+18.7 ps (tx_clk lagging) to spare there. The allowance cost 594 hold buffers
+on the crossing ends, where the repair placed them: 330 on 75 endpoints from
+tx_clk to core_clk and 264 on 45 endpoints the other way, against 79 in
+release 1.1 (R18, R19).
 
 2.3 Insertion delay
 -------------------
 
 Each clock pin carries the delay of the block's own tree to its registers.
 The Liberty models give it as minimum and maximum clock tree paths, and the
-table below lists them for a rising edge with 20 ps of slew at the pin (R17
-models of release 1.1). The port budgets of section 4.1 are measured from
+table below lists them for a rising edge with 20 ps of slew at the pin (R19
+models of release 1.2). The port budgets of section 4.1 are measured from
 the mean arrival at the block's registers, so the chip must clock the
 registers that talk to the block's ports with about the same latency. A top
 register clocked at the pin with no latency of its own missed hold into
-ref_valid by 198.4 ps at SS in the integration top of the read-back (R17).
+ref_valid by 162.6 ps at SS in the integration top of the read-back (R19).
 
-.. table:: Clock insertion delay in the models (R17)
+.. table:: Clock insertion delay in the models (R19)
 
    ==========  ==================  ==================  ==================
    Clock       SS min / max (ps)   TT min / max (ps)   FF min / max (ps)
    ==========  ==================  ==================  ==================
-   core_clk    275.3 / 333.4       207.3 / 254.4       168.8 / 211.9
-   tx_clk      301.8 / 313.0       229.0 / 237.4       186.1 / 194.1
-   orx_clk     304.5 / 321.3       231.8 / 244.6       190.6 / 201.0
-   pclk        303.5 / 310.8       231.5 / 236.9       189.0 / 193.3
+   core_clk    274.9 / 332.3       207.0 / 253.5       168.7 / 209.7
+   tx_clk      307.8 / 317.9       234.8 / 242.4       193.4 / 200.1
+   orx_clk     288.8 / 310.7       219.2 / 237.0       179.4 / 195.2
+   pclk        295.6 / 302.7       225.4 / 230.3       184.6 / 188.6
    ==========  ==================  ==================  ==================
 
 On the same layout the project's own clock check measured the core_clk tree
-at 357.4 ps of insertion and 41.3 ps of skew at SS, with the port's driving
-buffer, against limits of 380 ps and 60 ps (R16). The other trees have
-5.8 ps (tx_clk), 29.7 ps (orx_clk) and 0.8 ps (pclk) of skew. The core_clk
-skew is 36.2 ps at TT and 35.3 ps at FF.
+at 355.7 ps of insertion and 42.9 ps of skew at SS, with the port's driving
+buffer, against limits of 380 ps and 60 ps and a goal of 45 ps (R19). The
+core_clk skew is 37.4 ps at TT and 34.3 ps at FF.
 
 3. Resets
 =========
@@ -198,8 +211,10 @@ delays are zero.
    every output                          scan_clk    3 ns             shift
    ====================================  ==========  ===============  ==============
 
-Every input is timed as driven by a BUFx2_ASAP7_75t_L, and every port with a
-load of 5 fF. The reset inputs have no budget. Their assertion is bounded by
+In the shift SDC of the views the tester budgets, and a budget for scan_en
+equal to that of scan_in, are taken from an ungated register at the mean
+scan_clk arrival instead (section 7.1). Every input is timed as driven by a
+BUFx2_ASAP7_75t_L, and every port with a load of 5 fF. The reset inputs have no budget. Their assertion is bounded by
 one period of their domain and their release is left to the synchronizer.
 penable is not read, because the bridge takes each transfer in its setup
 phase. scan_out carries the last flop of each chain in func mode too and must
@@ -277,18 +292,18 @@ all, given in the table below (R11).
    ======================  =======  =========  =================
 
 The measured figures are given in the table below, from sign-off and the
-project's idle-power check on the R11 layout. The drop is measured from the
+project's idle-power check on the R19 layout. The drop is measured from the
 M9 pins down at TT (0.70 V), so the chip's drop from its bumps to those pins
 adds to it, and the two together must stay within the chip's own limit.
 
-.. table:: Power and drop (R11)
+.. table:: Power and drop (R19)
 
    ========================================  ==========================================
    Figure                                    Value
    ========================================  ==========================================
-   Power on the workload, TT                 170.5 mW, of which 131.4 mW in the macros
-   Idle power, armed against accumulating    8.4% (3.31 of 39.43 mW, standard cells, TT)
-   Idle power at SS and FF                   13.0% (SS) and 8.0% (FF)
+   Power on the workload, TT                 170.3 mW, macros at their stated figures
+   Idle power, armed against accumulating    8.5% (3.35 of 39.24 mW, standard cells, TT)
+   Idle power at SS and FF                   13.1% (SS) and 8.2% (FF)
    Static IR drop, VDD                       2.08% (14.5 mV) against 3%
    Static IR drop, VSS                       2.17% (15.2 mV) against 3%
    ========================================  ==========================================
@@ -303,8 +318,7 @@ Two static pins select the mode, as the table below shows. In shift mode the
 root multiplexer of each domain selects scan_clk, so scan_clk reaches every
 flop through its own domain's tree, every clock gate is held open and every
 reset synchronizer output is held inactive. scan_en is distributed by a
-buffer tree of 764 buffers and has a pin capacitance of 4.87 fF at SS (R12
-model).
+buffer tree and has a pin capacitance of 3.57 fF at SS (R19 model).
 
 .. table:: Modes
 
@@ -314,6 +328,13 @@ model).
    func    0          0        functional clocks, with scan_clk and scan_in low
    shift   1          1        scan_clk at 100 MHz, with functional clocks and data inputs low
    ======  =========  =======  ============================================================
+
+A chip that times the block flat in shift mode must not hold scan_en by case
+analysis at the block's port or upstream of it. In OpenROAD a constant 1 on
+the test enable of an ASAP7 clock gate leaves the gate passing only falling
+edges, so every register behind a gate would go unclocked. The shift SDC of
+the views holds scan_en at the SE pins of the scan flops instead (section
+7.1).
 
 The mode pins may change only while every clock is low. Shift mode is left
 by stopping scan_clk low, asserting all four resets, lowering scan_en and
@@ -397,10 +418,10 @@ them held low. Shift-mode setup slack at SS was +4.48 ns in sign-off (R11).
 ---------
 
 ``make views`` writes the hand-off views of the final layout into
-``build/views`` and ``make views-readback`` reads them back. With the
-release 1.1 layout in place, ``make views`` took 1 min 37 s on one core with
-one thread, and the read-back 3 min 47 s (R17). On two cores shared with
-other checks they had taken 4 min 4 s and 9 min 9 s (R12). The files are
+``build/views`` and ``make views-readback`` reads them back. In the build
+folder of the release 1.2 run, the views, the read-back and the damaged
+copies took 14 min 5 s together on one core with one thread, beside the
+sign-off of the same run (R19). The files are
 listed in the table below.
 
 .. table:: Hand-off views
@@ -425,49 +446,90 @@ listed in the table below.
 The timing models are written one corner per session, because with several
 corners loaded the fast model took the slow corner's delays. They are written
 from the func mode constraints without the driving cell of the inputs, which
-would otherwise count the slow library's buffer into every arc. The SRAM
-macros have typical views only, so the models at SS and FF are estimates
-wherever a macro is on the path. Their header says so. The SDC files are the
-constraints of ``constraints/`` as read on the layout at SS and written back
-with every helper resolved, so they need no sign-off installation. They carry
-the clock-path transition limit of section 2.1. The three SPEF files come
-from one extraction, because the platform's extraction rules hold a single
-model.
+would otherwise count the slow library's buffer into every arc, and without
+the OCV derates. The model writer puts the derates into setup and hold arcs
+but not into clock-to-output arcs, so no arc carries them now, and the chip
+must derate the block's cell as it derates any hard macro. Applied with
+``set_timing_derate -cell_delay`` on the block's cell, 0.95 and 1.05 moved
+the coef_wr setup and hold slack at SS by 24.1 and 23.3 ps. Check arcs need
+a margin of their own, because ``-cell_check`` scales a negative setup arc
+the wrong way. The block's own 5% derates moved its input arcs by 18 to
+26 ps at SS and 11 to 15 ps at FF. The SRAM macros have typical views only,
+so the models at SS and FF are estimates wherever a macro is on the path.
+Their header says so.
+
+The SDC files are the constraints of ``constraints/`` as read on the layout
+at SS and written back with every helper resolved, so they need no sign-off
+installation. They carry the clock-path transition limit of section 2.1, and
+the func SDC carries the tx/core pin-skew allowance of section 2.2 and the
+OCV derates of sign-off. The shift SDC differs from the project's in two
+points, both needed for OpenROAD to time it. It holds scan_en at 1 on the SE
+pin of every scan flop (17,179 pins) instead of at the port, because the
+ASAP7 clock gate passes no rising edge in OpenROAD once a constant reaches
+its test enable, and it gives scan_en the tester budget of scan_in, since
+the gates' test enables are then timed endpoints. Its tester budgets take as
+reference the clock pin of an ungated register at the mean scan_clk arrival.
+A chip that times the block flat in shift mode must likewise leave scan_en
+free at the block's port, or hold it only at those SE pins. The small case
+in ``tests/cases/views/gate_case`` shows the effect on one gate and one flop.
+The three SPEF files come from one extraction, because the platform's
+extraction rules hold a single model.
 
 7.2 Read-back
 -------------
 
 The read-back reads each view as the chip team would, and fails on a missing
-file, a finding or any warning of the timer after the views are loaded. Its
-results on the views of release 1.1 are given in the table below.
+file, a finding or any warning of the timer after the views are loaded. In
+func mode it also reads the tx/core crossings with and without the pin-skew
+allowance and fails when the SDC adds less than 40 ps or when the chip would
+be left less than 40 ps either way. In shift mode it fails on any
+unconstrained endpoint and on any scan port without a timed setup and hold
+path to or from its chain. Its compare step times a top that instantiates
+each model at SS and FF and the flat netlist with its SPEF under the same
+port constraints, and fails when the slack of any of ten ports differs by
+more than 2 ps. The check arcs are read at a table point, the clock-to-output
+arcs are interpolated only in load, and a derate of a few percent moves
+these ports by 10 to 25 ps, so 2 ps is tight enough to catch one. Its
+results on the views of release 1.2, written in the build folder of the
+release run, are given in the table below.
 
-.. table:: Read-back of the views (R17)
+.. table:: Read-back of the views (R19)
 
    ==============================  ================================================================
    Step                            Result
    ==============================  ================================================================
-   Files and Liberty headers       12 views present, SS and FF marked as estimates
+   Files and Liberty headers       12 views present, SS and FF marked as estimates, every model
+                                   marked as carrying no OCV derate
    Abstract and models, each       253 pins (251 signal, VDD and VSS on M9), every pin on its
    corner, in an integration top   edge, 450 arcs, 28 pins without arcs (penable and the scan
                                    pins), a check path through ref_valid, orx_valid, coef_wr
                                    and pready at max and min
-   GDS                             one top cell, bounding box equal to the LEF outline, M1 to M9
-                                   and V1 to V8 drawn, 253 pin labels, only the four SRAM
-                                   cells empty
+   GDS                             232 cells under one top cell, bounding box equal to the LEF
+                                   outline, 253 pin labels, only the four SRAM cells empty
    Scan chains                     24 chains, 17,179 flops and 3 lockups, every scan flop of the
                                    netlist on exactly one chain
    func SDC and SPEF, SS           no unmatched object, 0 unconstrained endpoints, setup
-                                   +5.97 ps, hold +20.03 ps
-   shift SDC and SPEF, SS          no unmatched object, setup +9.07 ns, hold +31.11 ps, no path
-                                   from scan_in or to an output timed (section 8)
-   func SDC and SPEF, TT and FF    no unmatched object, hold +14.53 ps (TT) and +9.71 ps (FF)
+                                   +7.46 ps, hold +21.12 ps, chip may skew tx_clk 134.33 ps
+                                   early and 140.81 ps late
+   func SDC and SPEF, TT           setup +195.48 ps, hold +13.84 ps, tx_clk 93.08 ps early and
+                                   87.66 ps late
+   func SDC and SPEF, FF           setup +235.29 ps, hold +9.73 ps, tx_clk 67.11 ps early and
+                                   58.65 ps late
+   shift SDC and SPEF, SS          no unmatched object, 0 unconstrained endpoints, setup
+                                   +4.55 ns, hold +21.12 ps, 24 scan_in and 24 scan_out timed,
+                                   worst +6.43 ns setup and +39.27 ps hold at a scan port
+   Models against flat timing      ten ports at SS and FF, worst difference 1.27 ps (SS,
+                                   orx_data[0] hold)
    ==============================  ================================================================
 
-Each of nine damaged copies of the views (``make views-readback-damaged``)
-failed the read-back (R17). The read-back's timing comes from OpenROAD on the
-hand-off netlist and SPEF, not from sign-off, whose extraction differs.
-Sign-off gave +10.1 ps of setup at SS and +8.3 ps of hold at FF on the same
-layout (R16).
+Each of fourteen damaged copies of the views (``make views-readback-damaged``)
+failed the read-back (R19). Five of them are new: the shift SDC with scan_en
+held at the port, the shift SDC without the budget of one scan_out, the SS
+model with the coef_wr arcs 30 ps late, the func SDC without the pin-skew
+allowance, and the func SDC with the tx_clk tree 50 ps late, read at FF. The
+read-back's timing comes from OpenROAD on the hand-off netlist and SPEF, not
+from sign-off, whose extraction differs. Sign-off gave +12.8 ps of setup at SS and +8.4 ps of hold at FF on the same
+layout (R19).
 
 8. Known weaknesses
 ===================
@@ -475,28 +537,29 @@ layout (R16).
 The items below do not fail sign-off, but they bound what the chip may
 assume of the block.
 
-- The core_clk tree has 18.7 ps of margin at SS. Its skew is 41.3 ps against
-  60 ps (R16), and the lanes branch alone spans 36.3 ps of it (321.1 to
-  357.4 ps). In shift mode scan_clk spans the same 41.3 ps across all trees.
-  The skew rests on a trim of the routed tree, and the trials of run R15 gave
-  41.3 to 68.0 ps for small changes of the tree steps.
-- The worst clock-path transition inside the block is 65.4 ps at SS against
-  the 68 ps limit, at the clock input of the solver's root gate (R16).
-- The tx_clk and core_clk crossings leave the chip 12.3 ps of pin skew one
-  way and 10.8 ps the other at FF (R17, section 2.2), against 26.6 ps and
-  18.3 ps on release 1.0 (R12).
-- Hold at FF has little margin. The hold repair inserted 6,348 hold buffers,
-  3.39% of the cell area against 7%, and the worst hold slack in sign-off is
-  +8.3 ps at FF (R16). It rests on the typical-only SRAM views, as in R11,
+- The core_clk tree has 2.1 ps of margin at SS against the 45 ps goal. Its
+  skew is 42.9 ps (R19), and the lanes branch sets both ends of it. In shift
+  mode scan_clk spans the same trees. The skew rests on a trim of the routed
+  tree, and the trials of runs R15 and R18 gave 41.3 to 68.0 ps for small
+  changes of the tree steps or of the constraints.
+- The worst clock-path transition inside the block is 67.2 ps at SS against
+  the 68 ps limit, at the clock input of clockgate$_71 (R19).
+- The block's trees use 19.7 ps of their 20 ps share of the tx/core window at
+  SS (R19). The tx_clk delay buffers behind its root multiplexer come in
+  steps of about 25 ps, so the tx arrivals cannot be placed closer to the
+  middle of the core crossing registers with them.
+- Hold at FF has little margin. The hold repair inserted 7,230 hold buffers,
+  3.83% of the cell area against 7%, 594 of them on the tx/core crossings for
+  the chip's pin-skew allowance, and the worst hold slack in sign-off is
+  +8.4 ps at FF (R19). It rests on the typical-only SRAM views, as in R11,
   where the worst end was the write address of a lane bank macro.
-- The global router ends with 3 gcell edges over its reserve (R16), and the
-  repairs after it leave 5 in the guides handed to detailed routing.
-  Detailed routing is clean. A density cap in the middle band with shorter
-  grid via stacks brought global route down to 2 edges but left 7 in the
-  guides (R10), and was not taken. In R11 every edge left sat where an M5
-  strap pair crosses an M8 strap pair. Guides from a full route after the repairs
-  leave 7 instead of 15, and shorter stacks leave 3 but move placement and
-  break the core_clk skew limit (R13). Neither was taken.
+- The global router ends with 1 gcell edge over its reserve, the repairs
+  after it leave 18, and 8 remain in the guides handed to detailed routing
+  (R19). Detailed routing is clean. A density cap in the middle band with
+  shorter grid via stacks brought global route down to 2 edges but left 7 in
+  the guides (R10), and was not taken. Guides from a full route after the
+  repairs left 7 instead of 15, and shorter stacks 3, but they moved
+  placement and broke the core_clk skew limit (R13). Neither was taken.
 - The mutant check catches 26 of 30 mutants (86.7% against a bar of 85%)
   and 16 of 20 in the control logic (80% against 70%, R11), so one more
   survivor would fail it. Of the eight survivors, five are proved equivalent,
@@ -508,32 +571,31 @@ assume of the block.
   wherever a macro is on the path.
 - The timing models hold func mode only. Shift mode is timed with the shift
   SDC on the netlist. The models leave out exceptions with ``-through`` or
-  ``-to``, so scan_out has clock-to-output arcs in func mode although it is
-  a false path there.
-- The models carry the constraints' OCV derates in their setup and hold arcs
-  but not in their clock-to-output arcs (coef_wr at SS 452.89 ps with and
-  without them, R08), so the chip must derate those arcs itself. The
-  comparison was not repeated on the R12 or R17 models.
+  ``-to`` (the model writer warns that such a model may be too tight), so
+  scan_out has clock-to-output arcs in func mode although it is a false path
+  there.
+- No arc of the models carries an OCV derate, while the func SDC of the views
+  carries sign-off's derates. The chip must derate the block's cell itself
+  (section 7.1). The models were compared with flat timing at ten ports, at
+  SS and FF, with ideal input slew and 5 fF of load (section 7.2), and not
+  at TT or at other slews and loads by the read-back.
 - The SPEF of the three corners hold the same parasitics, because the
   platform's extraction rules have one model.
-- OpenROAD passes no clock edge through an ASAP7 clock gate whose test enable
-  is held high. With the shift SDC it leaves 32,131 endpoints of the netlist
-  unclocked (16,152 scan inputs, 14,735 deselected D pins, 280 gate enables,
-  the macro inputs and 21 scan_out ports, R17). Sign-off times them.
-- The tester budgets of the shift SDC (scan_in and every output) take as
-  reference pin the register at the mean scan_clk arrival, which on release
-  1.1 is u_solver.u_rpath.u_diag_add.s3_mant[21], behind the solver's clock
-  gate. OpenROAD therefore times no path from scan_in or to an output in
-  shift mode, and its shift setup slack of +9.07 ns is that of an internal
-  path (R17). Sign-off times shift mode with its own constraints.
+- OpenROAD passes no rising edge through an ASAP7 clock gate once a constant
+  1 reaches its enable or test enable. The shift SDC of the views therefore
+  holds scan_en at the 17,179 SE pins of the scan flops, so it names this
+  netlist's instances and is 1.6 MB long, and a chip top that holds scan_en
+  at the block's port unclocks every gated register again (section 6.1).
+  scan_en is timed there as a tester input into the gates' test enables,
+  which sign-off does not check.
 - The SRAM cells of the GDS are empty, because the ASAP7 macros have no
   layout. The chip's GDS merge must leave them empty too.
-- The IR margin is 0.83 points of the 3% (VSS, 2.17%, R11), with the worst
-  drop of both rails at the lane 3 bank macro. The macro power in the
+- The IR margin is 0.83 points of the 3% (VSS, 2.17%, R19, as in R11), with
+  the worst drop of both rails at the lane 3 bank macro in R11. The macro power in the
   analysis rests on typical views and the limits' figures, so the drop is
   an estimate.
-- Idle power at SS is 13.0% against 15% (R11), two points of margin. At TT,
-  the corner of sign-off's power check, it is 8.4%.
+- Idle power at SS is 13.1% against 15% (R19), two points of margin. At TT,
+  the corner of sign-off's power check, it is 8.5%.
 - The multicycle paths of the two tx/core hand-overs are proved formally in
   func mode on the RTL only, not on the netlist (``make formal-handoff``, run
   by ``make ci``). The reference side is proved for any restart of tx_clk,
