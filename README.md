@@ -9,61 +9,69 @@ to the forward path. It is built in ASAP7 for 1474.56 MHz at SS (0.63 V,
 100 C) in two modes, `func` and `shift`, with LANES = 5 set from the first
 synthesis (run R01), so the block has 17 SRAM macros.
 
-![Routed layout of run R16, standard cells coloured by unit](doc/layout.png)
+![Routed layout of run R19, standard cells coloured by unit](doc/layout.png)
 
-The picture shows the routed layout of run R16, release 1.1 (227.718 x
+The picture shows the routed layout of run R19, release 1.2 (227.718 x
 153.36 um die), drawn by `make picture` without power straps, fill, taps or
 decaps. Standard cells are coloured by their top-level unit, and cells that
 synthesis left without a hierarchical name take the unit of the cells they
 connect to. The macros are labelled by role.
 
-**Status: signed off, release 1.1.** One `make signoff SIGNOFF_ARGS=--release`
-from a clean checkout of commit 00e55b1 gave SIGNOFF PASS (29 checks passed,
-none failed, every planted fault caught, the release-only one included) and
-passed all nine of the project's own checks, on 2026-12-25 (run R16,
-`runs/r16_release.rst`). Release 1.1 bounds every clock path at 68 ps in the
-constraints of both modes and builds the trees to it, and core_clk skew is
-41.3 ps at SS against 60 (run R15, `runs/r15_clock_trees.rst`). One goal of
-the closure work, no overflow in global route before detailed routing, was
-missed by three attempts (section 2). It stands in `signoff/pending` as a
-row of the project's own, which sign-off does not judge.
+**Status: signed off, release 1.2.** One `make signoff SIGNOFF_ARGS=--release`
+from a clean checkout of commit 7e72988 gave SIGNOFF PASS (30 checks
+passed, none failed, every planted fault caught, the release-only one
+included) and passed all nine of the project's own checks, on 2026-12-25
+(run R19, `runs/r19_release.rst`). The hand-off views were written and read
+back in the build folder of that run. Release 1.2 gives the chip a stated
+budget of 40 ps of skew between its tx_clk and core_clk pins, each way and
+at every corner, which the func constraints time as uncertainty on every
+crossing, and the views leave at least 58.7 ps (FF). The views' shift SDC
+clocks every endpoint and times every scan port, and the timing models carry
+no OCV derate on any arc and agree with flat timing within 1.3 ps. One goal
+of the closure work, no overflow in global route before detailed routing,
+was missed by three attempts (section 2). It stands in `signoff/pending` as
+a row of the project's own, which sign-off does not judge.
 
 The table gives each target of the specification against the figure of run
-R16, with the script or sign-off check that measured it. The runs are listed
+R19, with the script or sign-off check that measured it. The runs are listed
 in `runs/table.rst`.
 
 | Target | Limit | Result | Measured by | Run |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, both modes | slack >= 0 | +10.1 ps worst | sign-off `slack` | R16 |
-| Hold at SS, TT, FF, both modes | slack >= 0 | +8.3 ps worst (FF) | sign-off `slack` | R16 |
-| Clock skew per domain, every corner and mode | <= 60 ps | core_clk 41.3 ps at SS (36.2 TT, 35.3 FF); tx 5.8 ps; scan_clk in shift 41.3 ps across all trees | `make check-clocks` (`checks/clock_tree.tcl`) | R16 |
-| core_clk insertion delay | <= 380 ps | 357.4 ps at SS | `make check-clocks` (`checks/clock_tree.tcl`) | R16 |
-| tx_clk against core_clk at the crossing registers | <= 60 ps | 13.7 ps at SS | `make check-clocks` (`checks/clock_tree.tcl`) | R16 |
-| Clock-path transition, every clock, corner and mode | <= 68 ps (specification, section 9.7) | 65.4 ps at SS, 57.8 TT, 56.9 FF | `make check-slew` (`checks/clock_slew.tcl`), sign-off `electrical` | R16 |
-| Hold buffers | < 7% of cell area | 3.39% (6,348 buffers) | `make check-hold` (`checks/hold_buffers.py`) | R16 |
-| Idle power, armed against accumulating | <= 15% | 8.4% TT, 13.2% SS, 8.0% FF (extracted) | `make check-power` (`checks/idle_power.py`) | R16 |
-| SLVT share | <= 25% of cells | 18.41% | `make check-slvt` (`checks/slvt_share.py`) | R16 |
-| Static IR drop | <= 3% per rail | 2.08% VDD (14.5 mV), 2.17% VSS (15.2 mV) | sign-off `ir` | R16 |
-| Throughput | ceil(324 / LANES) cycles per sample | 65 at LANES = 5 | sign-off `bench`, test=workload | R16 |
-| Size | about 82,000 cells | 81,745 synthesized | sign-off `size` | R16 |
-| Outline | 1.5:1 at 62% starting utilization | 223.398 x 149.04 um core (fixed at RTL freeze) | outline of RTL freeze (specification, section 10.1), `make check-floorplan` | R05, R16 |
-| Mutants | >= 26 of 30, control >= 14 of 20 | 26 of 30, control 16 of 20 | sign-off `mutants` | R16 |
+| Setup at SS, 5% OCV, both modes | slack >= 0 | +12.8 ps worst (func; shift +4,552.2 ps) | sign-off `slack` | R19 |
+| Hold at SS, TT, FF, both modes | slack >= 0 | +8.4 ps worst (FF) | sign-off `slack` | R19 |
+| Clock skew per domain, every corner and mode | <= 60 ps, core_clk goal 45 ps | core_clk 42.9 ps at SS (37.4 TT, 34.3 FF); tx 3.4 ps; scan_clk in shift 42.9 ps across all trees | `make check-clocks` (`checks/clock_tree.tcl`) | R19 |
+| core_clk insertion delay | <= 380 ps | 355.7 ps at SS | `make check-clocks` (`checks/clock_tree.tcl`) | R19 |
+| tx_clk against core_clk at the crossing registers | <= 60 ps, of which 20 ps for the block's trees (specification, section 9.3) | 19.7 ps at SS (16.3 TT, 16.1 FF) | `make check-clocks` (`checks/clock_tree.tcl`) | R19 |
+| Chip's tx_clk to core_clk pin skew, each way, every corner | >= 40 ps (specification, section 9.3) | 134.3 / 140.8 ps at SS, 93.1 / 87.7 TT, 67.1 / 58.7 FF (tx_clk leading / lagging) | `make views-readback` (`checks/views_sdc.tcl`) | R19 |
+| Clock-path transition, every clock, corner and mode | <= 68 ps (specification, section 9.7) | 67.2 ps at SS, 53.2 TT, 49.8 FF | `make check-slew` (`checks/clock_slew.tcl`), sign-off `electrical` | R19 |
+| Hold buffers | < 7% of cell area | 3.83% (7,230 buffers, 594 of them on the tx/core crossings) | `make check-hold` (`checks/hold_buffers.py`), `make report-hold-stages` | R19 |
+| Idle power, armed against accumulating | <= 15% | 8.5% TT, 13.1% SS, 8.2% FF (extracted) | `make check-power` (`checks/idle_power.py`) | R19 |
+| SLVT share | <= 25% of cells | 17.08% | `make check-slvt` (`checks/slvt_share.py`) | R19 |
+| Static IR drop | <= 3% per rail | 2.08% VDD (14.5 mV), 2.17% VSS (15.2 mV) | sign-off `ir` | R19 |
+| Throughput | ceil(324 / LANES) cycles per sample | 65 at LANES = 5 | sign-off `bench`, test=workload | R19 |
+| Size | about 82,000 cells | 81,794 synthesized | sign-off `size` | R19 |
+| Outline | 1.5:1 at 62% starting utilization | 223.398 x 149.04 um core (fixed at RTL freeze) | outline of RTL freeze (specification, section 10.1), `make check-floorplan` | R05, R19 |
+| Mutants | >= 26 of 30, control >= 14 of 20 | 26 of 30, control 16 of 20 | sign-off `mutants` | R19 |
 
 ## 1 Closed
 
-The items below are closed on the layout of run R16, besides the targets of
+The items below are closed on the layout of run R19, besides the targets of
 the table above.
 
 | Item | Measured by | Run |
 |---|---|---|
-| Whole sign-off in both modes with `--release`, drc, lvs, gatesim, rtl, equiv, crossings and faults included | `make signoff SIGNOFF_ARGS=--release` | R16 |
-| No router DRC violation, open or short | sign-off `routing` | R16 |
-| Scan shift of 3,840 bits through 24 chains on the final netlist, with the reset pins high and low, no wrong bit | `make check-scan` (`checks/scan_shift.py`) | R16 |
-| Final netlist equal to the RTL in functional mode | sign-off `equiv` | R16 |
-| No control output unknown after the minimum resets, four-state simulation of the RTL and the final netlist | `make check-xcheck` | R16 |
-| Each own check fails on a planted fault (twelve planted, the release-only idle-power fault included) | sign-off `faults` | R16 |
-| Hand-off views built and read back, 11 of 11 steps | `make views-readback` | R17 |
-| Each of nine damaged copies of the views fails the read-back | `make views-readback-damaged` | R17 |
+| Whole sign-off in both modes with `--release`, drc, lvs, gatesim, rtl, equiv, crossings, lock and faults included | `make signoff SIGNOFF_ARGS=--release` | R19 |
+| No router DRC violation, open or short | sign-off `routing` | R19 |
+| Scan shift of 3,840 bits through 24 chains on the final netlist, with the reset pins high and low, no wrong bit | `make check-scan` (`checks/scan_shift.py`) | R19 |
+| Final netlist equal to the RTL in functional mode | sign-off `equiv` | R19 |
+| No control output unknown after the minimum resets, four-state simulation of the RTL and the final netlist | `make check-xcheck` | R19 |
+| Each own check fails on a planted fault (twelve planted, the release-only idle-power fault included) | sign-off `faults` | R19 |
+| Hand-off views written in the build folder of the release run and read back, 15 of 15 steps | `make views-readback` | R19 |
+| The views' func SDC leaves the chip at least 40 ps of tx_clk to core_clk pin skew each way at SS, TT and FF | `make views-readback` (`checks/views_sdc.tcl`) | R19 |
+| The views' shift SDC leaves no endpoint unclocked and times all 24 scan_in and 24 scan_out ports | `make views-readback` (`checks/views_sdc.tcl`) | R19 |
+| No arc of the timing models carries an OCV derate, and the models agree with flat timing of the netlist within 2 ps at ten ports at SS and FF (worst 1.27 ps) | `make views-readback` (`checks/views_compare.tcl`) | R19 |
+| Each of fourteen damaged copies of the views fails the read-back | `make views-readback-damaged` | R19 |
 | Every mutant survivor proved equivalent or caught by a unit testbench | `make mutant-proofs`, `tests/unit/run_all.sh` | R11 and R14 draw |
 | The tx/core multicycle hand-overs load two core cycles after a change, proved formally in 8 proofs with 13 must-fail checks (coefficient side for a tx_clk restart in its divider's phase only) | `make formal-handoff` (in `make ci`) | RTL |
 
@@ -73,33 +81,40 @@ The remaining weaknesses are listed below. None is a sign-off miss.
 `signoff/pending` holds one row of the project's own, the global-route
 overflow (`global_route_overflow`), which sign-off does not judge.
 
-- Global route leaves 3 gcell edges over its reserve in the main pass, 6
-  after timing repair and 5 in the guides after power recovery (R15, R16),
-  at a reserve of 20% on M2 and 10% on M4 and M6. It left 5, 16 and 15 in
-  R11 and R14. Detailed routing is clean. The goal of no overflow before
-  detailed routing was missed by three attempts. Hold repair no longer
-  padding met ends took it from 18 to 7 (R07). A density cap at the term
-  file fan-out with shorter grid stacks gave 2 in the main pass but broke
-  the core_clk skew limit (62.2 ps, R10). In R11 every edge left sat on an
-  M5-to-M8 via stack of the grid where the term file's nets cross the lane
-  fence edges. Guides from a full route after the repairs halve the guides'
-  count to 7, and four-row stacks leave 3, but moved placement and broke the
-  skew limit again (75.3 ps, R13). Neither R10 nor R13 was kept.
-- The worst clock-path transition is 65.4 ps at SS against 68, at the
-  clock input of the solver's root gate (R15, R16). The routed-tree balance
-  leaves it there, and a second transition repair after the balance stepped
-  up root trunk buffers and undid 16 ps of the skew gained (R15, trial M).
-- core_clk skew is 41.3 ps at SS, and the lanes branch alone spans 36.3 ps
-  of it. It rests on a trim of the routed tree that in each run picks the
-  leaves at the ends, so a placement change moves it. The trials of R15 gave
-  41.3 to 68.0 ps for small changes of the tree steps.
-- The chip may leave less skew between the tx_clk and core_clk pins than on
-  release 1.0: at FF, tx_clk may arrive at most 12.3 ps before core_clk and
-  10.8 ps after it, against 26.6 and 18.3 ps (views of release 1.1, R17).
-- The shift-mode SDC of the views measures the scan port budgets from one
-  register behind the solver's clock gate, through which the timer passes no
-  clock in shift mode, so no path from scan_in or to scan_out is timed in the
-  read-back of the views (R17).
+- Global route leaves 1 gcell edge over its reserve in the main pass, 18
+  after timing repair and 8 in the guides after power recovery (R19), at a
+  reserve of 20% on M2 and 10% on M4 and M6, against 3, 6 and 5 in R16. Most
+  of the edges after repair sit in one column at x = 142.5 um, near the
+  middle of the core. Detailed routing is clean. The goal of no overflow
+  before detailed routing was missed by three attempts. Hold repair no
+  longer padding met ends took it from 18 to 7 (R07). A density cap at the
+  term file fan-out with shorter grid stacks gave 2 in the main pass but
+  broke the core_clk skew limit (62.2 ps, R10). In R11 every edge left sat
+  on an M5-to-M8 via stack of the grid where the term file's nets cross the
+  lane fence edges. Guides from a full route after the repairs halve the
+  guides' count to 7, and four-row stacks leave 3, but moved placement and
+  broke the skew limit again (75.3 ps, R13). Neither R10 nor R13 was kept.
+- The worst clock-path transition is 67.2 ps at SS against 68, at the clock
+  input of clockgate$_71 (R18, R19). The routed-tree balance leaves it
+  there, and a second transition repair after the balance stepped up root
+  trunk buffers and undid 16 ps of the skew gained (R15, trial M).
+- core_clk skew is 42.9 ps at SS against the release goal of 45 ps. It rests
+  on a trim of the routed tree that in each run picks the leaves at the
+  ends, so a placement change moves it. The trials of R15 and R18 gave 41.3
+  to 68.0 ps for small changes of the tree steps or the constraints.
+- The block's trees use 19.7 ps of their 20 ps share of the tx/core window
+  at SS. The tx_clk delay buffers behind its root multiplexer come in steps
+  of about 25 ps and leave the tx arrivals 5 to 10 ps after the middle of
+  the core crossing registers (R18).
+- The shift SDC of the views holds scan_en at the 17,179 SE pins of the scan
+  flops, because OpenROAD passes no rising edge through an ASAP7 clock gate
+  whose test enable is held at 1. It names this netlist's instances, and a
+  chip top that holds scan_en at the block's port unclocks the gated
+  registers again (integration notes, section 6.1). Sign-off does not time
+  scan_en as the views do.
+- The models were compared with flat timing at ten ports, at SS and FF, with
+  ideal input slew and 5 fF of load only, and they leave out exceptions with
+  `-through` or `-to`.
 - The bench check took 55.6 s in R11's sign-off on three cores, 34 s of it
   in building the testbench; the eleven runs took about 22 s.
 - Eight mutants survive the top-level testbench in R11 and R14, four in each
@@ -126,6 +141,19 @@ overflow (`global_route_overflow`), which sign-off does not judge.
   the SS and FF Liberty of the block, are estimates.
 
 ## 3 Releases and the figures' commit
+
+Release 1.2 is commit 7e72988. On 2026-12-25 one
+`make signoff SIGNOFF_ARGS=--release` from a clean clone of that commit,
+beside the locked limits and with an empty build folder, gave the verdict
+SIGNOFF PASS (30 checks, lock, the twelve planted faults and the
+record check included) and OWN CHECKS PASS (9 of 9), and every figure of the
+targets table (run R19). Its record check compared its figures with
+`runs/signoff.csv`, which sign-off renewed on the same layout before the
+release commit. `make views`, `make views-readback` (15 of 15 steps) and
+`make views-readback-damaged` (14 of 14 caught) ran in the same clone and
+build folder on the final stages of that run, whose stage stamps match the
+commit. The run records were committed after it and change no input of the
+flow. Releases 1.1 and 1.0 stay buildable from their commits.
 
 Release 1.1 is commit 00e55b1. On 2026-12-25 one
 `make signoff SIGNOFF_ARGS=--release` from a clean clone of that commit, with
@@ -175,6 +203,8 @@ The earlier runs are recorded in the commits listed in the table below.
 | R15 | clock-tree trials of release 1.1 | 00e55b1 |
 | R16 | release 1.1, whole `make signoff` with `--release` from a clean checkout of 00e55b1 | cafc8f6 |
 | R17 | hand-off views of the R16 layout and their read-back | dc49b17 |
+| R18 | layout trials with the tx/core pin-skew allowance | 4028266 |
+| R19 | release 1.2, whole `make signoff` with `--release` from a clean checkout of 7e72988, and its views | 6738bfa |
 
 ## 4 Tools needed
 
@@ -204,9 +234,10 @@ The other entry points are given in the table below.
 
 | Command | Result |
 |---|---|
-| `make signoff` | rebuilds the layout through GDS from a clean checkout, runs the whole `signoff` with the project's own checks beside it (clock trees, clock slew, hold buffers, SLVT share, scan shift, reset X-check, idle power at TT, SS and FF, floorplan, and the full testbench sweeps on the RTL, `make check-bench-full`) and ends with their table; R11 took 1 h 50 min, and R14 and R16 with `--release`, which adds the idle-power fault, 3 h 6 min and 3 h 5 min |
+| `make signoff` | rebuilds the layout through GDS from a clean checkout, runs the whole `signoff` with the project's own checks beside it (clock trees, clock slew, hold buffers, SLVT share, scan shift, reset X-check, idle power at TT, SS and FF, floorplan, and the full testbench sweeps on the RTL, `make check-bench-full`) and ends with their table; R11 took 1 h 50 min, and R14, R16 and R19 with `--release`, which adds the idle-power fault, 3 h 6 min, 3 h 5 min and 2 h 41 min |
 | `make views` | writes the hand-off views into `build/views`: GDS, LEF, Liberty and SPEF for SS, TT and FF, the scan-inserted netlist, the scan chain order and the SDC of both modes |
-| `make views-readback` | reads the views back as the chip team would (runs R12, R14 and R17, on the views of the R11, R14 and R16 layouts) |
+| `make views-readback` | reads the views back as the chip team would, with the tx/core pin-skew allowance, the shift-mode scan ports and a comparison of the models with flat timing (runs R12, R14, R17 and R19; R19 in the build folder of the release run) |
+| `make views-readback-damaged` | shows each step of the read-back failing on a damaged copy of the views |
 | `make picture` | draws `doc/layout.png` from the final layout |
 
 The Tamarind-DPD integration notes describe the views, clocks, resets, power
