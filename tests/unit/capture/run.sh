@@ -13,7 +13,7 @@ mkdir -p "$cells"
 # Kit cell models under their LVT names
 # The kit's Verilog only carries the RVT names, so run-time copies in the
 # build folder are renamed to the LVT cells that the RTL instantiates.
-stdcell=$FLOW_HOME/platforms/asap7/verilog/stdcell
+stdcell=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 for file in asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v; do
     sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$stdcell/$file" > "$cells/$file"
 done
