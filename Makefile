@@ -379,3 +379,28 @@ views-readback: views
 
 views-readback-damaged: views
 	$(VIEWS_READBACK_ENV) tests/cases/views/damage_views.sh $(VIEWS_DIR) build/views_damaged
+
+# ------------------------------------------------------------------------------
+# Functional ECO
+# ------------------------------------------------------------------------------
+# The RTL and scripts above build the released layout and stay as they are.
+# The ECO's RTL and test changes are patches in eco/, applied to a copy of the
+# project in ECO_SRC. The copy is staged first, so that only files whose
+# content changed are rewritten.
+
+ECO_DIR     := build/eco
+ECO_SRC     := $(ECO_DIR)/src
+ECO_STAGE   := $(ECO_DIR)/stage
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-src
+eco-src:
+	rm -rf $(ECO_STAGE)
+	mkdir -p $(ECO_STAGE) $(ECO_SRC)
+	rsync -a --exclude /build --exclude /.git ./ $(ECO_STAGE)/
+	for patch in $(ECO_PATCHES); do \
+	    echo "eco-src: $$patch"; \
+	    patch -s -p1 -F0 --no-backup-if-mismatch -d $(ECO_STAGE) < $$patch || exit 1; \
+	done
+	rsync -a -c --delete --exclude /build $(ECO_STAGE)/ $(ECO_SRC)/
+	rm -rf $(ECO_STAGE)
