@@ -1645,33 +1645,73 @@ and mask_acc_en come later than that.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tx output registers load from four core registers (hand-over valid,
-data, index and set). A toggle register on tx_clk is sampled on core_clk, so
-the core side knows, one core cycle after each tx edge, where that edge was.
-The hand-over registers load only at the core edge one core period after a
-tx edge, and the tx registers take them at the next tx edge, two core periods
+data, index and set). A toggle register on tx_clk (tx_toggle) is sampled on
+core_clk (toggle_s1), so the core side knows, one core cycle after each tx
+edge, where that edge was. From a tx edge seen in this way the core side
+predicts the next one, three core cycles later, and marks the core cycle
+that it begins as the load slot. The hand-over registers load at the end of
+a load slot only if its tx edge has come, which the core side sees directly
+in that cycle as tx_toggle differing from toggle_s1 (load_now). They
+therefore change only at the core edge one core period after a tx edge, and
+the tx registers take them at the next tx edge, at least two core periods
 later. This is the coefficient direction of the two-cycle handoff of section
 9.3. The rule is proved formally on the RTL (``make formal-handoff``) and
-asserted at every core edge in the unit testbench.
+asserted at every core edge in the unit testbench. tx_toggle reaches
+load_now in one core cycle, as it reaches toggle_s1.
 
-While tx_clk is stopped the core side keeps loading in the slots that the
-divider's phase predicts, until it sees the stop, and the tx registers take
-nothing. tx_clk must therefore come back in the phase of its divider, with
-each rising edge a whole number of tx periods after the edges before the
-stop. After a restart in another phase a coefficient can be written one core
-cycle after its hand-over registers changed.
+tx_clk may stop at any time and come back in any phase of its divider, as
+long as its rising edges stay on core_clk rising edges and the edges after
+the restart are whole tx periods apart. A predicted load slot whose tx edge
+is missing loads nothing. The coefficient loaded before the stop stays in the
+hand-over registers, and the first tx edge after the restart can write it,
+whole and once, before the core side sees the stop (section 7.7.2).
 
-The one exception is the hand-over valid bit, which a core reset or a stop of
-tx_clk can clear at any core edge. The hand-over data registers have no reset
-and keep their value, so the tx edge after such a clear takes either the
-whole coefficient that was due or no write at all.
+The table below works through the case that the formal proof found in the
+first design (release 1.2), in which the load was taken in every predicted
+slot. A tx edge falls on core edge n, tx_clk stops, and it comes back at
+core edge n + 5, in another phase. Coefficient k was loaded at n - 2 and is
+written at n. Coefficient k + 1 was loaded at n + 1 for the tx edge expected
+at n + 3.
+
+.. table:: Restart two core cycles late in phase (core edges from n)
+
+   ======  =========  ==================================  ==================================
+   Edge    tx edge    First design                        With load_now
+   ======  =========  ==================================  ==================================
+   n       yes        writes k, tx_toggle changes         same
+   n + 1   no         toggle_s1 changes, loads k + 1      same
+   n + 2   no         phase_c2 set                        same
+   n + 3   missing    load slot begins, no tx edge        load slot begins, tx_toggle equal
+                                                          to toggle_s1, load_now low
+   n + 4   no         loads k + 2                         loads nothing, k + 1 stays
+   n + 5   yes        writes k + 2 one core period after  writes k + 1, loaded four core
+                      it was loaded, and k + 1 is lost    periods before
+   n + 6   no         tx_live low, hand-over valid        same, send ends with ERROR[3]
+                      cleared, send ends with ERROR[3]
+   ======  =========  ==================================  ==================================
+
+In the first design the write at n + 5 takes a value that changed one core
+period before it, on a path that the constraints time in two core periods,
+and the port skips a coefficient. With load_now the hand-over registers keep
+k + 1 and the write at n + 5 takes it after four core periods. The send is
+cut in both, since the edge expected at n + 3 is missing, and the set stays
+stale.
+
+The one exception to the rule is the hand-over valid bit, which a core reset
+or a stop of tx_clk can clear at any core edge. It reaches coef_wr and the
+enable of the tx output registers in one core cycle and is timed so. The
+hand-over data registers have no reset and keep their value, so the tx edge
+after such a clear takes either the whole coefficient that was due or no
+write at all.
 
 7.7.2 Send reader
 ~~~~~~~~~~~~~~~~~
 
 The send reader issues one coefficient read in each tx period, in the core
 cycle before the hand-over load. The read returns exactly three cycles later,
-in the next such cycle, and goes straight into the hand-over registers. The
-core side samples coef_wr together with the toggle and counts the coefficients
+in the next such cycle, and goes straight into the hand-over registers. A
+read that returns in a load slot without its tx edge is dropped, and the send
+then ends as below, since that edge is missing. The core side samples coef_wr together with the toggle and counts the coefficients
 written at the port. The send is complete when 24 have been written, and only
 then is the set's stale flag cleared. tx is taken as stopped when an expected
 tx edge is missing, which is seen within four core cycles, and the send then
@@ -1968,6 +2008,8 @@ constraints are listed in the table below.
                                                    registers (tx_clk)      hold at the tx edge before launch
    hand_valid (clk_core)                           coef_wr (tx_clk)        one core cycle
    tx_toggle, coef_wr (tx_clk)                     clk_core registers      one core cycle
+   tx_toggle (tx_clk)                              load enable of the      one core cycle
+                                                   hand-over registers
    ==============================================  ======================  ====================================
 
 Each multicycle exception holds because the registers at its end take the
