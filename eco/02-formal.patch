@@ -182,7 +182,7 @@ index 9a2745b..8200cd3 100755
  
  printf '%-18s %-10s %-9s %-11s %6s\n' unit task expected result time
 diff --git a/tests/unit/control/tb_coef_out.sv b/tests/unit/control/tb_coef_out.sv
-index 3df36e6..383d728 100644
+index 3df36e6..5ba9fe1 100644
 --- a/tests/unit/control/tb_coef_out.sv
 +++ b/tests/unit/control/tb_coef_out.sv
 @@ -10,16 +10,31 @@ module tb_coef_out;
@@ -373,7 +373,7 @@ index 3df36e6..383d728 100644
      send_start     = 1'b1;
      send_start_set = set;
      @(posedge core_clk);
-@@ -283,6 +352,95 @@ module tb_coef_out;
+@@ -283,6 +352,99 @@ module tb_coef_out;
      cycles(2);
    endtask
  
@@ -413,7 +413,8 @@ index 3df36e6..383d728 100644
 +  // One send in which tx_clk stops after its tx edge at core edge
 +  // stop_cycle. That edge begins the last hand-over load before the stop,
 +  // at core edge stop_cycle + 1, and the next load slot is predicted at
-+  // stop_cycle + 4.
++  // stop_cycle + 4. The send starts three tx periods after the edge base,
++  // so that a tx reset can reach the first loads of the send.
 +  task automatic restart_case(input [3:0] set, input integer stop, input integer delay, input integer mode);
 +    integer base;
 +    integer stop_cycle;
@@ -430,9 +431,12 @@ index 3df36e6..383d728 100644
 +    @(posedge tx_clk);
 +    #1;
 +    base       = core_cycle;
-+    stop_cycle = base + 3 * stop;
-+    start_send(set);
++    stop_cycle = base + 9 + 3 * stop;
 +    fork
++      begin
++        wait_cycle(base + 9);
++        start_send(set);
++      end
 +      begin
 +        wait_cycle(stop_cycle);
 +        tx_delay = delay;
@@ -469,7 +473,7 @@ index 3df36e6..383d728 100644
    integer applied_before;
    integer done_before;
    integer fail_before;
-@@ -291,9 +449,10 @@ module tb_coef_out;
+@@ -291,9 +453,10 @@ module tb_coef_out;
    integer cut;
    integer cuts_applied;
    integer cuts_failed;
@@ -481,7 +485,7 @@ index 3df36e6..383d728 100644
      $display("ERROR watchdog");
      $fatal(1, "FAIL");
    end
-@@ -414,6 +573,31 @@ module tb_coef_out;
+@@ -414,6 +577,31 @@ module tb_coef_out;
      wait_send_end(200);
      check(applied_set == 4'd1 && !stale[1], "send after both resets");
  
@@ -499,7 +503,7 @@ index 3df36e6..383d728 100644
 +    load_set(4'd10, 8'h5C);
 +    for (int mode = NO_RESET; mode <= BOTH_AT_LOAD; mode = mode + 1)
 +      for (int d = 0; d < 9; d = d + 1)
-+        for (int stop = 4; stop < 31; stop = stop + 1)
++        for (int stop = 1; stop < 31; stop = stop + 1)
 +          restart_case(stop[0] ? 4'd6 : 4'd10, stop, restart_delays[d], mode);
 +    $display("writes after a late tx edge, by phase: %0d %0d %0d", late_writes[0], late_writes[1], late_writes[2]);
 +    $display("resets at a hand-over load: core %0d, tx %0d", core_reset_loads, tx_reset_loads);
