@@ -404,3 +404,82 @@ eco-src:
 	done
 	rsync -a -c --delete --exclude /build $(ECO_STAGE)/ $(ECO_SRC)/
 	rm -rf $(ECO_STAGE)
+
+# Synthesis of the patched RTL, with the released script and constraints
+ECO_SYNTH_DIR     := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN).v
+
+.PHONY: eco-synth
+eco-synth: eco-src
+	$(MAKE) --no-print-directory synth RTL_FILES="$(sort $(wildcard $(ECO_SRC)/rtl/*.v))" \
+	    SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_NETLIST=$(ECO_SYNTH_NETLIST)
+
+# ------------------------------------------------------------------------------
+# ECO layout
+# ------------------------------------------------------------------------------
+# The ECO starts from the released layout's final database and writes the
+# flow variant "eco" beside it. Its stages take seconds, so a change to any
+# of their inputs redoes all of them. The final stage and the GDS are the
+# flow's own, on the routed ECO database.
+
+ECO_VARIANT  := eco
+BASE_RESULTS := $(BUILD_DIR)/results/asap7/$(DESIGN)/base
+ECO_RESULTS  := $(BUILD_DIR)/results/asap7/$(DESIGN)/$(ECO_VARIANT)
+ECO_LIBERTY  := $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                    OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib, \
+                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
+                $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeram7_256x34 fakeram7_128x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Scan is held off, and scan_out and the lockup latches exist only in the
+# layout, when the layout netlist is compared with the synthesized one.
+ECO_COMPARE  := --hold scan_en=0 --hold test_mode=0 --ignore 'port:scan_out*' --ignore 'latch:scan_lockup_*'
+ECO_INPUTS    = $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(addprefix $(BASE_RESULTS)/,6_final.odb 6_final.v 6_final.sdc \
+                6_final.spef scan_chains.json) $(sort $(wildcard eco/*.py eco/*.tcl)) tools/eco.mk
+ECO_STAMP    := $(ECO_RESULTS)/inputs_eco.sha1
+ECO_ENV       = PLATFORM_DIR=$(PLATFORM_DIR) ECO_RESULTS=$(abspath $(ECO_RESULTS)) \
+                ECO_BASE_ODB=$(abspath $(BASE_RESULTS))/6_final.odb ECO_EDITS=$(abspath $(ECO_RESULTS))/eco_edits.tcl \
+                ECO_BASE_SDC=$(abspath $(BASE_RESULTS))/6_final.sdc ECO_BASE_SPEF=$(abspath $(ECO_RESULTS))/eco_base.spef \
+                ECO_SPEF=$(abspath $(ECO_RESULTS))/eco_base.spef ECO_DONT_USE="$(LAYOUT_DONT_USE_CELLS)"
+
+.PHONY: eco eco-layout eco-finish
+eco: eco-layout
+
+$(ECO_STAMP): FORCE
+	$(call update_stamp,$@,$(ECO_INPUTS))
+
+eco-layout: eco-synth final
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_STAMP)
+	rm -f $(filter-out $(ECO_STAMP),$(wildcard $(ECO_RESULTS)/*))
+	$(PINNED) python3 eco/cones.py --base $(SYNTH_NETLIST) --eco $(ECO_SYNTH_NETLIST) \
+	    $(addprefix --liberty ,$(ECO_LIBERTY)) $(ECO_COMPARE) --layout-netlist $(BASE_RESULTS)/6_final.v \
+	    --tcl $(ECO_RESULTS)/eco_edits.tcl --report $(ECO_RESULTS)/eco_cones.json | tee $(ECO_RESULTS)/eco_cones.log
+	$(ECO_ENV) $(ECO_PNR) eco/netlist.tcl > $(ECO_RESULTS)/eco_1_netlist.log 2>&1
+	$(PINNED) python3 eco/cones.py --base $(ECO_RESULTS)/eco_1_netlist.v --eco $(ECO_SYNTH_NETLIST) \
+	    $(addprefix --liberty ,$(ECO_LIBERTY)) $(ECO_COMPARE) --expect-equal \
+	    --report $(ECO_RESULTS)/eco_compare.json | tee $(ECO_RESULTS)/eco_compare.log
+	python3 eco/spef_drop.py $(BASE_RESULTS)/6_final.spef $(ECO_RESULTS)/eco_1_netlist.txt $(ECO_RESULTS)/eco_base.spef
+	$(ECO_ENV) $(ECO_PNR) eco/place.tcl > $(ECO_RESULTS)/eco_2_place.log 2>&1
+	$(ECO_ENV) $(ECO_PNR) eco/route.tcl > $(ECO_RESULTS)/eco_3_route.log 2>&1
+	grep -h "^ECO" $(ECO_RESULTS)/eco_[123]_*.log
+	python3 eco/chains.py --chains $(BASE_RESULTS)/scan_chains.json --netlist $(ECO_RESULTS)/eco_3_route.v \
+	    --out $(ECO_RESULTS)/scan_chains.json
+	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(ECO_RESULTS)/eco_3_route.odb $@
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
+	$(MAKE) --no-print-directory eco-finish FLOW_VARIANT=$(ECO_VARIANT)
+
+eco-finish:
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+# Any target of the project run in the patched copy on the ECO layout, such
+# as eco-check-clocks, eco-checks or eco-views. The floorplan check reads
+# the released placement, which the ECO keeps.
+ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) RESULTS_DIR=$(abspath $(ECO_RESULTS)) \
+           PLACED_DEF=$(abspath $(BASE_RESULTS))/3_6_place_repair_timing.odb.def
+
+eco-%: eco-src
+	$(ECO_MAKE) $*
