@@ -404,6 +404,9 @@ eco-src:
 	done
 	rsync -a -c --delete --exclude /build $(ECO_STAGE)/ $(ECO_SRC)/
 	rm -rf $(ECO_STAGE)
+	python3 eco/design_json.py --copy $(ECO_SRC) --out $(ECO_DIR)/design.json.new
+	if cmp -s $(ECO_DIR)/design.json.new $(ECO_DIR)/design.json; then rm $(ECO_DIR)/design.json.new; \
+	else mv $(ECO_DIR)/design.json.new $(ECO_DIR)/design.json; fi
 
 # Synthesis of the patched RTL, with the released script and constraints
 ECO_SYNTH_DIR     := $(ECO_DIR)/synth
