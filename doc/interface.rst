@@ -572,8 +572,8 @@ A send writes the 24 coefficients of one set, one coefficient in each tx_clk
 cycle, index 0 first. coef_wr is high for 24 consecutive tx_clk cycles, with
 coef_index counting 0 to 23 and coef_set constant. coef_data, coef_index and
 coef_set hold their last value while coef_wr is low. The forward path applies
-a set when index 23 is written, so a send that is cut short leaves the
-running set unchanged.
+a set when index 23 is written, so a send that is cut short before index 23
+leaves the running set unchanged.
 
 A send follows every solve that writes its target set, unless ABORT came
 first, and SEND in Idle sends the set of CTRL[11:8]. STATUS[2] is set when the
@@ -583,12 +583,17 @@ first, and SEND in Idle sends the set of CTRL[11:8]. STATUS[2] is set when the
 -------------
 
 A send is cut short only by a reset or by tx_clk stopping. Every write at the
-port carries a whole coefficient, and a cut send writes no further
-coefficient. A core reset takes coef_wr low as given in section 3.2. A tx
-reset, or tx_clk stopping, ends the send with ERROR[3], and the set stays
-stale. ABORT never cuts a send. tx_clk may stop, but it must come back in
-the phase of its divider, so that its edges stay on the core_clk edges that
-they fell on before the stop.
+port carries a whole coefficient, in order, and no coefficient is written
+twice. A core reset takes coef_wr low as given in section 3.2. A tx reset, or
+tx_clk stopping, ends the send with ERROR[3], and the set stays stale. ABORT
+never cuts a send.
+
+tx_clk may stop at any time and come back in any phase of its divider, with
+its rising edges on core_clk rising edges. The first tx_clk edge after the
+restart can write the coefficient that was due at the first missing edge, and
+no coefficient of the send follows it. If that coefficient is index 23, the
+forward path applies the set although the send ends with ERROR[3] and the
+set stays stale.
 
 8. Interrupt
 ============

@@ -1685,9 +1685,10 @@ at n + 3.
                                                           to toggle_s1, load_now low
    n + 4   no         loads k + 2                         loads nothing, k + 1 stays
    n + 5   yes        writes k + 2 one core period after  writes k + 1, loaded four core
-                      it was loaded, and k + 1 is lost    periods before
-   n + 6   no         tx_live low, hand-over valid        same, send ends with ERROR[3]
-                      cleared, send ends with ERROR[3]
+                      it was loaded, k + 1 is lost, and   periods before, and tx_live
+                      tx_live falls                       falls
+   n + 6   no         hand-over valid cleared, send ends  same
+                      with ERROR[3]
    ======  =========  ==================================  ==================================
 
 In the first design the write at n + 5 takes a value that changed one core
@@ -1715,7 +1716,11 @@ then ends as below, since that edge is missing. The core side samples coef_wr to
 written at the port. The send is complete when 24 have been written, and only
 then is the set's stale flag cleared. tx is taken as stopped when an expected
 tx edge is missing, which is seen within four core cycles, and the send then
-ends with ERROR[3] and the set stays stale. A send takes 80 core cycles (about
+ends with ERROR[3] and the set stays stale. Up to that point the first tx
+edge after a restart can still write the coefficient that was loaded before
+the stop (section 7.7.1). If that is index 23, the forward path applies the
+set although the send ends with ERROR[3], and software must send the set
+again, as its stale flag requires. A send takes 80 core cycles (about
 27 tx_clk cycles) from its start in the core domain to its completion.
 
 7.8 Verification
@@ -1744,7 +1749,10 @@ them.
                      reset
    tb_coef_out       sends from both memories, tx-phase rule, tx reset and core
                      reset of the minimum length in each core cycle of a send,
-                     both resets together
+                     both resets together, and from release 1.3 tx_clk stopped
+                     after each tx edge of a send and restarted in each phase
+                     of its divider, with a core or tx reset at the hand-over
+                     load
    tb_top_smoke      the top level: ID, mask and coefficient access, SEND on
                      the coefficient port, irq, ARM and ABORT
    tb_shift_exit     the top level: registers written in func mode, 300 scan_clk
@@ -2015,9 +2023,9 @@ constraints are listed in the table below.
 Each multicycle exception holds because the registers at its end take the
 data only in the second core cycle after the tx edge. That rule is proved
 formally on the RTL for every state reached after reset
-(``make formal-handoff``), on the coefficient side for a tx_clk that stops
-and starts in its divider's phase (section 7.7.1). The unit testbenches
-assert it at every core edge. hand_valid is left out of the exception
+(``make formal-handoff``), on the coefficient side also for a tx_clk that
+stops and comes back in any phase of its divider (section 7.7.1). The unit
+testbenches assert it at every core edge. hand_valid is left out of the exception
 because a core reset or a stop of tx_clk can clear it at any core edge.
 
 9.4 Asynchronous crossings
