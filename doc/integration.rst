@@ -69,10 +69,10 @@ pins edge-aligned with it, so that every tx_clk edge coincides with a core_clk
 edge. The hand-over between the two has no FIFO. Data crosses in two core
 cycles under multicycle constraints, and the toggle and valid registers cross
 in one core cycle. The two-cycle timing of the hand-over registers is proved
-formally on the RTL (``make formal-handoff``). tx_clk may be stopped, but it
-must come back in the phase of its divider. After a restart in another phase
-a coefficient can be written one core cycle after it changed (design review,
-D8).
+formally on the RTL (``make formal-handoff``). From release 1.3, tx_clk may
+be stopped and come back in any phase of its divider, with its edges on
+core_clk edges. Release 1.2 and earlier require a restart in the divider's
+phase (design review, D8).
 
 The arrivals of the two clocks at the crossing registers must lie within
 60 ps of each other. The block takes 20 ps of that window for its own trees
@@ -598,9 +598,8 @@ assume of the block.
   the corner of sign-off's power check, it is 8.5%.
 - The multicycle paths of the two tx/core hand-overs are proved formally in
   func mode on the RTL only, not on the netlist (``make formal-handoff``, run
-  by ``make ci``). The reference side is proved for any restart of tx_clk,
-  the coefficient side only for a restart in its divider's phase (section
-  2.2). The proofs leave out the single-cycle crossings (hand_toggle,
+  by ``make ci``). Both sides are proved for any restart of tx_clk on the
+  RTL of release 1.3 (section 2.2). The proofs leave out the single-cycle crossings (hand_toggle,
   tx_alive, tx_toggle, coef_wr, hand_valid, capture_arm) and the memory
   contents, and they do not check that the constraints match these registers
   in the netlist. The unit testbenches of the reference capture and the
