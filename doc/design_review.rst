@@ -238,14 +238,94 @@ and the netlists were not part of this reading.
        A second ARM placed in each ns around a reference-gap error of the
        first covers the stale busy level.
    * - D8
-     - Minor. tx_clk that stops and comes back in another phase of its
+     - Minor in release 1.2, which requires a restart in the divider's
+       phase. tx_clk that stops and comes back in another phase of its
        divider can have a coefficient written at the port one core cycle
        after the hand-over registers changed, a path that the constraints
        time in two cycles. The core side loads in the slots that the old
        phase predicts until it sees the stop. Found by the formal proof of
        the hand-overs (tx edges at core edges n and n + 5, load at n + 4).
-     - Open in the design. The specification and the integration notes now
-       require tx_clk to restart in its divider's phase, in which the writes
-       are proved safe.
-     - make formal-handoff (coefficient side, stops model: pass; restart in
-       any phase: fails as recorded in the proofs' notes).
+       See E4 for what the same cause does in phase.
+     - Fixed in release 1.3 (ECO): the hand-over registers load only in a
+       load slot whose tx edge has come (specification, section 7.7.1).
+       The restriction is dropped from the specification, the interface
+       and the integration notes.
+     - make formal-handoff, patched run: restart model with the phase rule,
+       pass; the same task on the release 1.2 RTL fails with the D8 case,
+       and the unguarded mutant of the patched RTL fails it too. Unit
+       testbench tb_coef_out (patched): 1,620 stop and restart cases, pass
+       on release 1.3, 1,022 errors on release 1.2. Bench run
+       test=tx_restart.
+
+5. Review of the release 1.3 hand-over change
+=============================================
+
+The change to the coefficient hand-over (specification, section 7.7.1) was
+reviewed by a reviewer who had no part in it and got the requirements, the
+specification, the interface, the constraints and the RTL patch. The
+reviewer worked restarts in each divider phase after stops of one to three
+missing edges and after each tx edge of a send, stops during the first and
+the last coefficient, sends started while tx_clk was stopped, core and tx
+resets alone and together in each core cycle of a send, the new path from
+tx_toggle to the load enable at SS and FF with the 40 ps allowance, and scan.
+None of these broke the hand-over rule or the order of the coefficients. The
+table gives the faults that were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - Major. The proofs and the unit testbench were still those of release
+       1.2. On the patched RTL the proof run failed five of its checks: the
+       late mutant no longer applied, and stopphase, restart and early
+       passed where they were expected to fail. The early mutant never
+       loads under the new guard, so it showed nothing. No task proved the
+       rule for a restart in any phase, and tb_coef_out never stopped
+       tx_clk.
+     - Fixed. A test patch of the ECO proves stops and restarts with the
+       phase rule, rewrites the early and late mutants, adds the unguarded
+       mutant (load_now back to load_slot) and a reach check for a late
+       write, and adds the stop and restart cases to tb_coef_out.
+     - make formal-handoff (patched run, every check as expected);
+       tb_coef_out (patched).
+   * - E2
+     - Minor. A stop right after index 23 was loaded, with tx_clk back after
+       four to six core cycles, lets the restart edge write index 23. The
+       forward path then applies the set, while the send ends with ERROR[3]
+       and the set stays stale. The interface said that a cut send leaves
+       the running set unchanged. In release 1.2 the in-phase restart wrote
+       nothing in this case.
+     - Specified. Interface, sections 7.2 and 7.3, and specification,
+       section 7.7.2: the first edge after a restart can write the
+       coefficient due at the missing edge, and software sends a stale set
+       again. Clearing hand-over valid in a slot without its edge would not
+       close it, because for a restart four core cycles later the clear
+       falls on the restart edge.
+     - tb_coef_out (patched): stops after the last load, restart delays of
+       one to three core cycles.
+   * - E3
+     - Minor. The interface, the integration notes, the README, the
+       specification's section 9.3 and row D8 still required a restart in
+       the divider's phase, and the worked case gave tx_live falling one
+       core cycle late.
+     - Fixed in those documents.
+     - None.
+   * - E4
+     - Major in release 1.2. With one tx edge missing and tx_clk back in
+       its divider's phase, which release 1.2 allows, the core side still
+       loads the next coefficient in the predicted slot, so the restart
+       edge writes index k + 2 and k + 1 is never written. The timing is
+       legal, which is why the stops proof passed. If k + 2 is index 23,
+       the forward path applies a set with one old coefficient while the
+       send ends with ERROR[3].
+     - Fixed by the release 1.3 change, which loads nothing in a slot
+       without its tx edge. Release 1.2 is not changed.
+     - tb_coef_out (patched) fails on the release 1.2 RTL with 46
+       coefficients out of order; bench run test=tx_restart.
+
