@@ -15,7 +15,7 @@
    "spec": "doc/plan.rst",
 --- a/tests/bench/README.rst
 +++ b/tests/bench/README.rst
-@@ -12,9 +12,11 @@ Top-level testbench
+@@ -12,9 +12,11 @@
  ``tamarind_dpd_tb`` drives the block at its ports only. It generates every
  clock (core_clk at the period given by ``+period_ns``, tx_clk at exactly three
  times that period with edges on core_clk edges, orx_clk at 4069 ps from a
@@ -30,7 +30,7 @@
  Every adaptation is checked against the whole-chain model (``model/tamarind.py``)
  through case files in ``tests/cases/bench/``, which ``model/gen_cases.py``
  writes. A run prints its simulated time and ends with ``BENCH PASS``, or with
-@@ -80,6 +82,11 @@ simulate, which sets the number of trials.
+@@ -80,6 +82,11 @@
                             its minimum length, alone and together, from random
                             traffic and in each core cycle of a tx_clk cycle of a
                             transfer
@@ -42,7 +42,41 @@
     ======================  ==========================================================
  
  The reset_min run is given ``+verilator+rand+reset+2`` with a fixed seed, so
-@@ -185,6 +192,55 @@ passed on that copy in the four-state simulator. The check ended with
+@@ -116,6 +123,33 @@
+ bench check then took 55.6 s with three runs at a time, 34 s of it in
+ building the testbench.
+ 
++On the ECO's RTL, with tx_restart, the bench check took 113 s on two CPUs
++(``signoff run signoff/tamarind_dpd.toml --only design,bench,coverage,mutants
++-j 2``), and its runs took the times of the table below.
++
++.. table:: Run times on the ECO's RTL
++
++   ======================  ==============  ========
++   Run                     Simulated (us)  Wall (s)
++   ======================  ==============  ========
++   workload                73              0.26
++   mask_delay              190             0.66
++   signals                 332             2.06
++   valid_gaps              105             0.48
++   arm_window              476             1.89
++   memory_access           428             1.78
++   abort                   921             3.49
++   source_written_armed    69              0.26
++   send_resets             338             0.97
++   resets                  643             2.33
++   reset_min               233             0.76
++   tx_restart              296             0.78
++   total                   4,102           15.7
++   ======================  ==============  ========
++
++The four-state simulator (``tools/bench_sim.sh``) ran tx_restart on the
++ECO's RTL in 2.4 s, and it passed at 296 us of simulation.
++
+ The same check took 25.9 s over 5,351 us of simulation in its runs before
+ the abort run tried every eighth cycle of Write instead of every cycle,
+ arm_window stopped its window trials at 13 tx cycles instead of 16,
+@@ -185,6 +219,67 @@
  fault ``bench_full_mask_upper`` of sign-off repeats this with memory_access
  alone, in 4 s on the clean copy and 1 s on the damaged one.
  
@@ -77,6 +111,12 @@
 +   fewer written                            0x8     0x008  set
 +   =======================================  ======  =====  =====
 +
++The second outcome occurs when the coefficient handed over before the stop
++is index 23. The forward path then applies the set, but the block has
++already ended the send as cut. On the ECO's RTL the run gives 24 whole
++sends, 252 cut sends and 3 of the second outcome, after index 22 with stops
++of 4, 5 and 6 core cycles.
++
 +After the status is cleared irq must be low, and a SEND of the same set with
 +tx_clk running must write all 24 coefficients and leave STATUS[2] set, ERROR
 +clear and the set fresh. Where index 0 is written before the stop, it must
@@ -89,16 +129,22 @@
 +
 +On the RTL of release 1.2 the run fails. With a stop of 5 or 6 core cycles
 +after any edge from the one before the write of index 0 to the one that
-+writes index 21, the tx edge after the stop writes the coefficient after the one handed over before the stop,
-+because the hand-over registers load again in the slot that the missing edge
-+would have begun. A stop of 6 core cycles keeps the phase of the divider.
-+The runs with ``+stop=5`` and ``+stop=6`` fail in those 23 trials each, and
-+the other seven lengths pass.
++writes index 21, the tx edge after the stop writes the coefficient after
++the one handed over before the stop, because the hand-over registers load
++again in the slot that the missing edge would have begun. A stop of 6 core
++cycles keeps the phase of the divider. After the write of index 21, index
++23 is written in place of index 22, so the forward path applies a set whose
++index 22 is left from an earlier send. The runs with ``+stop=5`` and
++``+stop=6`` fail in those 23 trials each, and the other seven lengths pass.
++The first failure of the whole run is ``BENCH FAIL at 13028.109 ns
++(tx_restart): send starts at index 1``, a stop of 6 core cycles after the
++edge before the write of index 0. The other eleven runs pass on that RTL
++with this testbench.
 +
  3 Cases from the specification
  ==============================
  
-@@ -224,6 +280,12 @@ at the port and over APB.
+@@ -224,6 +319,12 @@
         first write of a send. Every word written with coef_wr high must equal
         the stored word of its index, and the forward path applies a set only
         at index 23.
@@ -111,9 +157,33 @@
     * - Samples after the last are ignored
       - arm_window
       - Case burst_a, with the reference restarted (case burst_b) four low
+@@ -479,12 +580,21 @@
+ was. The default draw, repeated on the present testbench, gave 26 of 30 and
+ 16 of 20 again in 711 s (-j 4).
+ 
++On the ECO's RTL with tx_restart the default draw gave 26 of 30 and 16 of
++20 (974 s, -j 2, in the run of section 2), with the survivors of the table
++above. Its two mutants in the coefficient output (tdpd_coef_out.v:74 and
++:132) are caught by workload. None falls in the new load condition. Holding
++its tx edge term at 1 gives back the load of release 1.2, which only
++tx_restart tells apart (section 2.2).
++
+ 6 Coverage
+ ==========
+ 
+ The sign-off coverage check over all runs reaches 98.9 % of the RTL's lines
+-(1,742 of 1,761) and 98.0 % of its branches (844 of 861). The parts that no
+-run reaches are listed in the table below.
++(1,742 of 1,761) and 98.0 % of its branches (844 of 861). On the ECO's RTL
++with tx_restart it reaches 98.9 % of the lines (1,754 of 1,773) and 98.2 %
++of the branches (856 of 872), in the run of section 2. The parts that no run
++reaches are listed in the table below.
+ 
+ .. list-table:: Code not reached
+    :header-rows: 1
 --- a/tests/bench/tamarind_dpd_tb.sv
 +++ b/tests/bench/tamarind_dpd_tb.sv
-@@ -247,18 +247,29 @@ module tamarind_dpd_tb;
+@@ -247,18 +247,29 @@
    // an APB access on any picosecond.
    integer pclk_stretch_ps = 0;
  
@@ -145,7 +215,7 @@
      forever begin
        next = core_next;
        if (orx_next < next) begin
-@@ -271,10 +282,20 @@ module tamarind_dpd_tb;
+@@ -271,10 +282,20 @@
        now_ps = next;
        if (core_next == now_ps) begin
          core_clk = ~core_clk;
@@ -168,7 +238,7 @@
          core_next += core_half_ps;
        end
        if (orx_next == now_ps) begin
-@@ -634,6 +655,7 @@ module tamarind_dpd_tb;
+@@ -634,6 +655,7 @@
    int          mon_sends     = 0;
    int          mon_cuts      = 0;
    realtime     mon_first_wr  = 0.0;
@@ -176,7 +246,7 @@
    realtime     mon_last_wr   = 0.0;
    bit          coef_quiet    = 1'b0;
  
-@@ -657,7 +679,8 @@ module tamarind_dpd_tb;
+@@ -657,7 +679,8 @@
            fail("coefficient output unknown with coef_wr high");
          end else begin
            if (!mon_in_send) begin
@@ -186,11 +256,10 @@
              if (coef_index !== 5'd0) begin
                fail($sformatf("send starts at index %0d", coef_index));
              end
-@@ -3087,6 +3110,196 @@ module tamarind_dpd_tb;
-     test_short_commands();
+@@ -3088,6 +3111,196 @@
    endtask
  
-+  // ==========================================================================
+   // ==========================================================================
 +  // tx_clk restarts in a send
 +  // ==========================================================================
 +  // A SEND set up in core cycle `cycle` of a tx period, with tx_clk stopped
@@ -380,10 +449,11 @@
 +                   trial, restart_whole, restart_cuts, restart_late));
 +  endtask
 +
-   // ==========================================================================
++  // ==========================================================================
    // ARM from a stale source set
    // ==========================================================================
-@@ -4011,6 +4224,10 @@ module tamarind_dpd_tb;
+   // ARM is refused with ERROR[8] while the source set is stale: after a
+@@ -4011,6 +4224,10 @@
          deadline_ns = 4000000.0;
          test_arm_window();
        end
