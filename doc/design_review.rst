@@ -308,7 +308,8 @@ table gives the faults that were shown.
        close it, because for a restart four core cycles later the clear
        falls on the restart edge.
      - tb_coef_out (patched): stops after the last load, restart delays of
-       one to three core cycles.
+       one to three core cycles. Bench run test=tx_restart: stops of four
+       to six core cycles after index 22 (3 of 279 trials).
    * - E3
      - Minor. The interface, the integration notes, the README, the
        specification's section 9.3 and row D8 still required a restart in
@@ -327,5 +328,7 @@ table gives the faults that were shown.
      - Fixed by the release 1.3 change, which loads nothing in a slot
        without its tx edge. Release 1.2 is not changed.
      - tb_coef_out (patched) fails on the release 1.2 RTL with 46
-       coefficients out of order; bench run test=tx_restart.
+       coefficients out of order. Bench run test=tx_restart fails on the
+       release 1.2 RTL with stops of five and six core cycles ("send starts
+       at index 1") and passes on release 1.3.
 

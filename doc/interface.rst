@@ -470,7 +470,9 @@ pclk reset clears it.
 STATUS[0] is set when an aligned capture is accepted and the state moves to
 Accumulate, STATUS[1] when the solver ends having written the target set,
 STATUS[2] when a send of 24 coefficients is complete at the port and STATUS[3]
-with any ERROR bit from 0 to 6 and 8.
+with any ERROR bit from 0 to 6 and 8. A send that tx_clk cut after index 22
+can still write index 23 at the restart (section 7.3), and it ends with
+STATUS[3] and ERROR[3], not STATUS[2].
 
 5.5 Memory access
 -----------------
