@@ -8,6 +8,10 @@
 include = ["signoff/tamarind_dpd.limits.toml", "signoff/tamarind_dpd.common.toml"]
 design  = "build/eco/design.json"
 
+# The ECO layout is the block's release, so it keeps the block's name and is
+# held to the block's record of main figures.
+name = "tamarind_dpd"
+
 [files]
 synth = "build/eco/synth/tamarind_dpd.v"
 def   = "build/flow/results/asap7/tamarind_dpd/eco/6_final.def"
