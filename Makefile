@@ -292,17 +292,27 @@ SIGNOFF_ARGS ?=
 # The sign-off command runs the planted faults' make commands in copies of the
 # project, so it must not inherit this make's flags and job server.
 SIGNOFF_RUN = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL taskset -c $(SIGNOFF_CPUS) \
-              signoff run signoff/$(DESIGN).toml -j 4 $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN)
+              signoff run signoff/$(1).toml -j 4 $(SIGNOFF_ARGS) --out build/signoff/$(1)
 
-.PHONY: signoff checks own-checks $(addprefix own-,$(OWN_CHECKS))
-signoff: final
+# The release is the ECO layout, signed off with its own configuration and
+# its own checks run in the patched copy. The released layout without the
+# ECO keeps its configuration and target (signoff-base).
+define signoff_with_checks
 	mkdir -p $(CHECK_DIR)
-	$(MAKE) --no-print-directory checks > $(CHECK_DIR)/checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory $(2) > $(CHECK_DIR)/$(2).log 2>&1 & checks=$$!; \
 	status=0; \
-	$(SIGNOFF_RUN) || status=1; \
+	$(call SIGNOFF_RUN,$(1)) || status=1; \
 	wait $$checks || status=1; \
-	cat $(CHECK_DIR)/checks.log; \
+	cat $(CHECK_DIR)/$(2).log; \
 	exit $$status
+endef
+
+.PHONY: signoff signoff-base checks own-checks $(addprefix own-,$(OWN_CHECKS))
+signoff: eco-layout
+	$(call signoff_with_checks,$(DESIGN)_eco,eco-checks)
+
+signoff-base: final
+	$(call signoff_with_checks,$(DESIGN),checks)
 
 checks:
 	rm -rf $(OWN_DIR)
@@ -329,8 +339,29 @@ $(addprefix own-,$(OWN_CHECKS)): own-%:
 SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
 SIGNOFF_LAYOUT   ?= placement,macros,grid,routing,slack
 
-.PHONY: ci ci-function ci-unit ci-layout
-ci: ci-function ci-unit formal-handoff final check-floorplan early ci-layout equivalence
+# The patched RTL's function checks, unit tests and hand-over proofs run in
+# the patched copy beside the released ones, on cores of their own. The copy
+# has no locked limits beside it, so its function checks leave out the lock,
+# which the released run covers.
+ECO_CI_CPUS ?= 8-14
+
+.PHONY: ci ci-release ci-eco ci-function ci-unit ci-layout
+ci:
+	mkdir -p build
+	taskset -c $(ECO_CI_CPUS) $(MAKE) --no-print-directory ci-eco CPUS=$(ECO_CI_CPUS) CHECK_CPUS=$(ECO_CI_CPUS) \
+	    > build/ci-eco.log 2>&1 & eco=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory ci-release || status=1; \
+	wait $$eco || { status=1; echo "CI: the patched RTL's checks failed"; }; \
+	cat build/ci-eco.log; \
+	exit $$status
+
+ci-release: ci-function ci-unit formal-handoff final check-floorplan early ci-layout equivalence
+
+ci-eco: eco-src
+	$(ECO_MAKE) ci-function SIGNOFF_FUNCTION=design,bench,mutants,coverage
+	$(ECO_MAKE) ci-unit
+	$(ECO_MAKE) formal-handoff
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_FUNCTION) --out build/signoff/$(DESIGN).function
