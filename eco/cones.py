@@ -263,6 +263,18 @@ class Design:
             return f"reg:{register_key(name)}:{pin}"
         return f"{kind}:{name}:{pin}"
 
+    def clock_source(self, net):
+        # The port or cell output behind a clock net, through the tree's buffers
+        while net in self.driver:
+            name, pin = self.driver[net]
+            if name == "<port>":
+                return ("port", pin)
+            cell, connections = self.by_name[name]
+            if not cell.startswith(("BUF", "HB")):
+                return ("pin", name, pin)
+            net = connections["A"]
+        return ("none", net)
+
 
 # ------------------------------------------------------------------------------
 # Comparison and patch
@@ -282,6 +294,40 @@ def compare(base, eco):
         if key not in eco.endpoints:
             missing.append(key)
     return sorted(changed), sorted(missing), sorted(added)
+
+
+def compare_clocks(base, eco):
+    # Registers of both netlists whose clocks come from different sources
+    reclocked = []
+    for key, net in eco.clock_of.items():
+        if key.startswith("reg:") and key in base.clock_of:
+            if base.clock_source(base.clock_of[key]) != eco.clock_source(net):
+                reclocked.append(key)
+    return sorted(reclocked)
+
+
+def register_changes(base, eco, missing, added):
+    # Registers only in one netlist. Any other unmatched endpoint stops the ECO.
+    removed, new = {}, {}
+    for keys, design, found in ((missing, base, removed), (added, eco, new)):
+        for key in keys:
+            if not key.startswith("reg:"):
+                raise SystemExit(f"cones: {key} is only in one netlist; gates, macros or ports added or "
+                                 "removed are not supported")
+            name = design.endpoints[key][0]
+            found[register_key(name)] = name
+    registers = []
+    for key, name in sorted(new.items()):
+        cell, connections = eco.by_name[name]
+        twin = re.match(r"DFFHQNx([1-3])_ASAP7_75t_(L|SL)$", cell)
+        if not twin:
+            raise SystemExit(f"cones: new register {name} is a {cell}, which has no scan twin; not supported")
+        registers.append({"name": layout_name(name), "source": name, "master": f"SDFHx{twin.group(1)}_ASAP7_75t_L",
+                          "key": key, "clock": eco.clock_source(connections["CLK"])})
+    for register in registers:
+        if register["clock"][0] == "none":
+            raise SystemExit(f"cones: the clock of new register {register['source']} has no source")
+    return registers, sorted(layout_name(name) for name in removed.values())
 
 
 def fanin_counts(design, nets):
@@ -345,7 +391,7 @@ def substitute(design, net, value, gates):
     return values
 
 
-def build_patch(base, eco, changed, present, prefix, single_point=True):
+def build_patch(base, eco, changed, present, prefix, single_point=True, registers=()):
     # Base nets by value, where the driver is still in the layout
     reuse = {}
     for net, (name, pin) in base.driver.items():
@@ -359,6 +405,7 @@ def build_patch(base, eco, changed, present, prefix, single_point=True):
             reuse.setdefault(base.value[net], (name, pin))
     cells, reference = [], {}
     counter = [0]
+    new_registers = {register["key"]: register for register in registers}
 
     def cost(net, seen):
         if net in seen or eco.value[net] in reuse:
@@ -384,6 +431,9 @@ def build_patch(base, eco, changed, present, prefix, single_point=True):
         if name == "<port>":
             raise SystemExit(f"cones: port {pin} of the new netlist is not in the layout")
         cell, connections = eco.by_name[name]
+        if eco.library[cell]["kind"] == "reg" and register_key(name) in new_registers:
+            reference[net] = ("pin", new_registers[register_key(name)]["name"], pin)
+            return reference[net]
         if eco.library[cell]["kind"] != "comb":
             raise SystemExit(f"cones: {name} ({cell}) of the new netlist has no match in the layout")
         counter[0] += 1
@@ -458,6 +508,14 @@ def build_patch(base, eco, changed, present, prefix, single_point=True):
             return cells, reconnect, {"kind": "single point", "point": point, "replacement": replacement,
                                       "endpoints_checked": len(keys)}
 
+    # New registers take a copy of their data cone. Their clock and scan pins
+    # are left to the layout edit.
+    for register in registers:
+        connections = eco.by_name[register["source"]][1]
+        cell = {"name": register["name"], "master": register["master"], "source": register["source"], "pins": {}}
+        cells.append(cell)
+        cell["pins"]["D"] = need(connections["D"])
+
     # Otherwise each changed endpoint takes a copy of its new cone.
     for key in changed:
         name, pin, net = eco.endpoints[key]
@@ -474,7 +532,7 @@ def tcl_reference(reference):
     return f"pin {{{reference[1]}}} {reference[2]}"
 
 
-def write_tcl(path, cells, reconnect):
+def write_tcl(path, cells, reconnect, registers=(), removed=()):
     with open(path, "w") as handle:
         handle.write("# Written by eco/cones.py: new cells, their connections and the\n")
         handle.write("# endpoints that move to them.\n\n")
@@ -488,6 +546,15 @@ def write_tcl(path, cells, reconnect):
         for item in reconnect:
             source = f" from {tcl_reference(item['from'])}" if "from" in item else ""
             handle.write(f"eco_reconnect {{{item['instance']}}} {item['pin']} {tcl_reference(item['to'])}{source}\n")
+        if removed:
+            handle.write("\n# Registers taken out of their scan chains and the layout\n")
+        for name in removed:
+            handle.write(f"eco_remove_register {{{name}}}\n")
+        if registers:
+            handle.write("\n# New registers on a leaf net of their clock source and in a scan chain\n")
+        for register in registers:
+            handle.write(f"eco_clock_register {{{register['name']}}} {tcl_reference(register['clock'])}\n")
+            handle.write(f"eco_scan_insert {{{register['name']}}}\n")
 
 
 # ------------------------------------------------------------------------------
@@ -531,32 +598,51 @@ def main():
             if any(fnmatch.fnmatchcase(key, pattern) for pattern in arguments.ignore):
                 del design.endpoints[key]
     changed, missing, added = compare(base, eco)
+    reclocked = compare_clocks(base, eco)
 
     report = {"base": arguments.base, "eco": arguments.eco, "patterns": WIDTH,
-              "endpoints": len(eco.endpoints), "changed": changed, "missing": missing, "added": added}
+              "endpoints": len(eco.endpoints), "changed": changed, "missing": missing, "added": added,
+              "reclocked": reclocked}
     status = 0
     print(f"cones: {len(eco.endpoints)} endpoints compared over {WIDTH} random patterns")
     print(f"cones: {len(changed)} changed, {len(missing)} only in {arguments.base}, "
           f"{len(added)} only in {arguments.eco}")
+    print(f"cones: {len(reclocked)} registers clocked from another source")
     for key in changed[:60]:
         print(f"  changed {key}")
     for key in (missing + added)[:20]:
         print(f"  unmatched {key}")
+    for key in reclocked[:20]:
+        print(f"  reclocked {key}")
 
     if arguments.expect_equal:
-        if changed or missing or added:
+        if changed or missing or added or reclocked:
             print("CONES FAIL: the netlists differ")
             status = 1
         else:
             print("CONES PASS: every endpoint agrees")
     else:
-        if missing or added:
-            raise SystemExit("cones: registers, gates, macros or ports added or removed; not supported")
+        # A register that changes clock source, for instance behind a clock
+        # gate that synthesis numbered differently, would keep its old clock.
+        if reclocked:
+            raise SystemExit("cones: registers clocked from another source; not supported")
+        registers, removed = register_changes(base, eco, missing, added)
         present = set(layout_name(name) for cell, name, connections in read_netlist(arguments.layout_netlist)[1])
+        for register in registers:
+            if register["name"] in present:
+                raise SystemExit(f"cones: new register {register['name']} is already in the layout")
+        for name in removed:
+            if name not in present:
+                raise SystemExit(f"cones: removed register {name} is not in the layout")
+        # A single changed net cannot stand in for a register that comes or
+        # goes, so each changed endpoint then takes a copy of its own cone.
+        single_point = not arguments.whole_cones and not registers and not removed
         cells, reconnect, method = build_patch(base, eco, changed, present, arguments.prefix,
-                                               not arguments.whole_cones)
+                                               single_point, registers)
         report["method"] = method
-        write_tcl(arguments.tcl, cells, reconnect)
+        report["new_registers"] = [register["name"] for register in registers]
+        report["removed_registers"] = removed
+        write_tcl(arguments.tcl, cells, reconnect, registers, removed)
         report["cells"] = cells
         report["reconnect"] = reconnect
         print(f"cones: {len(cells)} new cells, {len(reconnect)} endpoints reconnected")
