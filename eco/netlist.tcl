@@ -16,7 +16,7 @@ read_db [eco_file [eco_env ECO_BASE_ODB]]
 source [eco_file [eco_env ECO_EDITS]]
 
 # Dead logic
-set removed [eco_sweep]
+eco_sweep
 
 # Summary for the later stages
 set summary [open $results_dir/eco_1_netlist.txt w]
@@ -25,6 +25,6 @@ puts $summary "removed_cells [lsort $::eco_removed_cells]"
 puts $summary "touched_nets [lsort -unique $::eco_touched_nets]"
 close $summary
 
-puts "ECO netlist: [llength $::eco_new_cells] cells added, $removed removed, [llength [lsort -unique $::eco_touched_nets]] nets touched"
+puts "ECO netlist: [llength $::eco_new_cells] cells added, [llength $::eco_removed_cells] removed, [llength [lsort -unique $::eco_touched_nets]] nets touched"
 write_db $results_dir/eco_1_netlist.odb
 write_verilog $results_dir/eco_1_netlist.v

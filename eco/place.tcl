@@ -195,8 +195,13 @@ if {$repaired} {
 foreach corner {slow fast} {
     foreach path {max min} {
         foreach name $::eco_new_cells {
-            report_checks -corner $corner -path_delay $path -through [get_pins $name/Y] -digits 1 \
-                -fields {slew cap fanout} -group_path_count 1
+            foreach iterm [[eco_inst $name] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    report_checks -corner $corner -path_delay $path \
+                        -through [get_pins $name/[[$iterm getMTerm] getName]] -digits 1 \
+                        -fields {slew cap fanout} -group_path_count 1
+                }
+            }
         }
     }
 }
