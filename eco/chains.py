@@ -48,29 +48,146 @@ def main():
             return None
         return f"port:{net}" if ports.get(net) == "input" else None
 
-    errors = []
-    in_chains = set()
+    base_kind = {}
+    base_tree = {}
     for chain in chains["chains"]:
-        previous = f"port:{chain['scan_in']}"
         for name, kind, tree in chain["cells"]:
-            in_chains.add(name)
-            if name not in cells:
-                errors.append(f"{chain['scan_in']}: {name} is not in the ECO netlist")
-                continue
-            cell, connections = cells[name]
-            pin = "SI" if kind == "flop" else "D"
-            found = source(connections.get(pin, ""))
-            if found != previous:
-                errors.append(f"{chain['scan_in']}: {name}/{pin} is fed by {found}, not {previous}")
-            previous = name
-        found = source(chain["scan_out"]) if chain["scan_out"] in driver else None
-        if found != previous:
-            errors.append(f"{chain['scan_out']} is fed by {found}, not {previous}")
+            base_kind[name] = kind
+            base_tree[name] = tree
+
+    # ------------------------------------------------------------------------------
+    # Clock trees
+    # ------------------------------------------------------------------------------
+    # A new flop belongs to the tree of the base flops on its clock leaf net.
+
+    errors = []
+    leaf_trees = {}
+    for name, (cell, connections) in cells.items():
+        if base_kind.get(name) == "flop":
+            leaf_trees.setdefault(connections.get("CLK"), set()).add(base_tree[name])
+    for net, trees in sorted(leaf_trees.items(), key=lambda item: str(item[0])):
+        if len(trees) > 1:
+            errors.append(f"clock net {net} carries flops of {len(trees)} trees: {' '.join(sorted(trees))}")
+
+    def tree_of(name):
+        if name in base_tree:
+            return base_tree[name]
+        trees = leaf_trees.get(cells[name][1].get("CLK"), set())
+        return next(iter(trees)) if len(trees) == 1 else None
+
+    # ------------------------------------------------------------------------------
+    # Chains as stitched
+    # ------------------------------------------------------------------------------
+    # Each chain is traced back from its scan output. The base cells that are
+    # still in the netlist must keep their order and every lockup its place.
+    # New cells may only be scan flops.
+
+    records = []
+    in_chains = {}
+    added_to = {}
+    for chain in chains["chains"]:
+        scan_input = chain["scan_in"]
+        start = f"port:{scan_input}"
+        traced = []
+        current = source(chain["scan_out"]) if chain["scan_out"] in driver else None
+        while current != start:
+            if current is None or current.startswith("port:") or current not in cells or current in traced:
+                errors.append(f"{scan_input}: the chain breaks {len(traced)} cells before {chain['scan_out']}, "
+                              f"at {current}")
+                traced = None
+                break
+            traced.append(current)
+            cell, connections = cells[current]
+            if cell.startswith("SDF"):
+                kind = "flop"
+            elif cell.startswith("DLL") and base_kind.get(current) == "lockup":
+                kind = "lockup"
+            else:
+                errors.append(f"{scan_input}: {current} ({cell}) is neither a scan flop nor a lockup of the chain")
+                traced = None
+                break
+            current = source(connections.get("SI" if kind == "flop" else "D", ""))
+        if traced is None:
+            continue
+        traced.reverse()
+
+        base_names = [name for name, kind, tree in chain["cells"]]
+        kept = [name for name in base_names if name in cells]
+        removed = [name for name in base_names if name not in cells]
+        added = [name for name in traced if name not in base_kind]
+        for name in removed:
+            if base_kind[name] == "lockup":
+                errors.append(f"{scan_input}: lockup {name} is gone")
+        if [name for name in traced if name in base_kind] != kept:
+            moved = next((name for name in kept if name not in traced), None)
+            errors.append(f"{scan_input}: the base cells are not all in their order"
+                          + (f", {moved} is off the chain" if moved else ""))
+        new_cells = []
+        for name in traced:
+            kind = "flop" if cells[name][0].startswith("SDF") else "lockup"
+            tree = tree_of(name)
+            if tree is None:
+                errors.append(f"{scan_input}: new flop {name} shares its clock net with no base flop")
+                tree = "?"
+            new_cells.append([name, kind, tree])
+            if name in in_chains:
+                errors.append(f"{name} is on {in_chains[name]} and {scan_input}")
+            in_chains[name] = scan_input
+
+        # A tree changes only at a lockup, which holds the tree of the flop
+        # before it. A flop spliced next to a lockup on the wrong side breaks
+        # that.
+        for index, (name, kind, tree) in enumerate(new_cells):
+            previous = new_cells[index - 1] if index > 0 else None
+            following = new_cells[index + 1] if index + 1 < len(new_cells) else None
+            if kind == "lockup":
+                if previous is None or previous[1] != "flop" or previous[2] != tree:
+                    errors.append(f"{scan_input}: lockup {name} ({tree}) follows {previous and previous[0]}, "
+                                  "not a flop of its tree")
+                if following is None or following[1] != "flop" or following[2] == tree:
+                    errors.append(f"{scan_input}: lockup {name} ({tree}) leads to {following and following[0]}, "
+                                  "not a flop of another tree")
+            elif previous is not None and previous[1] == "flop" and previous[2] != tree:
+                errors.append(f"{scan_input}: {previous[0]} ({previous[2]}) and {name} ({tree}) are "
+                              "on different trees without a lockup")
+
+        length = sum(1 for cell in new_cells if cell[1] == "flop")
+        trees = sorted({cell[2] for cell in new_cells})
+        records.append({"scan_in": scan_input, "scan_out": chain["scan_out"], "length": length,
+                        "inverting": length % 2 == 1, "lockups": len(new_cells) - length, "trees": trees,
+                        "cells": new_cells})
+        if added:
+            added_to[scan_input] = added
+        if added or removed:
+            print(f"chains: {scan_input}: {len(added)} added ({' '.join(added)}), "
+                  f"{len(removed)} removed ({' '.join(removed)}), {chain['length']} to {length} flops")
+
+    # ------------------------------------------------------------------------------
+    # Lengths and coverage
+    # ------------------------------------------------------------------------------
+    # A chain that takes a new flop must have been one of the shortest of its
+    # clock, so that the lengths stay within one flop.
+
+    family_lengths = {}
+    family_of = {}
+    for record in records:
+        family = record["trees"][0].split("/")[0] if record["trees"] else ""
+        family_of[record["scan_in"]] = family
+        family_lengths.setdefault(family, []).append(record["length"])
+    for record in records:
+        if record["scan_in"] in added_to:
+            shortest = min(family_lengths[family_of[record["scan_in"]]])
+            if record["length"] > shortest + 1:
+                errors.append(f"{record['scan_in']} took {len(added_to[record['scan_in']])} new flops and has "
+                              f"{record['length']}, against {shortest} on the shortest chain of "
+                              f"{family_of[record['scan_in']]}")
 
     scan_flops = {name for name, (cell, connections) in cells.items() if cell.startswith("SDF")}
-    outside = sorted(scan_flops - in_chains)
+    outside = sorted(scan_flops - set(in_chains))
     if outside:
         errors.append(f"{len(outside)} scan flops are on no chain, e.g. {outside[0]}")
+    if len(records) != len(chains["chains"]):
+        errors.append(f"{len(chains['chains']) - len(records)} chains could not be traced")
 
     for error in errors[:20]:
         print(f"chains: {error}")
@@ -78,10 +195,10 @@ def main():
         print(f"CHAINS FAIL: {len(errors)} errors")
         return 1
     with open(arguments.out, "w") as handle:
-        json.dump(chains, handle, indent=2)
+        json.dump({"design": chains["design"], "chains": records}, handle, indent=2)
         handle.write("\n")
-    lengths = [chain["length"] for chain in chains["chains"]]
-    print(f"CHAINS PASS: {len(chains['chains'])} chains, {len(in_chains)} cells, lengths {min(lengths)} to {max(lengths)}")
+    lengths = [record["length"] for record in records]
+    print(f"CHAINS PASS: {len(records)} chains, {len(in_chains)} cells, lengths {min(lengths)} to {max(lengths)}")
     return 0
 
 
