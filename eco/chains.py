@@ -178,9 +178,9 @@ def main():
         if record["scan_in"] in added_to:
             shortest = min(family_lengths[family_of[record["scan_in"]]])
             if record["length"] > shortest + 1:
-                errors.append(f"{record['scan_in']} took {len(added_to[record['scan_in']])} new flops and has "
-                              f"{record['length']}, against {shortest} on the shortest chain of "
-                              f"{family_of[record['scan_in']]}")
+                errors.append(f"{record['scan_in']} has {record['length']} flops with "
+                              f"{len(added_to[record['scan_in']])} new, against {shortest} on the shortest "
+                              f"chain of {family_of[record['scan_in']]}")
 
     scan_flops = {name for name, (cell, connections) in cells.items() if cell.startswith("SDF")}
     outside = sorted(scan_flops - set(in_chains))
