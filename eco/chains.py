@@ -165,22 +165,21 @@ def main():
     # ------------------------------------------------------------------------------
     # Lengths and coverage
     # ------------------------------------------------------------------------------
-    # A chain that takes a new flop must have been one of the shortest of its
-    # clock, so that the lengths stay within one flop.
+    # A new flop goes into one of the shortest chains that hold its tree, so
+    # that those chains stay within one flop of each other. Chains of other
+    # trees of the same clock are not balanced against them.
 
-    family_lengths = {}
-    family_of = {}
-    for record in records:
-        family = record["trees"][0].split("/")[0] if record["trees"] else ""
-        family_of[record["scan_in"]] = family
-        family_lengths.setdefault(family, []).append(record["length"])
-    for record in records:
-        if record["scan_in"] in added_to:
-            shortest = min(family_lengths[family_of[record["scan_in"]]])
+    for scan_input, names in added_to.items():
+        record = next(record for record in records if record["scan_in"] == scan_input)
+        for name in names:
+            tree = next(cell[2] for cell in record["cells"] if cell[0] == name)
+            if tree == "?":
+                continue
+            shortest = min(other["length"] for other in records
+                           if any(cell[1] == "flop" and cell[2] == tree for cell in other["cells"]))
             if record["length"] > shortest + 1:
-                errors.append(f"{record['scan_in']} has {record['length']} flops with "
-                              f"{len(added_to[record['scan_in']])} new, against {shortest} on the shortest "
-                              f"chain of {family_of[record['scan_in']]}")
+                errors.append(f"{scan_input} has {record['length']} flops with new {name}, against {shortest} "
+                              f"on the shortest chain of tree {tree}")
 
     scan_flops = {name for name, (cell, connections) in cells.items() if cell.startswith("SDF")}
     outside = sorted(scan_flops - set(in_chains))
