@@ -227,6 +227,7 @@ proc eco_sweep {} {
                 }
             }
             if {[llength [$net getITerms]] == 0} {
+                lappend ::eco_touched_nets [$net getName]
                 odb::dbNet_destroy $net
                 continue
             }
@@ -251,13 +252,17 @@ proc eco_sweep {} {
             if {$busy} {
                 continue
             }
+            # Nets that lose a pin are routed again, so that no wire is left
+            # hanging where the cell was.
             foreach iterm [$inst getITerms] {
                 if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
                     lappend next [[$iterm getNet] getName]
+                    lappend ::eco_touched_nets [[$iterm getNet] getName]
                 }
             }
             puts "ECO: removed [$inst getName] ($master)"
             lappend ::eco_removed_cells [$inst getName]
+            lappend ::eco_touched_nets [$net getName]
             odb::dbInst_destroy $inst
             odb::dbNet_destroy $net
             incr removed
