@@ -298,7 +298,7 @@ proc eco_chains {} {
     set ::eco_chains {}
     set ::eco_tree_of {}
     foreach part [lrange [split [string map [list {"scan_in"} \x01] $text] \x01] 1 end] {
-        if {![regexp "^\\s*:\\s*$string" $part -> scan_input]} {
+        if {![regexp "^\\s*:\\s*$string" $part -> scan_input] || ![regexp {"length":\s*(\d+)} $part -> length]} {
             puts stderr "ECO: unread chain in $path"
             exit 1
         }
@@ -308,6 +308,10 @@ proc eco_chains {} {
             if {$kind eq "flop"} {
                 dict set ::eco_tree_of [eco_json_string $name] [eco_json_string $tree]
             }
+        }
+        if {[llength [lsearch -all -exact -index 1 $cells flop]] != $length} {
+            puts stderr "ECO: $scan_input in $path lists $length flops, [llength $cells] cells read"
+            exit 1
         }
         dict set ::eco_chains [eco_json_string $scan_input] $cells
     }
