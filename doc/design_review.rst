@@ -250,9 +250,9 @@ and the netlists were not part of this reading.
        load slot whose tx edge has come (specification, section 7.7.1).
        The restriction is dropped from the specification, the interface
        and the integration notes.
-     - make formal-handoff, patched run: restart model with the phase rule,
-       pass; the same task on the release 1.2 RTL fails with the D8 case,
-       and the unguarded mutant of the patched RTL fails it too. Unit
+     - make eco-formal-handoff: restart model with the phase rule, pass.
+       make formal-handoff on the release 1.2 RTL fails it with the D8
+       case, and the unguarded mutant of the patched RTL fails it too. Unit
        testbench tb_coef_out (patched): 1,620 stop and restart cases, pass
        on release 1.3, 1,022 errors on release 1.2. Bench run
        test=tx_restart.
@@ -292,7 +292,7 @@ table gives the faults that were shown.
        phase rule, rewrites the early and late mutants, adds the unguarded
        mutant (load_now back to load_slot) and a reach check for a late
        write, and adds the stop and restart cases to tb_coef_out.
-     - make formal-handoff (patched run, every check as expected);
+     - make eco-formal-handoff (every check as expected);
        tb_coef_out (patched).
    * - E2
      - Minor. A stop right after index 23 was loaded, with tx_clk back after

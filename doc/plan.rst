@@ -1655,9 +1655,10 @@ in that cycle as tx_toggle differing from toggle_s1 (load_now). They
 therefore change only at the core edge one core period after a tx edge, and
 the tx registers take them at the next tx edge, at least two core periods
 later. This is the coefficient direction of the two-cycle handoff of section
-9.3. The rule is proved formally on the RTL (``make formal-handoff``) and
-asserted at every core edge in the unit testbench. tx_toggle reaches
-load_now in one core cycle, as it reaches toggle_s1.
+9.3. The rule is proved formally on the RTL of release 1.3
+(``make eco-formal-handoff``) and asserted at every core edge in the unit
+testbench. tx_toggle reaches load_now in one core cycle, as it reaches
+toggle_s1.
 
 tx_clk may stop at any time and come back in any phase of its divider, as
 long as its rising edges stay on core_clk rising edges and the edges after
@@ -2023,8 +2024,9 @@ constraints are listed in the table below.
 Each multicycle exception holds because the registers at its end take the
 data only in the second core cycle after the tx edge. That rule is proved
 formally on the RTL for every state reached after reset
-(``make formal-handoff``), on the coefficient side also for a tx_clk that
-stops and comes back in any phase of its divider (section 7.7.1). The unit
+(``make formal-handoff``, and ``make eco-formal-handoff`` for release 1.3),
+on the coefficient side of release 1.3 also for a tx_clk that stops and
+comes back in any phase of its divider (section 7.7.1). The unit
 testbenches assert it at every core edge. hand_valid is left out of the exception
 because a core reset or a stop of tx_clk can clear it at any core edge.
 
