@@ -273,12 +273,11 @@ table gives the faults that were shown.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 30 22
+   :widths: 5 40 30 25
 
    * - No.
-     - Failing case
-     - Severity
-     - Fix
+     - Finding
+     - Outcome
      - Test or run
    * - E1
      - Major. The proofs and the unit testbench were still those of release
