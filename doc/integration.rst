@@ -15,15 +15,20 @@ at SS (0.63 V, 100 C) and has two modes, func and shift. What is seen at its
 ports and registers is given in the Tamarind-DPD interface, and its design in
 the Tamarind-DPD specification.
 
-The views described here are those of release 1.2 (commit 7e72988). They
-were written from the routed layout of run R19, the release run, in its own
-build folder, and read back there. Each figure names the run that gave it.
-The pin, grid and scan figures of sections 4 to 6 are
-kept from the earlier runs that they name, because the netlist, the
-floorplan and the chains have not changed since, and they were not read
-again on R19. ``make signoff SIGNOFF_ARGS=--release`` rebuilt the layout from a
-clean checkout and gave SIGNOFF PASS in both modes, and every one of the
-project's own checks passed. Section 8 lists the weaknesses that remain.
+The views described here are those of release 1.3 (commit 102ba43), which
+is release 1.2's layout with a functional ECO of the coefficient hand-over
+(section 2.2). They were written from the ECO's final database in the build
+folder of run R20, the release run, and read back there. The ECO added 3
+cells and rerouted 6 nets, and the ports, pins, placement and clock tree of
+release 1.2 are unchanged, so the figures of release 1.2 (R19) that R20 did
+not measure again still hold. Each figure names the run that gave it. The
+pin, grid and scan figures of sections 4 to 6 are kept from the earlier runs
+that they name, because the netlist, the floorplan and the chains have not
+changed since, and they were not read again on R20.
+``make signoff SIGNOFF_ARGS=--release`` rebuilt the layout from a clean
+checkout, applied the ECO and gave SIGNOFF PASS in both modes, and every one
+of the project's own checks passed on the ECO layout. Section 8 lists the
+weaknesses that remain.
 
 2. Clocks
 =========
@@ -69,7 +74,7 @@ pins edge-aligned with it, so that every tx_clk edge coincides with a core_clk
 edge. The hand-over between the two has no FIFO. Data crosses in two core
 cycles under multicycle constraints, and the toggle and valid registers cross
 in one core cycle. The two-cycle timing of the hand-over registers is proved
-formally on the RTL (``make formal-handoff``). From release 1.3, tx_clk may
+formally on the RTL (``make eco-formal-handoff``). From release 1.3, tx_clk may
 be stopped and come back in any phase of its divider, with its edges on
 core_clk edges. Release 1.2 and earlier require a restart in the divider's
 phase (design review, D8).
@@ -81,7 +86,7 @@ chip must therefore bring tx_clk to its pin no more than 40 ps before and no
 more than 40 ps after core_clk, at every corner, counting its own tree,
 on-chip variation and the skew of the PLL outputs. The block's trees span
 19.7 ps at SS, 16.3 ps at TT and 16.1 ps at FF between the two clocks at the
-crossing registers (R19, release 1.2).
+crossing registers (R20).
 
 The func constraints add the 40 ps to the setup and hold uncertainty of every
 path between tx_clk and core_clk, in both directions, on top of the 8 ps of
@@ -89,24 +94,26 @@ hold uncertainty and 3% of the period for setup. Sign-off, the layout's hold
 repair and the func SDC of the views therefore time every crossing with the
 allowance in place, and a chip that times the block flat with that SDC needs
 no further margin for it. The table below gives the worst slack of the
-crossings read back from the views of release 1.2 without the allowance,
-which is the skew that the chip may really leave (R19). tx_clk early costs
+crossings read back from the views of release 1.3 without the allowance,
+which is the skew that the chip may really leave (R20). tx_clk early costs
 hold from tx_clk to core_clk and setup from core_clk to tx_clk, and tx_clk
 late the other two.
 
-.. table:: Slack of the tx_clk and core_clk crossings without the allowance (R19)
+.. table:: Slack of the tx_clk and core_clk crossings without the allowance (R20)
 
    ======  ==============  ==============  ==============  ==============  ============  ============
    Corner  tx to core      tx to core      core to tx      core to tx      tx_clk may    tx_clk may
            setup (ps)      hold (ps)       setup (ps)      hold (ps)       lead (ps)     lag (ps)
    ======  ==============  ==============  ==============  ==============  ============  ============
-   SS      316.49          134.33          208.63          140.81          134.33        140.81
-   TT      417.99          93.08           333.45          87.66           93.08         87.66
-   FF      473.52          67.11           400.16          58.65           67.11         58.65
+   SS      97.85           134.62          208.64          140.81          134.62        97.85
+   TT      263.46          93.67           333.46          87.65           93.67         87.65
+   FF      355.78          69.29           400.16          58.65           69.29         58.65
    ======  ==============  ==============  ==============  ==============  ============  ============
 
-Hold at FF binds, and the chip's 40 ps leaves 27.1 ps (tx_clk leading) and
-18.7 ps (tx_clk lagging) to spare there. The allowance cost 594 hold buffers
+Hold at FF binds, and the chip's 40 ps leaves 29.3 ps (tx_clk leading) and
+18.7 ps (tx_clk lagging) to spare there. At SS the ECO's new path from
+tx_toggle to the hand-over load enable sets the lag, 97.9 ps against
+140.8 ps in release 1.2. The allowance cost 594 hold buffers
 on the crossing ends, where the repair placed them: 330 on 75 endpoints from
 tx_clk to core_clk and 264 on 45 endpoints the other way, against 79 in
 release 1.1 (R18, R19).
@@ -116,14 +123,14 @@ release 1.1 (R18, R19).
 
 Each clock pin carries the delay of the block's own tree to its registers.
 The Liberty models give it as minimum and maximum clock tree paths, and the
-table below lists them for a rising edge with 20 ps of slew at the pin (R19
-models of release 1.2). The port budgets of section 4.1 are measured from
+table below lists them for a rising edge with 20 ps of slew at the pin (R20
+models, within 0.01 ps of those of R19). The port budgets of section 4.1 are measured from
 the mean arrival at the block's registers, so the chip must clock the
 registers that talk to the block's ports with about the same latency. A top
 register clocked at the pin with no latency of its own missed hold into
 ref_valid by 162.6 ps at SS in the integration top of the read-back (R19).
 
-.. table:: Clock insertion delay in the models (R19)
+.. table:: Clock insertion delay in the models (R20)
 
    ==========  ==================  ==================  ==================
    Clock       SS min / max (ps)   TT min / max (ps)   FF min / max (ps)
@@ -136,7 +143,7 @@ ref_valid by 162.6 ps at SS in the integration top of the read-back (R19).
 
 On the same layout the project's own clock check measured the core_clk tree
 at 355.7 ps of insertion and 42.9 ps of skew at SS, with the port's driving
-buffer, against limits of 380 ps and 60 ps and a goal of 45 ps (R19). The
+buffer, against limits of 380 ps and 60 ps and a goal of 45 ps (R20). The
 core_clk skew is 37.4 ps at TT and 34.3 ps at FF.
 
 3. Resets
@@ -292,18 +299,18 @@ all, given in the table below (R11).
    ======================  =======  =========  =================
 
 The measured figures are given in the table below, from sign-off and the
-project's idle-power check on the R19 layout. The drop is measured from the
+project's idle-power check on the R20 layout. The drop is measured from the
 M9 pins down at TT (0.70 V), so the chip's drop from its bumps to those pins
 adds to it, and the two together must stay within the chip's own limit.
 
-.. table:: Power and drop (R19)
+.. table:: Power and drop (R20)
 
    ========================================  ==========================================
    Figure                                    Value
    ========================================  ==========================================
    Power on the workload, TT                 170.3 mW, macros at their stated figures
    Idle power, armed against accumulating    8.5% (3.35 of 39.24 mW, standard cells, TT)
-   Idle power at SS and FF                   13.1% (SS) and 8.2% (FF)
+   Idle power at SS and FF                   13.2% (SS) and 8.2% (FF)
    Static IR drop, VDD                       2.08% (14.5 mV) against 3%
    Static IR drop, VSS                       2.17% (15.2 mV) against 3%
    ========================================  ==========================================
@@ -418,10 +425,13 @@ them held low. Shift-mode setup slack at SS was +4.48 ns in sign-off (R11).
 ---------
 
 ``make views`` writes the hand-off views of the final layout into
-``build/views`` and ``make views-readback`` reads them back. In the build
-folder of the release 1.2 run, the views, the read-back and the damaged
-copies took 14 min 5 s together on one core with one thread, beside the
-sign-off of the same run (R19). The files are
+``build/views`` and ``make views-readback`` reads them back. For the ECO
+layout of release 1.3 the same targets run in the patched copy
+(``make eco-views``, ``make eco-views-readback``), which writes the views
+into ``build/eco/src/build/views``. In the build folder of the release 1.3
+run, the views, the read-back and the damaged copies took 14 min 15 s
+together on one core with one thread, beside the sign-off of the same run
+(R20). The files are
 listed in the table below.
 
 .. table:: Hand-off views
@@ -490,10 +500,10 @@ port constraints, and fails when the slack of any of ten ports differs by
 more than 2 ps. The check arcs are read at a table point, the clock-to-output
 arcs are interpolated only in load, and a derate of a few percent moves
 these ports by 10 to 25 ps, so 2 ps is tight enough to catch one. Its
-results on the views of release 1.2, written in the build folder of the
+results on the views of release 1.3, written in the build folder of the
 release run, are given in the table below.
 
-.. table:: Read-back of the views (R19)
+.. table:: Read-back of the views (R20)
 
    ==============================  ================================================================
    Step                            Result
@@ -509,27 +519,28 @@ release run, are given in the table below.
    Scan chains                     24 chains, 17,179 flops and 3 lockups, every scan flop of the
                                    netlist on exactly one chain
    func SDC and SPEF, SS           no unmatched object, 0 unconstrained endpoints, setup
-                                   +7.46 ps, hold +21.12 ps, chip may skew tx_clk 134.33 ps
-                                   early and 140.81 ps late
-   func SDC and SPEF, TT           setup +195.48 ps, hold +13.84 ps, tx_clk 93.08 ps early and
-                                   87.66 ps late
-   func SDC and SPEF, FF           setup +235.29 ps, hold +9.73 ps, tx_clk 67.11 ps early and
+                                   +7.46 ps, hold +21.12 ps, chip may skew tx_clk 134.62 ps
+                                   early and 97.85 ps late
+   func SDC and SPEF, TT           setup +195.48 ps, hold +13.84 ps, tx_clk 93.67 ps early and
+                                   87.65 ps late
+   func SDC and SPEF, FF           setup +235.29 ps, hold +9.73 ps, tx_clk 69.29 ps early and
                                    58.65 ps late
    shift SDC and SPEF, SS          no unmatched object, 0 unconstrained endpoints, setup
                                    +4.55 ns, hold +21.12 ps, 24 scan_in and 24 scan_out timed,
-                                   worst +6.43 ns setup and +39.27 ps hold at a scan port
+                                   worst +6.43 ns setup and +39.26 ps hold at a scan port
    Models against flat timing      ten ports at SS and FF, worst difference 1.27 ps (SS,
                                    orx_data[0] hold)
    ==============================  ================================================================
 
 Each of fourteen damaged copies of the views (``make views-readback-damaged``)
-failed the read-back (R19). Five of them are new: the shift SDC with scan_en
+failed the read-back (R20). Five of them came with release 1.2: the shift SDC with scan_en
 held at the port, the shift SDC without the budget of one scan_out, the SS
 model with the coef_wr arcs 30 ps late, the func SDC without the pin-skew
 allowance, and the func SDC with the tx_clk tree 50 ps late, read at FF. The
 read-back's timing comes from OpenROAD on the hand-off netlist and SPEF, not
-from sign-off, whose extraction differs. Sign-off gave +12.8 ps of setup at SS and +8.4 ps of hold at FF on the same
-layout (R19).
+from sign-off, whose extraction differs. Sign-off gave +12.8 ps of setup
+at SS and +8.4 ps of hold at FF on the same layout (R20), as on release 1.2
+(R19).
 
 8. Known weaknesses
 ===================
@@ -538,20 +549,20 @@ The items below do not fail sign-off, but they bound what the chip may
 assume of the block.
 
 - The core_clk tree has 2.1 ps of margin at SS against the 45 ps goal. Its
-  skew is 42.9 ps (R19), and the lanes branch sets both ends of it. In shift
+  skew is 42.9 ps (R20), and the lanes branch sets both ends of it. In shift
   mode scan_clk spans the same trees. The skew rests on a trim of the routed
   tree, and the trials of runs R15 and R18 gave 41.3 to 68.0 ps for small
   changes of the tree steps or of the constraints.
 - The worst clock-path transition inside the block is 67.2 ps at SS against
-  the 68 ps limit, at the clock input of clockgate$_71 (R19).
+  the 68 ps limit, at the clock input of clockgate$_71 (R20).
 - The block's trees use 19.7 ps of their 20 ps share of the tx/core window at
-  SS (R19). The tx_clk delay buffers behind its root multiplexer come in
+  SS (R20). The tx_clk delay buffers behind its root multiplexer come in
   steps of about 25 ps, so the tx arrivals cannot be placed closer to the
   middle of the core crossing registers with them.
 - Hold at FF has little margin. The hold repair inserted 7,230 hold buffers,
   3.83% of the cell area against 7%, 594 of them on the tx/core crossings for
   the chip's pin-skew allowance, and the worst hold slack in sign-off is
-  +8.4 ps at FF (R19). It rests on the typical-only SRAM views, as in R11,
+  +8.4 ps at FF (R20). It rests on the typical-only SRAM views, as in R11,
   where the worst end was the write address of a lane bank macro.
 - The global router ends with 1 gcell edge over its reserve, the repairs
   after it leave 18, and 8 remain in the guides handed to detailed routing
@@ -594,10 +605,10 @@ assume of the block.
   the worst drop of both rails at the lane 3 bank macro in R11. The macro power in the
   analysis rests on typical views and the limits' figures, so the drop is
   an estimate.
-- Idle power at SS is 13.1% against 15% (R19), two points of margin. At TT,
+- Idle power at SS is 13.2% against 15% (R20), 1.8 points of margin. At TT,
   the corner of sign-off's power check, it is 8.5%.
 - The multicycle paths of the two tx/core hand-overs are proved formally in
-  func mode on the RTL only, not on the netlist (``make formal-handoff``, run
+  func mode on the RTL only, not on the netlist (``make eco-formal-handoff``, run
   by ``make ci``). Both sides are proved for any restart of tx_clk on the
   RTL of release 1.3 (section 2.2). The proofs leave out the single-cycle crossings (hand_toggle,
   tx_alive, tx_toggle, coef_wr, hand_valid, capture_arm) and the memory
@@ -606,6 +617,14 @@ assume of the block.
   coefficient output assert the two-cycle rule at every core edge in
   simulation, and the latter also checks that hand_valid changes only in its
   load slot or falls in a core reset or a stop of tx_clk.
+- The ECO's path from tx_toggle to the hand-over load enable is a
+  single-cycle crossing with +57.8 ps of setup at SS with the allowance in
+  OpenROAD on the ECO layout (R20), and it now sets how late the chip may
+  bring tx_clk at SS (97.9 ps, section 2.2).
+- A send that tx_clk cuts right after index 22 is loaded can write index 23
+  at the restart, so the forward path applies the set while the block
+  reports ERROR[3] and keeps the set stale (Tamarind-DPD interface, section
+  7.3). Software must send a stale set again before it arms.
 - The equivalence proof covers func mode only. The scan clock multiplexers
   are fixed to their functional clock in the copies that the equivalence
   checker reads, and glitches and crossings are not checked there.

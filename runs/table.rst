@@ -22,7 +22,7 @@ R01c   2026-12-23  5         81,649   synthesis    -144 (est)  -          -     
 R02    2026-12-23  5         93,921   placement    +15.0       0          +29.7     -         -            63.4% of 33,102 core
 R04    2026-12-24  5         96,358   routed       +16.4       0          +5.5      113       0            67% of 33,102 core
 R05    2026-12-24  5         99,074   sign-off     +12.4       0          +9.7      16        0, deck 319  66.9% of 33,295 core
-R06    2026-12-24  5         100,09 6 sign-off     +15.4       0          +9.8      18        0, deck 0    67.1% of 33,295 core
+R06    2026-12-24  5         100,096  sign-off     +15.4       0          +9.8      18        0, deck 0    67.1% of 33,295 core
 R07    2026-12-24  5         81,727   routed       +13.1       0          +5.5      7         0            66% of 33,295 core
 R09    2026-12-24  5         81,727   routed       +13.3       0          +6.5      -         0            66% of 33,295 core
 R10    2026-12-24  5         81,727   routed       +17.6       0          +6.6      7         0            66% of 33,295 core
@@ -34,6 +34,7 @@ R15    2026-12-25  5         81,745   routed       +10.1       0          +8.3  
 R16    2026-12-25  5         81,745   sign-off     +10.1       0          +8.3      3         0, deck 0    65% of 33,295 core
 R18    2026-12-25  5         81,794   routed       +12.8       0          +8.4      1         0            65% of 33,295 core
 R19    2026-12-25  5         81,794   sign-off     +12.8       0          +8.4      1         0, deck 0    65% of 33,295 core
+R20    2026-12-26  5         82,192   sign-off     +12.8       0          +8.4      1         0, deck 0    65% of 33,295 core
 =====  ==========  ========  =======  ===========  ==========  =========  ========  ========  ===========  ====================
 
 The function checks of sign-off are recorded in R03 (r03_function_checks.rst).
@@ -51,7 +52,10 @@ placement, routing, power, slack, clocks and electrical checks), R16
 its row gives trial G, from sign-off's placement, routing, power, slack,
 clocks, electrical, parasitics and corners checks), R19 (r19_release.rst,
 the whole sign-off of release 1.2 with --release and the views written in
-its build folder), and R08
+its build folder), R20 (r20_release.rst, release 1.3: the hand-over ECO on
+release 1.2's layout, its whole sign-off with --release and its views; its
+Cells column counts the synthesized patched RTL, and the layout has 3 cells
+more than release 1.2's), and R08
 (r08_views.rst) for the hand-off views of R06, R12 (r12_views.rst) for those
 of R11 and R17 (r17_views.rst) for those of release 1.1, the layout of R16,
 which ran no flow. The main figures of the last whole
@@ -59,4 +63,4 @@ sign-off run are in signoff.csv, written by sign-off itself in R11, renewed
 on the release 1.1 layout by its placement, routing, power, slack, clocks,
 electrical, parasitics and corners checks (R15), found unchanged by the
 record check in R16, renewed on the release 1.2 layout in the same way (R18)
-and compared by the record check of R19.
+and compared by the record checks of R19 and R20.

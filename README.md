@@ -9,71 +9,87 @@ to the forward path. It is built in ASAP7 for 1474.56 MHz at SS (0.63 V,
 100 C) in two modes, `func` and `shift`, with LANES = 5 set from the first
 synthesis (run R01), so the block has 17 SRAM macros.
 
-![Routed layout of run R19, standard cells coloured by unit](doc/layout.png)
+![Routed layout of run R20, standard cells coloured by unit](doc/layout.png)
 
-The picture shows the routed layout of run R19, release 1.2 (227.718 x
-153.36 um die), drawn by `make picture` without power straps, fill, taps or
-decaps. Standard cells are coloured by their top-level unit, and cells that
+The picture shows the routed layout of run R20, release 1.3 (227.718 x
+153.36 um die), drawn by `make picture FLOW_VARIANT=eco` without power
+straps, fill, taps or decaps. It is release 1.2's layout with the three
+cells of the ECO near (46, 47) um, in the coefficient output. Standard cells are coloured by their top-level unit, and cells that
 synthesis left without a hierarchical name take the unit of the cells they
 connect to. The macros are labelled by role.
 
-**Status: signed off, release 1.2.** One `make signoff SIGNOFF_ARGS=--release`
-from a clean checkout of commit 7e72988 gave SIGNOFF PASS (30 checks
-passed, none failed, every planted fault caught, the release-only one
-included) and passed all nine of the project's own checks, on 2026-12-25
-(run R19, `runs/r19_release.rst`). The hand-off views were written and read
-back in the build folder of that run. Release 1.2 gives the chip a stated
-budget of 40 ps of skew between its tx_clk and core_clk pins, each way and
-at every corner, which the func constraints time as uncertainty on every
-crossing, and the views leave at least 58.7 ps (FF). The views' shift SDC
-clocks every endpoint and times every scan port, and the timing models carry
-no OCV derate on any arc and agree with flat timing within 1.3 ps. One goal
-of the closure work, no overflow in global route before detailed routing,
-was missed by three attempts (section 2). It stands in `signoff/pending` as
-a row of the project's own, which sign-off does not judge.
+**Status: release 1.2 signed off; release 1.3 not yet signed off.**
+Release 1.3 is release 1.2 with a functional ECO: the coefficient hand-over
+loads only in a slot whose tx_clk edge has come, so tx_clk may stop and come
+back in any phase of its divider (design review, D8). The ECO is a patch of
+the RTL and tests in `eco/` and a script on release 1.2's routed database,
+which added 3 cells and rerouted 6 nets and left every other cell, the pins
+and the clock tree as released. One `make signoff SIGNOFF_ARGS=--release`
+from a clean checkout of commit 102ba43 (run R20, 2026-12-26,
+`runs/r20_release.rst`) rebuilt release 1.2 byte for byte, applied the ECO
+and passed 30 checks of the ECO's configuration, frozen, lock and record
+included, and all nine of the project's own checks, but gave SIGNOFF FAIL:
+one of the twelve planted faults, the release-only idle-power fault, was not
+caught, because its damaged copy's simulation dump ended early, most likely
+for lack of disk. The run is being repeated (R21). The hand-off views of the
+ECO layout were written and read back in the build folder of R20. One goal
+of the closure work of release 1.2, no overflow in global route before
+detailed routing, was missed by three attempts (section 2). It stands in
+`signoff/pending` as a row of the project's own, which sign-off does not
+judge.
 
 The table gives each target of the specification against the figure of run
-R19, with the script or sign-off check that measured it. The runs are listed
-in `runs/table.rst`.
+R20 on the ECO layout, with the script or sign-off check that measured it,
+and the ECO's own targets below them. The runs are listed in
+`runs/table.rst`.
 
 | Target | Limit | Result | Measured by | Run |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, both modes | slack >= 0 | +12.8 ps worst (func; shift +4,552.2 ps) | sign-off `slack` | R19 |
-| Hold at SS, TT, FF, both modes | slack >= 0 | +8.4 ps worst (FF) | sign-off `slack` | R19 |
-| Clock skew per domain, every corner and mode | <= 60 ps, core_clk goal 45 ps | core_clk 42.9 ps at SS (37.4 TT, 34.3 FF); tx 3.4 ps; scan_clk in shift 42.9 ps across all trees | `make check-clocks` (`checks/clock_tree.tcl`) | R19 |
-| core_clk insertion delay | <= 380 ps | 355.7 ps at SS | `make check-clocks` (`checks/clock_tree.tcl`) | R19 |
-| tx_clk against core_clk at the crossing registers | <= 60 ps, of which 20 ps for the block's trees (specification, section 9.3) | 19.7 ps at SS (16.3 TT, 16.1 FF) | `make check-clocks` (`checks/clock_tree.tcl`) | R19 |
-| Chip's tx_clk to core_clk pin skew, each way, every corner | >= 40 ps (specification, section 9.3) | 134.3 / 140.8 ps at SS, 93.1 / 87.7 TT, 67.1 / 58.7 FF (tx_clk leading / lagging) | `make views-readback` (`checks/views_sdc.tcl`) | R19 |
-| Clock-path transition, every clock, corner and mode | <= 68 ps (specification, section 9.7) | 67.2 ps at SS, 53.2 TT, 49.8 FF | `make check-slew` (`checks/clock_slew.tcl`), sign-off `electrical` | R19 |
-| Hold buffers | < 7% of cell area | 3.83% (7,230 buffers, 594 of them on the tx/core crossings) | `make check-hold` (`checks/hold_buffers.py`), `make report-hold-stages` | R19 |
-| Idle power, armed against accumulating | <= 15% | 8.5% TT, 13.1% SS, 8.2% FF (extracted) | `make check-power` (`checks/idle_power.py`) | R19 |
-| SLVT share | <= 25% of cells | 17.08% | `make check-slvt` (`checks/slvt_share.py`) | R19 |
-| Static IR drop | <= 3% per rail | 2.08% VDD (14.5 mV), 2.17% VSS (15.2 mV) | sign-off `ir` | R19 |
-| Throughput | ceil(324 / LANES) cycles per sample | 65 at LANES = 5 | sign-off `bench`, test=workload | R19 |
-| Size | about 82,000 cells | 81,794 synthesized | sign-off `size` | R19 |
-| Outline | 1.5:1 at 62% starting utilization | 223.398 x 149.04 um core (fixed at RTL freeze) | outline of RTL freeze (specification, section 10.1), `make check-floorplan` | R05, R19 |
-| Mutants | >= 26 of 30, control >= 14 of 20 | 26 of 30, control 16 of 20 | sign-off `mutants` | R19 |
+| Setup at SS, 5% OCV, both modes | slack >= 0 | +12.8 ps worst (func; shift +4,552.2 ps) | sign-off `slack` | R20 |
+| Hold at SS, TT, FF, both modes | slack >= 0 | +8.4 ps worst (FF) | sign-off `slack` | R20 |
+| Clock skew per domain, every corner and mode | <= 60 ps, core_clk goal 45 ps | core_clk 42.9 ps at SS (37.4 TT, 34.3 FF); tx 3.4 ps; scan_clk in shift 42.9 ps across all trees | `make check-clocks` (`checks/clock_tree.tcl`) | R20 |
+| core_clk insertion delay | <= 380 ps | 355.7 ps at SS | `make check-clocks` (`checks/clock_tree.tcl`) | R20 |
+| tx_clk against core_clk at the crossing registers | <= 60 ps, of which 20 ps for the block's trees (specification, section 9.3) | 19.7 ps at SS (16.3 TT, 16.1 FF) | `make check-clocks` (`checks/clock_tree.tcl`) | R20 |
+| Chip's tx_clk to core_clk pin skew, each way, every corner | >= 40 ps (specification, section 9.3) | 134.6 / 97.9 ps at SS, 93.7 / 87.7 TT, 69.3 / 58.7 FF (tx_clk leading / lagging) | `make views-readback` (`checks/views_sdc.tcl`) | R20 |
+| Clock-path transition, every clock, corner and mode | <= 68 ps (specification, section 9.7) | 67.2 ps at SS, 53.2 TT, 49.8 FF | `make check-slew` (`checks/clock_slew.tcl`), sign-off `electrical` | R20 |
+| Hold buffers | < 7% of cell area | 3.83% (7,230 buffers, 594 of them on the tx/core crossings) | `make check-hold` (`checks/hold_buffers.py`), `make report-hold-stages` | R20, R19 |
+| Idle power, armed against accumulating | <= 15% | 8.5% TT, 13.2% SS, 8.2% FF (extracted) | `make check-power` (`checks/idle_power.py`) | R20 |
+| SLVT share | <= 25% of cells | 17.08% | `make check-slvt` (`checks/slvt_share.py`) | R20 |
+| Static IR drop | <= 3% per rail | 2.08% VDD (14.5 mV), 2.17% VSS (15.2 mV) | sign-off `ir` | R20 |
+| Throughput | ceil(324 / LANES) cycles per sample | 65 at LANES = 5 | sign-off `bench`, test=workload | R20 |
+| Size | about 82,000 cells | 82,192 synthesized from the patched RTL | sign-off `size` | R20 |
+| Outline | 1.5:1 at 62% starting utilization | 223.398 x 149.04 um core (fixed at RTL freeze) | outline of RTL freeze (specification, section 10.1), `make check-floorplan` | R05, R20 |
+| Mutants | >= 26 of 30, control >= 14 of 20 | 26 of 30, control 16 of 20, on the patched RTL | sign-off `mutants` | R20 |
+| ECO: cells added | <= 72 | 3 | sign-off `frozen`, `goals` | R20 |
+| ECO: cells removed | <= 40 | 0 | sign-off `frozen`, `goals` | R20 |
+| ECO: cells resized | <= 5 | 0 | sign-off `frozen`, `goals` | R20 |
+| ECO: cells moved | 0 | 0 | sign-off `frozen`, `goals` | R20 |
+| ECO: nets rerouted | <= 60 | 6 | sign-off `frozen`, `goals` | R20 |
+| ECO: ports, pins, pin order, outline, placement and clock tree of release 1.2 kept | no change | no change | sign-off `frozen` | R20 |
 
 ## 1 Closed
 
-The items below are closed on the layout of run R19, besides the targets of
-the table above.
+The items below are closed on the ECO layout of run R20, besides the targets
+of the table above.
 
 | Item | Measured by | Run |
 |---|---|---|
-| Whole sign-off in both modes with `--release`, drc, lvs, gatesim, rtl, equiv, crossings, lock and faults included | `make signoff SIGNOFF_ARGS=--release` | R19 |
-| No router DRC violation, open or short | sign-off `routing` | R19 |
-| Scan shift of 3,840 bits through 24 chains on the final netlist, with the reset pins high and low, no wrong bit | `make check-scan` (`checks/scan_shift.py`) | R19 |
-| Final netlist equal to the RTL in functional mode | sign-off `equiv` | R19 |
-| No control output unknown after the minimum resets, four-state simulation of the RTL and the final netlist | `make check-xcheck` | R19 |
-| Each own check fails on a planted fault (twelve planted, the release-only idle-power fault included) | sign-off `faults` | R19 |
-| Hand-off views written in the build folder of the release run and read back, 15 of 15 steps | `make views-readback` | R19 |
-| The views' func SDC leaves the chip at least 40 ps of tx_clk to core_clk pin skew each way at SS, TT and FF | `make views-readback` (`checks/views_sdc.tcl`) | R19 |
-| The views' shift SDC leaves no endpoint unclocked and times all 24 scan_in and 24 scan_out ports | `make views-readback` (`checks/views_sdc.tcl`) | R19 |
-| No arc of the timing models carries an OCV derate, and the models agree with flat timing of the netlist within 2 ps at ten ports at SS and FF (worst 1.27 ps) | `make views-readback` (`checks/views_compare.tcl`) | R19 |
-| Each of fourteen damaged copies of the views fails the read-back | `make views-readback-damaged` | R19 |
+| Every check of the ECO layout's sign-off with `--release` but the faults check (30 checks: frozen, drc, lvs, gatesim, rtl, equiv, crossings, lock and record included) | `make signoff SIGNOFF_ARGS=--release` | R20 |
+| Release 1.2's layout rebuilt byte for byte (DEF, netlist, SPEF, database) before the ECO | stage stamps and checksums (`runs/r20_release.rst`) | R20 |
+| The ECO's edited netlist agrees with the synthesized patched RTL at all 19,807 endpoints, and the final netlist is proved equal to it | `eco/cones.py --expect-equal`, sign-off `equiv` | R20 |
+| No router DRC violation, open or short | sign-off `routing` | R20 |
+| Scan shift of 3,840 bits through the 24 chains of the ECO netlist, with the reset pins high and low, no wrong bit | `make eco-check-scan` (`checks/scan_shift.py`) | R20 |
+| No control output unknown after the minimum resets, four-state simulation of the patched RTL and the ECO netlist | `make eco-check-xcheck` | R20 |
+| Each own check fails on a planted fault (eleven of twelve in R20; the release-only idle-power fault was caught in R19 and its damaged copy stopped short in R20) | sign-off `faults` | R19, R20 |
+| Hand-off views written from the ECO's final database in the build folder of the release run and read back, 15 of 15 steps | `make eco-views-readback` | R20 |
+| The views' func SDC leaves the chip at least 40 ps of tx_clk to core_clk pin skew each way at SS, TT and FF | `make eco-views-readback` (`checks/views_sdc.tcl`) | R20 |
+| The views' shift SDC leaves no endpoint unclocked and times all 24 scan_in and 24 scan_out ports | `make eco-views-readback` (`checks/views_sdc.tcl`) | R20 |
+| No arc of the timing models carries an OCV derate, and the models agree with flat timing of the netlist within 2 ps at ten ports at SS and FF (worst 1.27 ps) | `make eco-views-readback` (`checks/views_compare.tcl`) | R20 |
+| Each of fourteen damaged copies of the views fails the read-back | `make eco-views-readback-damaged` | R20 |
+| tx_clk may stop and come back in any phase of its divider (design review, D8): the hand-over proofs pass on the patched RTL for a restart in any phase, and fail on release 1.2's RTL with the D8 case | `make eco-formal-handoff` and `make formal-handoff` (both in `make ci`) | RTL |
+| Bench run test=tx_restart (279 stops and restarts in each phase) passes on the patched RTL and fails on release 1.2's; tb_coef_out's 1,620 stop and restart cases likewise | sign-off `bench`, `tests/unit/run_all.sh` in the patched copy | R20, RTL |
 | Every mutant survivor proved equivalent or caught by a unit testbench | `make mutant-proofs`, `tests/unit/run_all.sh` | R11 and R14 draw |
-| The tx/core multicycle hand-overs load two core cycles after a change, proved formally in 8 proofs with 13 must-fail checks (coefficient side for a tx_clk restart in its divider's phase only) | `make formal-handoff` (in `make ci`) | RTL |
+| The tx/core multicycle hand-overs load two core cycles after a change, proved formally, both sides for a tx_clk restart in any phase on the patched RTL (9 proofs, 13 must-fail checks) | `make eco-formal-handoff` (in `make ci`) | RTL |
 
 ## 2 Open
 
@@ -95,7 +111,7 @@ overflow (`global_route_overflow`), which sign-off does not judge.
   guides' count to 7, and four-row stacks leave 3, but moved placement and
   broke the skew limit again (75.3 ps, R13). Neither R10 nor R13 was kept.
 - The worst clock-path transition is 67.2 ps at SS against 68, at the clock
-  input of clockgate$_71 (R18, R19). The routed-tree balance leaves it
+  input of clockgate$_71 (R18, R19, R20). The routed-tree balance leaves it
   there, and a second transition repair after the balance stepped up root
   trunk buffers and undid 16 ps of the skew gained (R15, trial M).
 - core_clk skew is 42.9 ps at SS against the release goal of 45 ps. It rests
@@ -127,12 +143,29 @@ overflow (`global_route_overflow`), which sign-off does not judge.
   The sign-off score stays 26 of 30 and 16 of 20, and sign-off takes one
   survivor of each draw as equivalent by its own proof (testbench notes,
   section 5).
-- The two-cycle tx/core hand-overs are proved on the RTL only, and on the
-  coefficient side only while tx_clk keeps or resumes its divider's phase.
-  After a restart in another phase a coefficient can be written one core
-  cycle after it changed, so the specification now requires that phase
-  (design review, D8). The single-cycle crossings beside them, hand_valid
-  among them, rest on the unit testbenches.
+- Release 1.3 is not signed off yet. R20 missed only the planted
+  idle-power fault, whose damaged copy's simulation dump ended at
+  58,935.5 ns of the 63,652 ns window, most likely for lack of disk.
+- The two-cycle tx/core hand-overs are proved on the RTL only. The
+  single-cycle crossings beside them, hand_valid and the new path from
+  tx_toggle to the hand-over load enable among them, rest on the unit
+  testbenches and on timing. That path has +57.8 ps of setup at SS in
+  OpenROAD on the extracted ECO layout with the 40 ps allowance, and it now
+  sets how late the chip may bring tx_clk at SS, 97.9 ps against 140.8 ps in
+  release 1.2 (40 ps required).
+- A send that tx_clk cuts right after index 22 is loaded can still write
+  index 23 at the restart, so the forward path applies the set while the
+  block reports ERROR[3] and keeps the set stale (design review, E2). This
+  is specified, and software must send a stale set again.
+- The ECO scripts add and remove registers (clock leaf, scan insertion and
+  removal, chains file) since commit 0d89055, after the release commit. This
+  ECO adds none, so the release did not exercise them. They were shown on
+  a test patch (`tests/cases/eco/`) on the released layout through the scan
+  shift check, not through the final stage or sign-off. The ECO's timing
+  repair step ran in no stage of R20, because no end missed.
+- The ECO finds the changed registers by simulating both synthesized
+  netlists over 4,096 random patterns. Sign-off's equivalence check then
+  proves the final netlist equal to the patched synthesis.
 - The equivalence proof covers functional mode only: the scan clock
   multiplexers are fixed to their functional clock in the copies that the
   equivalence checker reads, and glitches and crossings are not checked
@@ -141,6 +174,21 @@ overflow (`global_route_overflow`), which sign-off does not judge.
   the SS and FF Liberty of the block, are estimates.
 
 ## 3 Releases and the figures' commit
+
+Release 1.3 is to be commit 102ba43: release 1.2 with the hand-over ECO. Run
+R20, one `make signoff SIGNOFF_ARGS=--release` from a clean clone of that
+commit beside the locked limits, rebuilt release 1.2's layout (its final
+DEF, netlist, SPEF and database byte for byte those of R19), applied the ECO
+and gave SIGNOFF FAIL on the ECO's configuration
+`signoff/tamarind_dpd_eco.toml`: 30 checks passed, frozen, lock and record
+included, and the faults check caught 11 of 12 planted faults, the
+idle-power fault's damaged copy having stopped short (section 2). OWN CHECKS
+PASS (9 of 9). `make eco-views`, `make eco-views-readback` (15 of 15 steps)
+and `make eco-views-readback-damaged` (14 of 14 caught) ran in the same
+clone and build folder on the ECO's final database. The release 1.2
+configuration stays runnable with `make signoff-base`. The ECO's register
+support came after the release commit (0d89055), and `make eco-layout` at
+that commit gave the same ECO layout byte for byte.
 
 Release 1.2 is commit 7e72988. On 2026-12-25 one
 `make signoff SIGNOFF_ARGS=--release` from a clean clone of that commit,
@@ -205,6 +253,7 @@ The earlier runs are recorded in the commits listed in the table below.
 | R17 | hand-off views of the R16 layout and their read-back | dc49b17 |
 | R18 | layout trials with the tx/core pin-skew allowance | 4028266 |
 | R19 | release 1.2, whole `make signoff` with `--release` from a clean checkout of 7e72988, and its views | 6738bfa |
+| R20 | release 1.3, the hand-over ECO on release 1.2's layout, whole `make signoff` with `--release` from a clean checkout of 102ba43, and its views | this commit |
 
 ## 4 Tools needed
 
@@ -225,20 +274,28 @@ It runs the lock, design, bench, mutant and coverage checks of `signoff`,
 every unit test suite, the formal proofs of the tx/core hand-overs, the flow
 at full size through the final layout, the floorplan check, `signoff run --early` on the placed layout, the placement,
 macro, grid, routing and slack checks of `signoff` on the routed layout, and
-the equivalence proof of the final netlist. A miss listed in
+the equivalence proof of the final netlist, all on release 1.2's RTL. Beside
+them, on cores of their own, it runs the design, bench, mutant and coverage
+checks, the unit tests and the hand-over proofs on the patched RTL of
+release 1.3 in the patched copy (20 min on two cores). A miss listed in
 `signoff/pending` would not fail it; the list holds only the project's own
-global-route row. On this machine a clean checkout took 34
-minutes at eight threads while other work ran.
+global-route row. On this machine `.ci/run` on a clean clone of commit
+7a479cf, with an empty home folder, passed in 31 minutes at eight threads
+while a release run used most of the other cores.
 
 The other entry points are given in the table below.
 
 | Command | Result |
 |---|---|
-| `make signoff` | rebuilds the layout through GDS from a clean checkout, runs the whole `signoff` with the project's own checks beside it (clock trees, clock slew, hold buffers, SLVT share, scan shift, reset X-check, idle power at TT, SS and FF, floorplan, and the full testbench sweeps on the RTL, `make check-bench-full`) and ends with their table; R11 took 1 h 50 min, and R14, R16 and R19 with `--release`, which adds the idle-power fault, 3 h 6 min, 3 h 5 min and 2 h 41 min |
-| `make views` | writes the hand-off views into `build/views`: GDS, LEF, Liberty and SPEF for SS, TT and FF, the scan-inserted netlist, the scan chain order and the SDC of both modes |
-| `make views-readback` | reads the views back as the chip team would, with the tx/core pin-skew allowance, the shift-mode scan ports and a comparison of the models with flat timing (runs R12, R14, R17 and R19; R19 in the build folder of the release run) |
+| `make signoff` | rebuilds release 1.2's layout through GDS from a clean checkout, applies the ECO (`make eco-layout`), runs the whole `signoff` on the ECO's configuration with the project's own checks beside it in the patched copy (clock trees, clock slew, hold buffers, SLVT share, scan shift, reset X-check, idle power at TT, SS and FF, floorplan, and the full testbench sweeps on the RTL) and ends with their table; R20 took 2 h 29 min |
+| `make signoff-base` | the same for release 1.2's layout and configuration; R19 took 2 h 41 min |
+| `make eco-src` | copies the project into `build/eco/src` and applies the patches of `eco/` |
+| `make eco-layout` | synthesizes the patched RTL and applies the ECO to release 1.2's final database, in the flow variant `eco` |
+| `make eco-TARGET` | runs any target in the patched copy on the ECO layout, such as `eco-checks`, `eco-formal-handoff` or `eco-views` |
+| `make views` | writes the hand-off views into `build/views`: GDS, LEF, Liberty and SPEF for SS, TT and FF, the scan-inserted netlist, the scan chain order and the SDC of both modes (`make eco-views` for the ECO layout, into `build/eco/src/build/views`) |
+| `make views-readback` | reads the views back as the chip team would, with the tx/core pin-skew allowance, the shift-mode scan ports and a comparison of the models with flat timing (runs R12, R14, R17, R19 and R20; R19 and R20 in the build folder of the release run) |
 | `make views-readback-damaged` | shows each step of the read-back failing on a damaged copy of the views |
-| `make picture` | draws `doc/layout.png` from the final layout |
+| `make picture` | draws `doc/layout.png` from the final layout (`FLOW_VARIANT=eco` for the ECO layout) |
 
 The Tamarind-DPD integration notes describe the views, clocks, resets, power
 and scan for the chip team.
@@ -249,7 +306,8 @@ The folders of the repository are listed in the table below.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | Verilog, one module per file |
+| `rtl/` | Verilog, one module per file, as released in 1.2 |
+| `eco/` | the release 1.3 ECO: patches of the RTL and tests, and the scripts that apply it to the released layout |
 | `sim/` | simulation models of the four SRAM macros |
 | `model/` | Python reference model and the vector generator |
 | `tests/` | top-level testbench (`bench/`), unit tests (`unit/`), vectors (`cases/`) |
