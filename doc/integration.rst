@@ -26,10 +26,9 @@ pin, grid and scan figures of sections 4 to 6 are kept from the earlier runs
 that they name, because the netlist, the floorplan and the chains have not
 changed since, and they were not read again on R20.
 ``make signoff SIGNOFF_ARGS=--release`` rebuilt the layout from a clean
-checkout and applied the ECO, and every check of sign-off in both modes
-passed but one planted fault, whose damaged copy stopped short for lack of
-disk (R20), and every one of the project's own checks passed on the ECO
-layout. Section 8 lists the weaknesses that remain.
+checkout, applied the ECO and gave SIGNOFF PASS in both modes (R21, a repeat
+of R20 with more free disk), and every one of the project's own checks
+passed on the ECO layout. Section 8 lists the weaknesses that remain.
 
 2. Clocks
 =========

@@ -35,6 +35,7 @@ R16    2026-12-25  5         81,745   sign-off     +10.1       0          +8.3  
 R18    2026-12-25  5         81,794   routed       +12.8       0          +8.4      1         0            65% of 33,295 core
 R19    2026-12-25  5         81,794   sign-off     +12.8       0          +8.4      1         0, deck 0    65% of 33,295 core
 R20    2026-12-26  5         82,192   sign-off     +12.8       0          +8.4      1         0, deck 0    65% of 33,295 core
+R21    2026-12-26  5         82,192   sign-off     +12.8       0          +8.4      1         0, deck 0    65% of 33,295 core
 =====  ==========  ========  =======  ===========  ==========  =========  ========  ========  ===========  ====================
 
 The function checks of sign-off are recorded in R03 (r03_function_checks.rst).
@@ -55,7 +56,8 @@ the whole sign-off of release 1.2 with --release and the views written in
 its build folder), R20 (r20_release.rst, release 1.3: the hand-over ECO on
 release 1.2's layout, its whole sign-off with --release and its views; its
 Cells column counts the synthesized patched RTL, and the layout has 3 cells
-more than release 1.2's), and R08
+more than release 1.2's; one planted fault fell short of disk), R21
+(r21_release.rst, R20 repeated with SIGNOFF PASS), and R08
 (r08_views.rst) for the hand-off views of R06, R12 (r12_views.rst) for those
 of R11 and R17 (r17_views.rst) for those of release 1.1, the layout of R16,
 which ran no flow. The main figures of the last whole

@@ -18,22 +18,22 @@ cells of the ECO near (46, 47) um, in the coefficient output. Standard cells are
 synthesis left without a hierarchical name take the unit of the cells they
 connect to. The macros are labelled by role.
 
-**Status: release 1.2 signed off; release 1.3 not yet signed off.**
-Release 1.3 is release 1.2 with a functional ECO: the coefficient hand-over
-loads only in a slot whose tx_clk edge has come, so tx_clk may stop and come
-back in any phase of its divider (design review, D8). The ECO is a patch of
-the RTL and tests in `eco/` and a script on release 1.2's routed database,
-which added 3 cells and rerouted 6 nets and left every other cell, the pins
-and the clock tree as released. One `make signoff SIGNOFF_ARGS=--release`
-from a clean checkout of commit 102ba43 (run R20, 2026-12-26,
-`runs/r20_release.rst`) rebuilt release 1.2 byte for byte, applied the ECO
-and passed 30 checks of the ECO's configuration, frozen, lock and record
-included, and all nine of the project's own checks, but gave SIGNOFF FAIL:
-one of the twelve planted faults, the release-only idle-power fault, was not
-caught, because its damaged copy's simulation dump ended early, most likely
-for lack of disk. The run is being repeated (R21). The hand-off views of the
-ECO layout were written and read back in the build folder of R20. One goal
-of the closure work of release 1.2, no overflow in global route before
+**Status: signed off, release 1.3.** Release 1.3 is release 1.2 with a
+functional ECO: the coefficient hand-over loads only in a slot whose tx_clk
+edge has come, so tx_clk may stop and come back in any phase of its divider
+(design review, D8). The ECO is a patch of the RTL and tests in `eco/` and a
+script on release 1.2's routed database, which added 3 cells and rerouted 6
+nets and left every other cell, the pins and the clock tree as released.
+One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit
+102ba43 rebuilt release 1.2 byte for byte, applied the ECO and gave
+SIGNOFF PASS on the ECO's configuration (31 checks passed, frozen, lock,
+record and every planted fault included) and passed all nine of the
+project's own checks on the ECO layout, on 2026-12-26 (run R21,
+`runs/r21_release.rst`). A first run of the same commit (R20,
+`runs/r20_release.rst`) had passed every check but one planted fault, whose
+damaged copy ran short of disk. The hand-off views were written from the
+ECO's final database and read back in the build folder of R21. One goal of
+the closure work of release 1.2, no overflow in global route before
 detailed routing, was missed by three attempts (section 2). It stands in
 `signoff/pending` as a row of the project's own, which sign-off does not
 judge.
@@ -74,18 +74,18 @@ of the table above.
 
 | Item | Measured by | Run |
 |---|---|---|
-| Every check of the ECO layout's sign-off with `--release` but the faults check (30 checks: frozen, drc, lvs, gatesim, rtl, equiv, crossings, lock and record included) | `make signoff SIGNOFF_ARGS=--release` | R20 |
-| Release 1.2's layout rebuilt byte for byte (DEF, netlist, SPEF, database) before the ECO | stage stamps and checksums (`runs/r20_release.rst`) | R20 |
+| Whole sign-off of the ECO layout in both modes with `--release`, frozen, drc, lvs, gatesim, rtl, equiv, crossings, lock and faults included | `make signoff SIGNOFF_ARGS=--release` | R21 |
+| Release 1.2's layout rebuilt byte for byte (DEF, netlist, SPEF, database) before the ECO | stage stamps and checksums (`runs/r20_release.rst`, `runs/r21_release.rst`) | R20, R21 |
 | The ECO's edited netlist agrees with the synthesized patched RTL at all 19,807 endpoints, and the final netlist is proved equal to it | `eco/cones.py --expect-equal`, sign-off `equiv` | R20 |
 | No router DRC violation, open or short | sign-off `routing` | R20 |
 | Scan shift of 3,840 bits through the 24 chains of the ECO netlist, with the reset pins high and low, no wrong bit | `make eco-check-scan` (`checks/scan_shift.py`) | R20 |
 | No control output unknown after the minimum resets, four-state simulation of the patched RTL and the ECO netlist | `make eco-check-xcheck` | R20 |
-| Each own check fails on a planted fault (eleven of twelve in R20; the release-only idle-power fault was caught in R19 and its damaged copy stopped short in R20) | sign-off `faults` | R19, R20 |
-| Hand-off views written from the ECO's final database in the build folder of the release run and read back, 15 of 15 steps | `make eco-views-readback` | R20 |
+| Each own check fails on a planted fault (twelve planted, the release-only idle-power fault included) | sign-off `faults` | R21 |
+| Hand-off views written from the ECO's final database in the build folder of the release run and read back, 15 of 15 steps | `make eco-views-readback` | R20, R21 |
 | The views' func SDC leaves the chip at least 40 ps of tx_clk to core_clk pin skew each way at SS, TT and FF | `make eco-views-readback` (`checks/views_sdc.tcl`) | R20 |
 | The views' shift SDC leaves no endpoint unclocked and times all 24 scan_in and 24 scan_out ports | `make eco-views-readback` (`checks/views_sdc.tcl`) | R20 |
 | No arc of the timing models carries an OCV derate, and the models agree with flat timing of the netlist within 2 ps at ten ports at SS and FF (worst 1.27 ps) | `make eco-views-readback` (`checks/views_compare.tcl`) | R20 |
-| Each of fourteen damaged copies of the views fails the read-back | `make eco-views-readback-damaged` | R20 |
+| Each of fourteen damaged copies of the views fails the read-back | `make eco-views-readback-damaged` | R20, R21 |
 | tx_clk may stop and come back in any phase of its divider (design review, D8): the hand-over proofs pass on the patched RTL for a restart in any phase, and fail on release 1.2's RTL with the D8 case | `make eco-formal-handoff` and `make formal-handoff` (both in `make ci`) | RTL |
 | Bench run test=tx_restart (279 stops and restarts in each phase) passes on the patched RTL and fails on release 1.2's; tb_coef_out's 1,620 stop and restart cases likewise | sign-off `bench`, `tests/unit/run_all.sh` in the patched copy | R20, RTL |
 | Every mutant survivor proved equivalent or caught by a unit testbench | `make mutant-proofs`, `tests/unit/run_all.sh` | R11 and R14 draw |
@@ -143,9 +143,6 @@ overflow (`global_route_overflow`), which sign-off does not judge.
   The sign-off score stays 26 of 30 and 16 of 20, and sign-off takes one
   survivor of each draw as equivalent by its own proof (testbench notes,
   section 5).
-- Release 1.3 is not signed off yet. R20 missed only the planted
-  idle-power fault, whose damaged copy's simulation dump ended at
-  58,935.5 ns of the 63,652 ns window, most likely for lack of disk.
 - The two-cycle tx/core hand-overs are proved on the RTL only. The
   single-cycle crossings beside them, hand_valid and the new path from
   tx_toggle to the hand-over load enable among them, rest on the unit
@@ -175,17 +172,19 @@ overflow (`global_route_overflow`), which sign-off does not judge.
 
 ## 3 Releases and the figures' commit
 
-Release 1.3 is to be commit 102ba43: release 1.2 with the hand-over ECO. Run
-R20, one `make signoff SIGNOFF_ARGS=--release` from a clean clone of that
-commit beside the locked limits, rebuilt release 1.2's layout (its final
-DEF, netlist, SPEF and database byte for byte those of R19), applied the ECO
-and gave SIGNOFF FAIL on the ECO's configuration
-`signoff/tamarind_dpd_eco.toml`: 30 checks passed, frozen, lock and record
-included, and the faults check caught 11 of 12 planted faults, the
-idle-power fault's damaged copy having stopped short (section 2). OWN CHECKS
-PASS (9 of 9). `make eco-views`, `make eco-views-readback` (15 of 15 steps)
-and `make eco-views-readback-damaged` (14 of 14 caught) ran in the same
-clone and build folder on the ECO's final database. The release 1.2
+Release 1.3 is commit 102ba43: release 1.2 with the hand-over ECO. On
+2026-12-26 one `make signoff SIGNOFF_ARGS=--release` from a clean clone of
+that commit, beside the locked limits and with an empty build folder,
+rebuilt release 1.2's layout (its final DEF, netlist, SPEF and database byte
+for byte those of R19), applied the ECO and gave the verdict SIGNOFF PASS on
+the ECO's configuration `signoff/tamarind_dpd_eco.toml` (31 checks, frozen,
+lock, the twelve planted faults and the record check included) and OWN
+CHECKS PASS (9 of 9), and every figure of the targets table (run R21). An
+earlier run of the same commit (R20) gave the same figures and failed only
+the idle-power fault, whose damaged copy ran short of disk. `make
+eco-views`, `make eco-views-readback` (15 of 15 steps) and `make
+eco-views-readback-damaged` (14 of 14 caught) ran in the same clone and
+build folder as R21 on the ECO's final database. The release 1.2
 configuration stays runnable with `make signoff-base`. The ECO's register
 support came after the release commit (0d89055), and `make eco-layout` at
 that commit gave the same ECO layout byte for byte.
@@ -253,7 +252,8 @@ The earlier runs are recorded in the commits listed in the table below.
 | R17 | hand-off views of the R16 layout and their read-back | dc49b17 |
 | R18 | layout trials with the tx/core pin-skew allowance | 4028266 |
 | R19 | release 1.2, whole `make signoff` with `--release` from a clean checkout of 7e72988, and its views | 6738bfa |
-| R20 | release 1.3, the hand-over ECO on release 1.2's layout, whole `make signoff` with `--release` from a clean checkout of 102ba43, and its views | this commit |
+| R20 | release 1.3, the hand-over ECO on release 1.2's layout, whole `make signoff` with `--release` from a clean checkout of 102ba43 (one planted fault short of disk), and its views | fe8b674 |
+| R21 | release 1.3, R20 repeated with more free disk, and its views | this commit |
 
 ## 4 Tools needed
 
@@ -287,13 +287,13 @@ The other entry points are given in the table below.
 
 | Command | Result |
 |---|---|
-| `make signoff` | rebuilds release 1.2's layout through GDS from a clean checkout, applies the ECO (`make eco-layout`), runs the whole `signoff` on the ECO's configuration with the project's own checks beside it in the patched copy (clock trees, clock slew, hold buffers, SLVT share, scan shift, reset X-check, idle power at TT, SS and FF, floorplan, and the full testbench sweeps on the RTL) and ends with their table; R20 took 2 h 29 min |
+| `make signoff` | rebuilds release 1.2's layout through GDS from a clean checkout, applies the ECO (`make eco-layout`), runs the whole `signoff` on the ECO's configuration with the project's own checks beside it in the patched copy (clock trees, clock slew, hold buffers, SLVT share, scan shift, reset X-check, idle power at TT, SS and FF, floorplan, and the full testbench sweeps on the RTL) and ends with their table; R20 took 2 h 29 min and R21 2 h 38 min |
 | `make signoff-base` | the same for release 1.2's layout and configuration; R19 took 2 h 41 min |
 | `make eco-src` | copies the project into `build/eco/src` and applies the patches of `eco/` |
 | `make eco-layout` | synthesizes the patched RTL and applies the ECO to release 1.2's final database, in the flow variant `eco` |
 | `make eco-TARGET` | runs any target in the patched copy on the ECO layout, such as `eco-checks`, `eco-formal-handoff` or `eco-views` |
 | `make views` | writes the hand-off views into `build/views`: GDS, LEF, Liberty and SPEF for SS, TT and FF, the scan-inserted netlist, the scan chain order and the SDC of both modes (`make eco-views` for the ECO layout, into `build/eco/src/build/views`) |
-| `make views-readback` | reads the views back as the chip team would, with the tx/core pin-skew allowance, the shift-mode scan ports and a comparison of the models with flat timing (runs R12, R14, R17, R19 and R20; R19 and R20 in the build folder of the release run) |
+| `make views-readback` | reads the views back as the chip team would, with the tx/core pin-skew allowance, the shift-mode scan ports and a comparison of the models with flat timing (runs R12, R14, R17, R19, R20 and R21; R19, R20 and R21 in the build folder of the release run) |
 | `make views-readback-damaged` | shows each step of the read-back failing on a damaged copy of the views |
 | `make picture` | draws `doc/layout.png` from the final layout (`FLOW_VARIANT=eco` for the ECO layout) |
 
