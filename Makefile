@@ -294,9 +294,6 @@ SIGNOFF_ARGS ?=
 SIGNOFF_RUN = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL taskset -c $(SIGNOFF_CPUS) \
               signoff run signoff/$(1).toml -j 4 $(SIGNOFF_ARGS) --out build/signoff/$(1)
 
-# The release is the ECO layout, signed off with its own configuration and
-# its own checks run in the patched copy. The released layout without the
-# ECO keeps its configuration and target (signoff-base).
 define signoff_with_checks
 	mkdir -p $(CHECK_DIR)
 	$(MAKE) --no-print-directory $(2) > $(CHECK_DIR)/$(2).log 2>&1 & checks=$$!; \
@@ -307,11 +304,8 @@ define signoff_with_checks
 	exit $$status
 endef
 
-.PHONY: signoff signoff-base checks own-checks $(addprefix own-,$(OWN_CHECKS))
-signoff: eco-layout
-	$(call signoff_with_checks,$(DESIGN)_eco,eco-checks)
-
-signoff-base: final
+.PHONY: signoff checks own-checks $(addprefix own-,$(OWN_CHECKS))
+signoff: final
 	$(call signoff_with_checks,$(DESIGN),checks)
 
 checks:
@@ -339,29 +333,8 @@ $(addprefix own-,$(OWN_CHECKS)): own-%:
 SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
 SIGNOFF_LAYOUT   ?= placement,macros,grid,routing,slack
 
-# The patched RTL's function checks, unit tests and hand-over proofs run in
-# the patched copy beside the released ones, on cores of their own. The copy
-# has no locked limits beside it, so its function checks leave out the lock,
-# which the released run covers.
-ECO_CI_CPUS ?= 8-14
-
-.PHONY: ci ci-release ci-eco ci-function ci-unit ci-layout
-ci:
-	mkdir -p build
-	taskset -c $(ECO_CI_CPUS) $(MAKE) --no-print-directory ci-eco CPUS=$(ECO_CI_CPUS) CHECK_CPUS=$(ECO_CI_CPUS) \
-	    > build/ci-eco.log 2>&1 & eco=$$!; \
-	status=0; \
-	$(MAKE) --no-print-directory ci-release || status=1; \
-	wait $$eco || { status=1; echo "CI: the patched RTL's checks failed"; }; \
-	cat build/ci-eco.log; \
-	exit $$status
-
-ci-release: ci-function ci-unit formal-handoff final check-floorplan early ci-layout equivalence
-
-ci-eco: eco-src
-	$(ECO_MAKE) ci-function SIGNOFF_FUNCTION=design,bench,mutants,coverage
-	$(ECO_MAKE) ci-unit
-	$(ECO_MAKE) formal-handoff
+.PHONY: ci ci-function ci-unit ci-layout
+ci: ci-function ci-unit formal-handoff final check-floorplan early ci-layout equivalence
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_FUNCTION) --out build/signoff/$(DESIGN).function
@@ -392,7 +365,7 @@ clean:
 # Equivalence and hand-off views
 # ------------------------------------------------------------------------------
 
-include $(filter-out tools/tools.mk,$(sort $(wildcard tools/*.mk)))
+include $(filter-out tools/tools.mk tools/eco.mk,$(sort $(wildcard tools/*.mk)))
 
 # ------------------------------------------------------------------------------
 # Read-back of the hand-off views
@@ -410,110 +383,3 @@ views-readback: views
 
 views-readback-damaged: views
 	$(VIEWS_READBACK_ENV) tests/cases/views/damage_views.sh $(VIEWS_DIR) build/views_damaged
-
-# ------------------------------------------------------------------------------
-# Functional ECO
-# ------------------------------------------------------------------------------
-# The RTL and scripts above build the released layout and stay as they are.
-# The ECO's RTL and test changes are patches in eco/, applied to a copy of the
-# project in ECO_SRC. The copy is staged first, so that only files whose
-# content changed are rewritten.
-
-ECO_DIR     := build/eco
-ECO_SRC     := $(ECO_DIR)/src
-ECO_STAGE   := $(ECO_DIR)/stage
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-
-.PHONY: eco-src
-eco-src:
-	rm -rf $(ECO_STAGE)
-	mkdir -p $(ECO_STAGE) $(ECO_SRC)
-	rsync -a --exclude /build --exclude /.git ./ $(ECO_STAGE)/
-	for patch in $(ECO_PATCHES); do \
-	    echo "eco-src: $$patch"; \
-	    patch -s -p1 -F0 --no-backup-if-mismatch -d $(ECO_STAGE) < $$patch || exit 1; \
-	done
-	rsync -a -c --delete --exclude /build $(ECO_STAGE)/ $(ECO_SRC)/
-	rm -rf $(ECO_STAGE)
-	python3 eco/design_json.py --copy $(ECO_SRC) --out $(ECO_DIR)/design.json.new
-	if cmp -s $(ECO_DIR)/design.json.new $(ECO_DIR)/design.json; then rm $(ECO_DIR)/design.json.new; \
-	else mv $(ECO_DIR)/design.json.new $(ECO_DIR)/design.json; fi
-
-# Synthesis of the patched RTL, with the released script and constraints
-ECO_SYNTH_DIR     := $(ECO_DIR)/synth
-ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN).v
-
-.PHONY: eco-synth
-eco-synth: eco-src
-	$(MAKE) --no-print-directory synth RTL_FILES="$(sort $(wildcard $(ECO_SRC)/rtl/*.v))" \
-	    SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_NETLIST=$(ECO_SYNTH_NETLIST)
-
-# ------------------------------------------------------------------------------
-# ECO layout
-# ------------------------------------------------------------------------------
-# The ECO starts from the released layout's final database and writes the
-# flow variant "eco" beside it. Its stages take seconds, so a change to any
-# of their inputs redoes all of them. The final stage and the GDS are the
-# flow's own, on the routed ECO database.
-
-ECO_VARIANT  := eco
-BASE_RESULTS := $(BUILD_DIR)/results/asap7/$(DESIGN)/base
-ECO_RESULTS  := $(BUILD_DIR)/results/asap7/$(DESIGN)/$(ECO_VARIANT)
-ECO_LIBERTY  := $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-                    OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib, \
-                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
-                $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeram7_256x34 fakeram7_128x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
-
-# Scan is held off, and scan_out and the lockup latches exist only in the
-# layout, when the layout netlist is compared with the synthesized one.
-ECO_COMPARE  := --hold scan_en=0 --hold test_mode=0 --ignore 'port:scan_out*' --ignore 'latch:scan_lockup_*'
-ECO_INPUTS    = $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(addprefix $(BASE_RESULTS)/,6_final.odb 6_final.v 6_final.sdc \
-                6_final.spef scan_chains.json) $(sort $(wildcard eco/*.py eco/*.tcl)) tools/eco.mk
-ECO_STAMP    := $(ECO_RESULTS)/inputs_eco.sha1
-ECO_ENV       = PLATFORM_DIR=$(PLATFORM_DIR) ECO_RESULTS=$(abspath $(ECO_RESULTS)) \
-                ECO_BASE_ODB=$(abspath $(BASE_RESULTS))/6_final.odb ECO_EDITS=$(abspath $(ECO_RESULTS))/eco_edits.tcl \
-                ECO_BASE_SDC=$(abspath $(BASE_RESULTS))/6_final.sdc ECO_BASE_SPEF=$(abspath $(ECO_RESULTS))/eco_base.spef \
-                ECO_SPEF=$(abspath $(ECO_RESULTS))/eco_base.spef ECO_DONT_USE="$(LAYOUT_DONT_USE_CELLS)"
-
-.PHONY: eco eco-layout eco-finish
-eco: eco-layout
-
-$(ECO_STAMP): FORCE
-	$(call update_stamp,$@,$(ECO_INPUTS))
-
-eco-layout: eco-synth final
-	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
-
-$(ECO_RESULTS)/5_route.odb: $(ECO_STAMP)
-	rm -f $(filter-out $(ECO_STAMP),$(wildcard $(ECO_RESULTS)/*))
-	$(PINNED) python3 eco/cones.py --base $(SYNTH_NETLIST) --eco $(ECO_SYNTH_NETLIST) \
-	    $(addprefix --liberty ,$(ECO_LIBERTY)) $(ECO_COMPARE) --layout-netlist $(BASE_RESULTS)/6_final.v \
-	    --tcl $(ECO_RESULTS)/eco_edits.tcl --report $(ECO_RESULTS)/eco_cones.json | tee $(ECO_RESULTS)/eco_cones.log
-	$(ECO_ENV) $(ECO_PNR) eco/netlist.tcl > $(ECO_RESULTS)/eco_1_netlist.log 2>&1
-	$(PINNED) python3 eco/cones.py --base $(ECO_RESULTS)/eco_1_netlist.v --eco $(ECO_SYNTH_NETLIST) \
-	    $(addprefix --liberty ,$(ECO_LIBERTY)) $(ECO_COMPARE) --expect-equal \
-	    --report $(ECO_RESULTS)/eco_compare.json | tee $(ECO_RESULTS)/eco_compare.log
-	python3 eco/spef_drop.py $(BASE_RESULTS)/6_final.spef $(ECO_RESULTS)/eco_1_netlist.txt $(ECO_RESULTS)/eco_base.spef
-	$(ECO_ENV) $(ECO_PNR) eco/place.tcl > $(ECO_RESULTS)/eco_2_place.log 2>&1
-	$(ECO_ENV) $(ECO_PNR) eco/route.tcl > $(ECO_RESULTS)/eco_3_route.log 2>&1
-	grep -h "^ECO" $(ECO_RESULTS)/eco_[123]_*.log
-	python3 eco/chains.py --chains $(BASE_RESULTS)/scan_chains.json --netlist $(ECO_RESULTS)/eco_3_route.v \
-	    --out $(ECO_RESULTS)/scan_chains.json
-	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
-	cp $(ECO_RESULTS)/eco_3_route.odb $@
-
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
-	$(MAKE) --no-print-directory eco-finish FLOW_VARIANT=$(ECO_VARIANT)
-
-eco-finish:
-	$(ORFS) do-finish
-	$(ORFS) do-gds
-
-# Any target of the project run in the patched copy on the ECO layout, such
-# as eco-check-clocks, eco-checks or eco-views. The floorplan check reads
-# the released placement, which the ECO keeps.
-ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) RESULTS_DIR=$(abspath $(ECO_RESULTS)) \
-           PLACED_DEF=$(abspath $(BASE_RESULTS))/3_6_place_repair_timing.odb.def
-
-eco-%: eco-src
-	$(ECO_MAKE) $*

@@ -113,7 +113,8 @@
       "+test=source_written_armed",
       "+test=send_resets",
       "+test=resets",
-      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+4"
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=tx_restart"
     ]
   },
   "spec": "doc/plan.rst",

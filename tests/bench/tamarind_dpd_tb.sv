@@ -247,18 +247,29 @@ module tamarind_dpd_tb;
   // an APB access on any picosecond.
   integer pclk_stretch_ps = 0;
 
+  // tx_clk stops low after its rise number tx_stop_rise (counted from zero)
+  // and rises again tx_stop_cycles core cycles after that rise, on a core
+  // rising edge. Any length other than a multiple of three moves its phase
+  // for the rest of the run.
+  int     tx_rises       = 0;
+  longint tx_rise_ps     = 0;
+  int     tx_stop_rise   = -1;
+  int     tx_stop_cycles = 3;
+
   task automatic run_clocks();
     longint now_ps;
     longint core_next;
     longint orx_next;
     longint pclk_next;
     longint next;
-    int     core_edges;
+    int     tx_wait;
+    int     tx_low;
     now_ps     = 0;
     core_next  = core_half_ps;
     orx_next   = orx_phase_ps;
     pclk_next  = 2500;
-    core_edges = 0;
+    tx_wait    = 0;
+    tx_low     = 3;
     forever begin
       next = core_next;
       if (orx_next < next) begin
@@ -271,10 +282,20 @@ module tamarind_dpd_tb;
       now_ps = next;
       if (core_next == now_ps) begin
         core_clk = ~core_clk;
-        if (core_edges % 3 == 0) begin
+
+        // tx_clk in core half periods
+        if (tx_wait == 0) begin
+          if (tx_clk) begin
+            tx_wait = tx_low;
+          end else begin
+            tx_low     = (tx_rises == tx_stop_rise) ? 2 * tx_stop_cycles - 3 : 3;
+            tx_wait    = 3;
+            tx_rise_ps = now_ps;
+            tx_rises++;
+          end
           tx_clk = ~tx_clk;
         end
-        core_edges++;
+        tx_wait--;
         core_next += core_half_ps;
       end
       if (orx_next == now_ps) begin
@@ -634,6 +655,7 @@ module tamarind_dpd_tb;
   int          mon_sends     = 0;
   int          mon_cuts      = 0;
   realtime     mon_first_wr  = 0.0;
+  int          mon_first_rise = 0;
   realtime     mon_last_wr   = 0.0;
   bit          coef_quiet    = 1'b0;
 
@@ -657,7 +679,8 @@ module tamarind_dpd_tb;
           fail("coefficient output unknown with coef_wr high");
         end else begin
           if (!mon_in_send) begin
-            mon_first_wr = $realtime;
+            mon_first_wr   = $realtime;
+            mon_first_rise = tx_rises - 1;
             if (coef_index !== 5'd0) begin
               fail($sformatf("send starts at index %0d", coef_index));
             end
@@ -3088,6 +3111,196 @@ module tamarind_dpd_tb;
   endtask
 
   // ==========================================================================
+  // tx_clk restarts in a send
+  // ==========================================================================
+  // A SEND set up in core cycle `cycle` of a tx period, with tx_clk stopped
+  // after the rise that writes index `position` (negative: that many rises
+  // before index 0) and back stop_cycles core cycles later. Every write must
+  // be the next coefficient of the set, whole and once. The send either
+  // completes or is cut with ERROR[3] and the set left stale, and a SEND
+  // with tx_clk running must then deliver the whole set.
+  localparam int RESTART_SETS = 2;
+
+  int restart_set [0:1];
+  int restart_first [0:2];
+  int restart_cuts  = 0;
+  int restart_whole = 0;
+  int restart_late  = 0;
+
+  task automatic restart_setup_rise(input int cycle, output int rise, output realtime setup);
+    longint rise_ps;
+    rise    = tx_rises - 1;
+    rise_ps = tx_rise_ps;
+    while (rise_ps < longint'($realtime * 1000.0) + 20000) begin
+      rise_ps += 6 * core_half_ps;
+      rise++;
+    end
+    setup = rise_ps / 1000.0 + (cycle + 0.5) * core_period;
+  endtask
+
+  task automatic restart_random_set(input int set);
+    logic [33:0] word;
+    apb_write(ADDR_MEM_ADDR, 32'h8000 | (set * 32));
+    for (int i = 0; i < set_words; i++) begin
+      word = {rnd(), rnd()};
+      apb_write(ADDR_MEM_DATA_HI, {30'd0, word[33:32]});
+      apb_write(ADDR_MEM_DATA_LO, word[31:0]);
+      stored[set][i] = word;
+    end
+    stored_known[set] = 1'b1;
+    stale_expect[set] = 1'b1;
+  endtask
+
+  // Rises from the SEND setup to the write of index 0, with tx_clk running
+  task automatic restart_calibrate(input int cycle, input int set);
+    int      rise;
+    realtime setup;
+    expect_words(set);
+    restart_setup_rise(cycle, rise, setup);
+    pclk_rise_at(setup);
+    apb_transfer(1'b1, ADDR_CTRL, CTRL_SEND | (set << 8), 1'b1, 1'b1);
+    wait_sends(1, 2000.0, "undisturbed send");
+    word_check = 1'b0;
+    restart_first[cycle] = mon_first_rise - 1 - rise;
+    settle_or_finish("undisturbed send");
+    expect_reg(ADDR_STATUS, 32'h4);
+    expect_reg(ADDR_ERROR, 32'h0);
+    stale_expect[set] = 1'b0;
+    check_stale("undisturbed send");
+    clear_status();
+    note($sformatf("SEND in core cycle %0d of a tx period: index 0 written at rise %0d after the setup",
+                   cycle, restart_first[cycle]));
+  endtask
+
+  task automatic tx_restart_trial(input int cycle, input int position, input int stop_cycles,
+                                  input int set, input string what);
+    int          rise;
+    realtime     setup;
+    int          sends;
+    int          words;
+    bit          whole;
+    int          prior;
+    logic [31:0] error;
+    logic [31:0] status;
+    logic [31:0] stale;
+
+    // New first word, so that the set is stale and no word of an earlier
+    // send of it can pass for this one
+    stored[set][0] = {rnd(), rnd()};
+    mem_write(1'b1, set * 32, {30'd0, stored[set][0]});
+    stale_expect[set] = 1'b1;
+
+    sends = mon_sends;
+    words = mon_words;
+    mon_cut_ok = 1'b1;
+    expect_words(set);
+    restart_setup_rise(cycle, rise, setup);
+    tx_stop_cycles = stop_cycles;
+    tx_stop_rise   = rise + restart_first[cycle] + position;
+    pclk_rise_at(setup);
+    apb_transfer(1'b1, ADDR_CTRL, CTRL_SEND | (set << 8), 1'b1, 1'b1);
+
+    // Restart, then four tx periods for the last write
+    while (tx_rises <= tx_stop_rise + 4) begin
+      @(posedge tx_clk);
+    end
+    settle_or_finish(what);
+    mon_cut_ok = 1'b0;
+    word_check = 1'b0;
+    whole = (mon_sends == sends + 1);
+    check(mon_sends <= sends + 1, {what, ": more than one send"});
+    if (position >= 0) begin
+      check(mon_words > words && mon_first_rise - 1 - rise == restart_first[cycle],
+            $sformatf("%s: index 0 written at rise %0d after the setup, expected %0d", what,
+                      mon_first_rise - 1 - rise, restart_first[cycle]));
+    end
+
+    // Registers after the send
+    apb_read(ADDR_STATUS, status);
+    apb_read(ADDR_ERROR, error);
+    apb_read(ADDR_STALE, stale);
+    if (whole) begin
+      check_forward(set, what);
+
+      // The write of index 23 may follow the stop, which the block has
+      // already taken as a cut, so a whole set can also come with ERROR[3]
+      if (status[ST_SEND] === 1'b1) begin
+        restart_whole++;
+        check(status[3:0] === 4'h4 && error[8:0] === 9'h000 && stale[set] === 1'b0,
+              $sformatf("%s: set sent whole, STATUS 0x%08h ERROR 0x%08h STALE 0x%08h", what,
+                        status, error, stale));
+      end else begin
+        restart_late++;
+        check(status[3:0] === 4'h8 && error[8:0] === 9'h008 && stale[set] === 1'b1,
+              $sformatf("%s: index 23 written after the cut, STATUS 0x%08h ERROR 0x%08h STALE 0x%08h",
+                        what, status, error, stale));
+      end
+    end else begin
+      restart_cuts++;
+      check(status[3:0] === 4'h8 && error[8:0] === 9'h008 && stale[set] === 1'b1,
+            $sformatf("%s: send cut after %0d words, STATUS 0x%08h ERROR 0x%08h STALE 0x%08h",
+                      what, mon_words - words, status, error, stale));
+
+      // Every write before the stop, and at most the one handed over
+      prior = (position < 0) ? 0 : position + 1;
+      check(mon_words - words >= prior && mon_words - words <= prior + 1,
+            $sformatf("%s: send cut after %0d words, expected %0d or %0d", what,
+                      mon_words - words, prior, prior + 1));
+    end
+    stale_expect[set] = stale[set];
+    clear_status();
+    check_irq(1'b0, what);
+
+    // Whole send with tx_clk running
+    send_set(set, {what, ": next send"});
+    expect_reg(ADDR_ERROR, 32'h0);
+    check_stale({what, ": next send"});
+  endtask
+
+  task automatic test_tx_restart();
+    int stop_cycles [0:8];
+    int shapes;
+    int only_stop;
+    int first;
+    int last;
+    int trial;
+    int set;
+    stop_cycles = '{6, 4, 5, 9, 7, 8, 30, 31, 32};
+    shapes      = 9;
+    if (!$value$plusargs("first=%d", first)) begin
+      first = -6;
+    end
+    if (!$value$plusargs("last=%d", last)) begin
+      last = 24;
+    end
+    if ($value$plusargs("stop=%d", only_stop)) begin
+      stop_cycles[0] = only_stop;
+      shapes         = 1;
+    end
+    restart_set[0] = 6;
+    restart_set[1] = 11;
+    for (int s = 0; s < RESTART_SETS; s++) begin
+      restart_random_set(restart_set[s]);
+    end
+    for (int cycle = 0; cycle < phase_count; cycle++) begin
+      restart_calibrate(cycle, restart_set[cycle % RESTART_SETS]);
+    end
+
+    trial = 0;
+    for (int n = 0; n < shapes; n++) begin
+      for (int position = first; position <= last; position++) begin
+        set = restart_set[trial % RESTART_SETS];
+        tx_restart_trial(trial % phase_count, position, stop_cycles[n], set,
+                         $sformatf("tx_clk back after %0d core cycles, stopped after index %0d, SEND in cycle %0d",
+                                   stop_cycles[n], position, trial % phase_count));
+        trial++;
+      end
+    end
+    note($sformatf("%0d trials: %0d sends whole, %0d cut, %0d cut before a late write of index 23",
+                   trial, restart_whole, restart_cuts, restart_late));
+  endtask
+
+  // ==========================================================================
   // ARM from a stale source set
   // ==========================================================================
   // ARM is refused with ERROR[8] while the source set is stale: after a
@@ -4010,6 +4223,10 @@ module tamarind_dpd_tb;
       "arm_window": begin
         deadline_ns = 4000000.0;
         test_arm_window();
+      end
+      "tx_restart": begin
+        deadline_ns = 1000000.0;
+        test_tx_restart();
       end
       default: begin
         fail({"unknown test ", test_name});

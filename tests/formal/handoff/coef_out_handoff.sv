@@ -190,17 +190,28 @@ module coef_out_handoff #(
     // ========================================================================
 
     // Fails when a hand-over register has changed and a tx edge has then
-    // taken it, so the rules above are not vacuous
-    reg loaded = 1'b0;
+    // taken it, so the rules above are not vacuous. With REACH = 2 the tx
+    // edge must come more than two core edges after the one before it, as
+    // after a stop that ends out of the divider's phase.
+    reg       loaded = 1'b0;
+    reg [2:0] core_edges_since_tx;
 
     always @(posedge gclk) begin
         if (started && changed)
             loaded <= 1'b1;
+        if (clk) begin
+            if (tx_clk)
+                core_edges_since_tx <= 3'd0;
+            else if (core_edges_since_tx != 3'd7)
+                core_edges_since_tx <= core_edges_since_tx + 3'd1;
+        end
     end
 
     always @* begin
-        if (started && REACH != 0)
+        if (started && REACH == 1)
             no_coefficient_taken: assert (!(loaded && tx_load));
+        if (started && REACH == 2)
+            no_late_write: assert (!(loaded && tx_load && core_edges_since_tx > 3'd2));
     end
 
 endmodule

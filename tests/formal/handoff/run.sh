@@ -15,12 +15,14 @@ failed=0
 # ------------------------------------------------------------------------------
 # RTL mutants
 # ------------------------------------------------------------------------------
-# Each patch moves one hand-over load or reads a hand-over register outside
-# it, and a patch that no longer applies fails the run.
+# Each patch moves one hand-over load, loads without its tx edge or reads a
+# hand-over register outside the load, and a patch that no longer applies
+# fails the run.
 
 for mutant in tdpd_ref_capture:ref_capture_early tdpd_ref_capture:ref_capture_late \
               tdpd_ref_capture:ref_capture_ungated tdpd_ref_capture:ref_capture_wdata \
-              tdpd_coef_out:coef_out_early tdpd_coef_out:coef_out_late; do
+              tdpd_coef_out:coef_out_early tdpd_coef_out:coef_out_late \
+              tdpd_coef_out:coef_out_unguarded; do
     module=${mutant%%:*}
     patch_name=${mutant#*:}
     variant=${patch_name##*_}
@@ -56,12 +58,13 @@ ref_capture_loads wdata     FAIL same_memory_port
 coef_out          proof     PASS
 coef_out          induction PASS
 coef_out          stops     PASS
-coef_out          stopphase FAIL change_after_tx_edge
-coef_out          restart   FAIL load_of_settled_value
+coef_out          restart   PASS
 coef_out          early     FAIL change_after_tx_edge
 coef_out          late      FAIL load_of_settled_value
+coef_out          unguarded FAIL load_of_settled_value
 coef_out          wrong     FAIL change_at_tx_edge
 coef_out          reach     FAIL no_coefficient_taken
+coef_out          latewrite FAIL no_late_write
 "
 
 printf '%-18s %-10s %-9s %-11s %6s\n' unit task expected result time
