@@ -27,10 +27,13 @@ module tdpd_fe_cmac (
     reg                store_lower;
     reg                store_upper;
 
-    reg  signed [35:0] sum_i;
-    reg  signed [35:0] sum_q;
-    reg  signed [35:0] older_i;
-    reg  signed [35:0] older_q;
+    // Each part of a product lies in (-2^31, 2^31], and the largest, +2^31
+    // in Q, comes only from h = -2 - 2j and x = -1 - 1j. The sum of 16 thus
+    // reaches +2^35, which needs 37 bits (Q8.29).
+    reg  signed [36:0] sum_i;
+    reg  signed [36:0] sum_q;
+    reg  signed [36:0] older_i;
+    reg  signed [36:0] older_q;
 
     // Products
     // Three real products give the complex product: with tap h and sample x,
@@ -74,8 +77,8 @@ module tdpd_fe_cmac (
     // Two-sum loop
     // The two streams alternate every cycle, so the sum of the stream in
     // this cycle's product is the one written two cycles ago.
-    wire signed [35:0] base_i = first ? 36'sd0 : older_i;
-    wire signed [35:0] base_q = first ? 36'sd0 : older_q;
+    wire signed [36:0] base_i = first ? 37'sd0 : older_i;
+    wire signed [36:0] base_q = first ? 37'sd0 : older_q;
 
     always @(posedge clk)
         if (accumulate) begin
@@ -86,14 +89,14 @@ module tdpd_fe_cmac (
         end
 
     // Rounding by 14 bits with saturation
-    wire signed [35:0] biased_i = sum_i + 36'sd8192;
-    wire signed [35:0] biased_q = sum_q + 36'sd8192;
-    wire        [21:0] scaled_i = biased_i[35:14];
-    wire        [21:0] scaled_q = biased_q[35:14];
-    wire               clip_i   = scaled_i[21:15] != {7{scaled_i[21]}};
-    wire               clip_q   = scaled_q[21:15] != {7{scaled_q[21]}};
-    wire        [15:0] round_i  = clip_i ? {scaled_i[21], {15{~scaled_i[21]}}} : scaled_i[15:0];
-    wire        [15:0] round_q  = clip_q ? {scaled_q[21], {15{~scaled_q[21]}}} : scaled_q[15:0];
+    wire signed [36:0] biased_i = sum_i + 37'sd8192;
+    wire signed [36:0] biased_q = sum_q + 37'sd8192;
+    wire        [22:0] scaled_i = biased_i[36:14];
+    wire        [22:0] scaled_q = biased_q[36:14];
+    wire               clip_i   = scaled_i[22:15] != {8{scaled_i[22]}};
+    wire               clip_q   = scaled_q[22:15] != {8{scaled_q[22]}};
+    wire        [15:0] round_i  = clip_i ? {scaled_i[22], {15{~scaled_i[22]}}} : scaled_i[15:0];
+    wire        [15:0] round_q  = clip_q ? {scaled_q[22], {15{~scaled_q[22]}}} : scaled_q[15:0];
 
     always @(posedge clk) begin
         if (store_lower)
