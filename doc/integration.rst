@@ -184,8 +184,10 @@ reset. The Tamarind-DPD specification, section 3.4.3, derives each length.
 
 An APB transfer that starts after core_rst_n rises is refused with pslverr
 until the bridge sees the core domain up, at most three pclk cycles after the
-core domain leaves reset. One that starts in the first pclk cycle after
-presetn rises waits with pready low for four pclk edges and then completes.
+core domain leaves reset. A transfer that starts before the eighth pclk edge
+after presetn rises is held with pready low until that edge and then served
+as usual, or refused with pslverr if the core domain is in reset. One that
+starts in the first pclk cycle takes 9 wait states at 100 MHz.
 The first capture after a core reset can begin 32 core cycles after the core
 domain leaves reset. The outputs in reset and the accesses after each reset
 are given in the Tamarind-DPD interface, sections 3.2 and 3.3.

@@ -239,7 +239,8 @@ these resets have acted.
 ----------
 
 Each reset input is asserted asynchronously and takes effect in its domain on
-the second edge of the domain clock after it falls. The domain leaves reset on
+the second edge of the domain clock after it falls, so registers and outputs
+take their reset values on the third edge. The domain leaves reset on
 the fourth edge after it rises. Every clock must run while its reset is low,
 and resets may be asserted alone or together, in any order. The minimum low
 time of each reset is given in the table below. The Tamarind-DPD
@@ -283,9 +284,10 @@ in reset and holds pready low while the pclk domain is in reset.
 
 The first transfers after a reset behave as follows.
 
-* An APB transfer that starts in the first pclk cycle after presetn rises is
-  held with pready low until the pclk domain leaves reset, four pclk edges
-  later, and then completes as usual.
+* A transfer that starts before the eighth pclk edge after presetn rises is
+  held with pready low until that edge and then served as usual, or refused
+  with pslverr if the core domain is in reset. One that starts in the first
+  pclk cycle takes 9 wait states at 100 MHz.
 * An APB transfer that starts after core_rst_n rises is refused with pslverr
   until the bridge sees the core domain up, at most three pclk cycles after
   the core domain leaves reset, and completes as usual after that. After a
@@ -330,8 +332,9 @@ register access, which the synchronizers absorb.
 4.2 Refused transfers
 ---------------------
 
-A transfer ends with pslverr and changes nothing in the cases of the table
-below. A refused read returns zero, and a refused memory access neither
+A transfer ends with pslverr in the cases of the table below, and then
+changes nothing, except a memory write cut by a core reset (section 4.3). A
+refused read returns zero, and a refused memory access neither
 increments MEM_ADDR nor loads MEM_DATA_HI. Every other transfer ends with
 pslverr low.
 
@@ -587,8 +590,9 @@ first, and SEND in Idle sends the set of CTRL[11:8]. STATUS[2] is set when the
 A send is cut short only by a reset or by tx_clk stopping. Every write at the
 port carries a whole coefficient, in order, and no coefficient is written
 twice. A core reset takes coef_wr low as given in section 3.2. A tx reset, or
-tx_clk stopping, ends the send with ERROR[3], and the set stays stale. ABORT
-never cuts a send.
+tx_clk stopping, ends the send with ERROR[3], and the set stays stale. A send
+that starts while tx_clk is stopped ends at once with ERROR[3]. ABORT never
+cuts a send.
 
 tx_clk may stop at any time and come back in any phase of its divider, with
 its rising edges on core_clk rising edges. The first tx_clk edge after the
@@ -637,7 +641,8 @@ than one command bit is refused in every state.
      - refused
      - refused
      - to Idle at once with the arm dropped. An error or a capture of the
-       same cycle is discarded, and no ERROR bit is set.
+       same cycle is discarded, and no ERROR bit is set, but an alignment
+       error of that cycle still counts in STATE[7:4].
    * - Accumulate
      - refused
      - refused
@@ -819,7 +824,8 @@ additions:
 
 * a pclk reset that overlaps a core reset leaves ERROR[7] clear, because the
   bridge sees no adaptation cut after its own reset;
-* the bridge holds a transfer that starts within four pclk edges after its
-  own reset until it has sampled the core domain, and then completes it, or
-  refuses it with pslverr if the core domain is still in reset. A transfer is
-  never performed in the core domain when it ends with pslverr.
+* a transfer that starts before the eighth pclk edge after presetn rises is
+  held with pready low until that edge and then served as usual, or refused
+  with pslverr if the core domain is in reset. One that starts in the first
+  pclk cycle takes 9 wait states at 100 MHz. A transfer that the bridge
+  refuses before passing it to the core domain is never performed there.

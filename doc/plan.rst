@@ -369,8 +369,9 @@ given in the Tamarind-DPD interface, section 9.6.
      - The bridge goes idle with req, pready, pslverr, prdata and irq low and
        the cut-adaptation flag clear. A core access already requested
        completes in the core domain and its response is dropped. The bridge
-       takes the core domain as up until its synchronizer says otherwise, and
-       it raises no new request until ack has fallen. The core domain carries
+       takes the core domain as down until its synchronizer has sampled it,
+       on the eighth pclk edge after presetn rises, and it raises no new
+       request until ack has fallen. The core domain carries
        on with the adaptation.
 
 After Armed the captured data is in the core domain, so tx and orx resets do
@@ -1315,6 +1316,8 @@ cycle after ``sol_start`` to ``sol_done``, are given in the table below.
    eight iterations, total         9,012
    ==============================  ==============
 
+A division whose dividend is zero takes 26 cycles less, and so does the solve,
+once for each such division.
 A solve that ends by saturation takes 31 cycles less than one that writes.
 
 6.6 Datapath
