@@ -246,6 +246,15 @@ def cases():
             name, signal, observe(signal, "memoryless", PA_GAIN), mask, target=3,
             source=0, iterations=1, gain=inverse,
             note="short adaptation, memoryless PA, capture %d" % index))
+
+    # Largest band filter sum: every tap at -2 - 2j against order words of
+    # -1 - 1j gives each order sum +2^35 in Q from observation sample 8 on
+    peak = front_end.mask_word((-32768, -32768), (-32768, -32768))
+    result.append(Case(
+        "peak_sum", [complex(-32768, -32768) / signals.FULL_SCALE] * 2048,
+        [complex(1000, -2000) / signals.FULL_SCALE] * 1024, [peak] * 16, target=6,
+        source=9, iterations=1, gain=1.0, shift=[0] * 6,
+        note="taps -2 - 2j, reference -1 - 1j: u_o = +32767 j in every order"))
     return result
 
 

@@ -2067,6 +2067,7 @@ module tamarind_dpd_tb;
     load_case(0, "breakdown");
     adapt(0, "negative diagonal load");
     test_warm_start();
+    test_peak_sum();
   endtask
 
   // ==========================================================================
@@ -2097,6 +2098,26 @@ module tamarind_dpd_tb;
     wait_idle(adaptation_ns(), 500.0, "warm start");
     check_outcome(0, sends, 0, "warm start");
     check_main_coefficient(target, 32768 - 1024, 32768 + 1024, "warm start");
+  endtask
+
+  // ==========================================================================
+  // Largest band filter sum
+  // ==========================================================================
+  // Every tap at -2 - 2j against reference samples of -1 - 1j drives each
+  // order sum to exactly +2^35 in Q from observation sample 8 on, so u_o is
+  // +32767 j. A sum that wraps gives -32768 j instead, which turns index 0
+  // of the set from 0x10577FAAB into 0x10AAA0555.
+  task automatic test_peak_sum();
+    int target;
+    load_case(0, "peak_sum");
+    target = target_of(0);
+    check(case_word(0, CW_RESULT)[33:0] === 34'h1_0577_FAAB,
+          $sformatf("peak sum: case file gives index 0 as 0x%09h, expected 0x10577faab",
+                    case_word(0, CW_RESULT)[33:0]));
+    adapt(0, "peak sum");
+    check(fwd_active[target][0] === 34'h1_0577_FAAB,
+          $sformatf("peak sum: forward path set %0d index 0 holds 0x%09h, expected 0x10577faab",
+                    target, fwd_active[target][0]));
   endtask
 
   // ==========================================================================
@@ -4227,6 +4248,10 @@ module tamarind_dpd_tb;
       "tx_restart": begin
         deadline_ns = 1000000.0;
         test_tx_restart();
+      end
+      "peak_sum": begin
+        deadline_ns = 300000.0;
+        test_peak_sum();
       end
       default: begin
         fail({"unknown test ", test_name});

@@ -131,10 +131,22 @@ def case_fullscale(rng):
     return ref, obs, mask, target, shift, 0xE0008000
 
 
+def case_peak_sum(rng):
+    """Taps of -2 - 2j against samples of -1 - 1j, the largest order sum."""
+    ref = [(-32768, -32768)] * 2048
+    obs = [(1000, -2000)] * 1024
+    target = 6
+    mask = [random_word(rng) for _ in range(256)]
+    peak = front_end.mask_word((-32768, -32768), (-32768, -32768))
+    mask[16 * target:16 * target + 16] = [peak] * 16
+    return ref, obs, mask, target, 0, 0x20000000
+
+
 CASES = {
     "band": case_band,
     "backoff": case_backoff,
     "fullscale": case_fullscale,
+    "peak_sum": case_peak_sum,
 }
 
 

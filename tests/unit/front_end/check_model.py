@@ -117,12 +117,29 @@ def test_saturation():
     check(words[5][0] == 32767 and words[5][1] == -32768, "order 5 at full scale %r" % (words[5],))
 
 
+# ------------------------------------------------------------------------------
+# Band filter range
+# ------------------------------------------------------------------------------
+
+def test_peak_sum():
+    """Taps of -2 - 2j on order words of -1 - 1j sum to +2^35 in Q, so u_o = +32767 j."""
+    peak = front_end.mask_word((-32768, -32768), (-32768, -32768))
+    ref = [(-32768, -32768)] * 2048
+    obs = [(1000, -2000)] * 1024
+    words = front_end.basis(ref[0], 0)
+    check(all(word == (-32768, -32768) for word in words), "order words of -1 - 1j %r" % (words,))
+    out = front_end.front_end(ref, obs, [peak] * 16, 0, 0x20000000)
+    bad = sum(1 for u, _ in out[8:] for pair in u if pair != (0, 32767))
+    check(bad == 0, "peak sum: %d order words are not (0, 32767)" % bad)
+
+
 def main():
     test_impulse_delay()
     test_symmetric_mask()
     test_matched_error()
     test_basis_accuracy()
     test_saturation()
+    test_peak_sum()
     print("%d passed, %d failed" % (results["passed"], results["failed"]))
     sys.exit(1 if results["failed"] else 0)
 

@@ -3,8 +3,8 @@
 # run.sh : build and run the front-end unit testbench
 # ------------------------------------------------------------------------------
 # Usage: tests/unit/front_end/run.sh [case period] ...
-# The model checks run first. Without arguments every case runs, band and
-# fullscale at 41 cycles a sample and backoff at 47.
+# The model checks run first. Without arguments every case runs, backoff at
+# 47 cycles a sample and the others at 41.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$root/build/front_end
@@ -21,7 +21,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
     --top-module tb_front_end -Mdir "$build/obj" -o tb_front_end \
     tests/unit/front_end/tb_front_end.sv $rtl > "$build/build.log"
 
-[ $# -eq 0 ] && set -- band 41 fullscale 41 backoff 47
+[ $# -eq 0 ] && set -- band 41 fullscale 41 backoff 47 peak_sum 41
 while [ $# -ge 2 ]; do
     timeout 60 "$build/obj/tb_front_end" "+case=tests/cases/front_end/$1" "+period=$2"
     shift 2
