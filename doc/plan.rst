@@ -581,9 +581,9 @@ saturation clips a part (I or Q) to the 16-bit range -32768 to 32767.
    power word P                  24       U2.22        [0, 2]
    mask taps h_i, hy_i           16 + 16  Q2.14        [-2, 2)
    gain g                        16 + 16  Q3.13        [-4, 4)
-   order accumulator             36 + 36  Q7.29        exact for 16 products
-   observation accumulator       36 + 36  Q7.29        exact for 8 products
-   scaled observation w          20 + 20  Q5.15        not saturated
+   order accumulator             37 + 37  Q8.29        [-64, 64], exact for 16 products
+   observation accumulator       36 + 36  Q7.29        [-32, 32], exact for 8 products
+   scaled observation w          20 + 20  Q5.15        [-8, 8], not saturated
    u_o, v, e                     16 + 16  Q1.15        saturated
    ============================  =======  ===========  =================================
 
@@ -614,15 +614,21 @@ distorts every higher one.
 
 Each of the 16 taps is applied to each order stream at the reference rate and
 the sum is kept only at even reference samples. The accumulator of each part
-holds the exact sum A of 16 complex products (below 2^35 in magnitude), and
-u_o[j] = sat(round_14(A)).
+holds the exact sum A of 16 complex products, and u_o[j] = sat(round_14(A)).
+Each part of A lies in [-2^35 + 2^19, 2^35]. The upper limit is reached only
+in Q, when every tap is -2 - 2j and every order word -1 - 1j, so the
+accumulator needs 37 bits.
 
 4.2.5 Observation filter and error
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The observation accumulator holds the exact sum B of eight complex products,
-and v[j] = sat(round_14(B)). The gain product is exact (33 bits per part) and
-is rounded without saturation, w = round_13(g v[j]). The error is
+and v[j] = sat(round_14(B)). Each part of B lies in [-2^34 + 2^18, 2^34]. The
+upper limit is reached in Q when every tap is -2 - 2j and every sample
+-1 - 1j, and it needs all 36 bits. The gain product is exact and reaches
++2^31 in Q for g = -4 - 4j and v[j] = -1 - 1j, which needs 33 bits per part.
+It is rounded without saturation, w = round_13(g v[j]), so w lies in
+[-8 + 2^-13, 8] and needs 20 bits. The error is
 e[j] = sat(w - u_0[j]), each part. Note that u_0 carries the shift s_0, so a
 non-zero s_0 must be matched by the gain.
 
@@ -1658,8 +1664,8 @@ in that cycle as tx_toggle differing from toggle_s1 (load_now). They
 therefore change only at the core edge one core period after a tx edge, and
 the tx registers take them at the next tx edge, at least two core periods
 later. This is the coefficient direction of the two-cycle handoff of section
-9.3. The rule is proved formally on the RTL of release 1.3
-(``make eco-formal-handoff``) and asserted at every core edge in the unit
+9.3. The rule is proved formally on the RTL (``make formal-handoff``) and
+asserted at every core edge in the unit
 testbench. tx_toggle reaches load_now in one core cycle, as it reaches
 toggle_s1.
 
@@ -1670,9 +1676,8 @@ is missing loads nothing. The coefficient loaded before the stop stays in the
 hand-over registers, and the first tx edge after the restart can write it,
 whole and once, before the core side sees the stop (section 7.7.2).
 
-The table below works through the case that the formal proof found in the
-first design (release 1.2), in which the load was taken in every predicted
-slot. A tx edge falls on core edge n, tx_clk stops, and it comes back at
+The table below works through the case that the formal proof found in a
+first design, in which the load was taken in every predicted slot. A tx edge falls on core edge n, tx_clk stops, and it comes back at
 core edge n + 5, in another phase. Coefficient k was loaded at n - 2 and is
 written at n. Coefficient k + 1 was loaded at n + 1 for the tx edge expected
 at n + 3.
@@ -1753,7 +1758,7 @@ them.
                      reset
    tb_coef_out       sends from both memories, tx-phase rule, tx reset and core
                      reset of the minimum length in each core cycle of a send,
-                     both resets together, and from release 1.3 tx_clk stopped
+                     both resets together, tx_clk stopped
                      after each tx edge of a send and restarted in each phase
                      of its divider, with a core or tx reset at the hand-over
                      load
@@ -2027,9 +2032,8 @@ constraints are listed in the table below.
 Each multicycle exception holds because the registers at its end take the
 data only in the second core cycle after the tx edge. That rule is proved
 formally on the RTL for every state reached after reset
-(``make formal-handoff``, and ``make eco-formal-handoff`` for release 1.3),
-on the coefficient side of release 1.3 also for a tx_clk that stops and
-comes back in any phase of its divider (section 7.7.1). The unit
+(``make formal-handoff``), on the coefficient side also for a tx_clk that
+stops and comes back in any phase of its divider (section 7.7.1). The unit
 testbenches assert it at every core edge. hand_valid is left out of the exception
 because a core reset or a stop of tx_clk can clear it at any core edge.
 
