@@ -246,23 +246,22 @@ and the netlists were not part of this reading.
        phase predicts until it sees the stop. Found by the formal proof of
        the hand-overs (tx edges at core edges n and n + 5, load at n + 4).
        See E4 for what the same cause does in phase.
-     - Fixed in release 1.3 (ECO): the hand-over registers load only in a
+     - Fixed from release 1.3: the hand-over registers load only in a
        load slot whose tx edge has come (specification, section 7.7.1).
        The restriction is dropped from the specification, the interface
        and the integration notes.
-     - make eco-formal-handoff: restart model with the phase rule, pass.
-       make formal-handoff on the release 1.2 RTL fails it with the D8
-       case, and the unguarded mutant of the patched RTL fails it too. Unit
-       testbench tb_coef_out (patched): 1,620 stop and restart cases, pass
-       on release 1.3, 1,022 errors on release 1.2. Bench run
-       test=tx_restart.
+     - make formal-handoff: restart model with the phase rule, pass. It
+       failed on the release 1.2 RTL with the D8 case, and the unguarded
+       mutant (release 1.2's load condition) fails it. Unit testbench
+       tb_coef_out: 1,620 stop and restart cases, pass, 1,022 errors on the
+       release 1.2 RTL. Bench run test=tx_restart.
 
 5. Review of the release 1.3 hand-over change
 =============================================
 
 The change to the coefficient hand-over (specification, section 7.7.1) was
 reviewed by a reviewer who had no part in it and got the requirements, the
-specification, the interface, the constraints and the RTL patch. The
+specification, the interface, the constraints and the RTL change. The
 reviewer worked restarts in each divider phase after stops of one to three
 missing edges and after each tx edge of a send, stops during the first and
 the last coefficient, sends started while tx_clk was stopped, core and tx
@@ -281,18 +280,17 @@ table gives the faults that were shown.
      - Test or run
    * - E1
      - Major. The proofs and the unit testbench were still those of release
-       1.2. On the patched RTL the proof run failed five of its checks: the
+       1.2. On the changed RTL the proof run failed five of its checks: the
        late mutant no longer applied, and stopphase, restart and early
        passed where they were expected to fail. The early mutant never
        loads under the new guard, so it showed nothing. No task proved the
        rule for a restart in any phase, and tb_coef_out never stopped
        tx_clk.
-     - Fixed. A test patch of the ECO proves stops and restarts with the
-       phase rule, rewrites the early and late mutants, adds the unguarded
-       mutant (load_now back to load_slot) and a reach check for a late
-       write, and adds the stop and restart cases to tb_coef_out.
-     - make eco-formal-handoff (every check as expected);
-       tb_coef_out (patched).
+     - Fixed. The proofs cover stops and restarts with the phase rule, the
+       early and late mutants are rewritten, and the unguarded mutant
+       (load_now back to load_slot), a reach check for a late write and the
+       stop and restart cases of tb_coef_out are added.
+     - make formal-handoff (every check as expected); tb_coef_out.
    * - E2
      - Minor. A stop right after index 23 was loaded, with tx_clk back after
        four to six core cycles, lets the restart edge write index 23. The
@@ -306,7 +304,7 @@ table gives the faults that were shown.
        again. Clearing hand-over valid in a slot without its edge would not
        close it, because for a restart four core cycles later the clear
        falls on the restart edge.
-     - tb_coef_out (patched): stops after the last load, restart delays of
+     - tb_coef_out: stops after the last load, restart delays of
        one to three core cycles. Bench run test=tx_restart: stops of four
        to six core cycles after index 22 (3 of 279 trials).
    * - E3
@@ -324,10 +322,10 @@ table gives the faults that were shown.
        legal, which is why the stops proof passed. If k + 2 is index 23,
        the forward path applies a set with one old coefficient while the
        send ends with ERROR[3].
-     - Fixed by the release 1.3 change, which loads nothing in a slot
-       without its tx edge. Release 1.2 is not changed.
-     - tb_coef_out (patched) fails on the release 1.2 RTL with 46
-       coefficients out of order. Bench run test=tx_restart fails on the
+     - Fixed from release 1.3, which loads nothing in a slot without its tx
+       edge.
+     - tb_coef_out failed on the release 1.2 RTL with 46
+       coefficients out of order. Bench run test=tx_restart failed on the
        release 1.2 RTL with stops of five and six core cycles ("send starts
-       at index 1") and passes on release 1.3.
+       at index 1") and passes from release 1.3.
 

@@ -4,6 +4,8 @@
 # The ECO patches the RTL and tests of the released design in a copy
 # (build/eco/src) and changes the released layout by script. Its RTL is the
 # copy's, and its netlist for the equivalence check is the synthesis of it.
+# It runs at commit 40bd032 (release 1.3). Later layouts are built by the
+# flow and signed off with tamarind_dpd.toml.
 
 include = ["signoff/tamarind_dpd.limits.toml", "signoff/tamarind_dpd.common.toml"]
 design  = "build/eco/design.json"
