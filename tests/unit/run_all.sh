@@ -8,7 +8,7 @@ mkdir -p build/unit
 
 passed=0
 failed=0
-for suite in "capture" "control" "front_end" "lanes 5" "lanes 8" "solver solver" "solver fp"; do
+for suite in "capture" "control" "front_end" "lanes 5" "lanes 8" "solver solver" "solver fp" "widths"; do
     name=${suite// /_}
     set -- $suite
     dir=$1
