@@ -24,8 +24,8 @@ def main():
     parser.add_argument("--netlist", required=True, type=Path)
     parser.add_argument("--chains", required=True, type=Path)
     parser.add_argument("--out", required=True, type=Path)
-    parser.add_argument("--first", default="scan_in[3]:100", help="chain port and flop position")
-    parser.add_argument("--second", default="scan_in[17]:400", help="chain port and flop position")
+    parser.add_argument("--first", default="scan_in[3]:0.125", help="chain port and flop position or fraction")
+    parser.add_argument("--second", default="scan_in[17]:0.5", help="chain port and flop position or fraction")
     args = parser.parse_args()
 
     chains = {chain["scan_in"]: chain for chain in json.loads(args.chains.read_text())["chains"]}
@@ -33,7 +33,13 @@ def main():
     for choice in (args.first, args.second):
         port, position = choice.rsplit(":", 1)
         flops = [cell[0] for cell in chains[port]["cells"] if cell[1] == "flop"]
-        targets.append(plain(flops[int(position)]))
+
+        # A fraction of the chain's length keeps the pick inside chains that
+        # another layout makes shorter.
+        index = int(float(position) * len(flops)) if "." in position else int(position)
+        if not 0 <= index < len(flops):
+            sys.exit(f"swap_links: {port} has {len(flops)} flops, no position {position}")
+        targets.append(plain(flops[index]))
 
     text = args.netlist.read_text()
     found = {}
