@@ -15,20 +15,19 @@ at SS (0.63 V, 100 C) and has two modes, func and shift. What is seen at its
 ports and registers is given in the Tamarind-DPD interface, and its design in
 the Tamarind-DPD specification.
 
-The views described here are those of release 1.3 (commit 102ba43), which
-is release 1.2's layout with a functional ECO of the coefficient hand-over
-(section 2.2). They were written from the ECO's final database in the build
-folder of run R20, the release run, and read back there. The ECO added 3
-cells and rerouted 6 nets, and the ports, pins, placement and clock tree of
-release 1.2 are unchanged, so the figures of release 1.2 (R19) that R20 did
-not measure again still hold. Each figure names the run that gave it. The
-pin, grid and scan figures of sections 4 to 6 are kept from the earlier runs
-that they name, because the netlist, the floorplan and the chains have not
-changed since, and they were not read again on R20.
-``make signoff SIGNOFF_ARGS=--release`` rebuilt the layout from a clean
-checkout, applied the ECO and gave SIGNOFF PASS in both modes (R21, a repeat
-of R20 with more free disk), and every one of the project's own checks
-passed on the ECO layout. Section 8 lists the weaknesses that remain.
+The views described here are those of release 1.4 (commit 1d55171), laid
+out by the flow from synthesis. They were written from the final database
+of the release run R23 and read back in its build folder, and they equal
+file for file those of R22, the same layout built in the development build
+folder. Each figure names the run that gave it, and R22 and R23 give the
+same figures wherever both measured them. ``make signoff
+SIGNOFF_ARGS=--release`` from a clean checkout rebuilt the layout, and every
+check of sign-off passed on it in both modes but the planted faults, of
+which one was never planted because its recipe asked for a scan flop that
+the new chains do not have (R23). Every one of the project's own checks
+passed. Release 1.4 is signed off only once a whole release run with the
+mended recipe passes, so these views are not yet those of a signed-off
+release. Section 8 lists the weaknesses that remain.
 
 2. Clocks
 =========
@@ -74,10 +73,8 @@ pins edge-aligned with it, so that every tx_clk edge coincides with a core_clk
 edge. The hand-over between the two has no FIFO. Data crosses in two core
 cycles under multicycle constraints, and the toggle and valid registers cross
 in one core cycle. The two-cycle timing of the hand-over registers is proved
-formally on the RTL (``make eco-formal-handoff``). From release 1.3, tx_clk may
-be stopped and come back in any phase of its divider, with its edges on
-core_clk edges. Release 1.2 and earlier require a restart in the divider's
-phase (design review, D8).
+formally on the RTL (``make formal-handoff``). tx_clk may be stopped and come
+back in any phase of its divider, with its edges on core_clk edges.
 
 The arrivals of the two clocks at the crossing registers must lie within
 60 ps of each other. The block takes 20 ps of that window for its own trees
@@ -85,8 +82,8 @@ and leaves 40 ps to the chip (Tamarind-DPD specification, section 9.3). The
 chip must therefore bring tx_clk to its pin no more than 40 ps before and no
 more than 40 ps after core_clk, at every corner, counting its own tree,
 on-chip variation and the skew of the PLL outputs. The block's trees span
-19.7 ps at SS, 16.3 ps at TT and 16.1 ps at FF between the two clocks at the
-crossing registers (R20).
+16.5 ps at SS, 16.2 ps at TT and 18.1 ps at FF between the two clocks at the
+crossing registers (R22).
 
 The func constraints add the 40 ps to the setup and hold uncertainty of every
 path between tx_clk and core_clk, in both directions, on top of the 8 ps of
@@ -94,57 +91,55 @@ hold uncertainty and 3% of the period for setup. Sign-off, the layout's hold
 repair and the func SDC of the views therefore time every crossing with the
 allowance in place, and a chip that times the block flat with that SDC needs
 no further margin for it. The table below gives the worst slack of the
-crossings read back from the views of release 1.3 without the allowance,
-which is the skew that the chip may really leave (R20). tx_clk early costs
+crossings read back from the views without the allowance, which is the skew
+that the chip may really leave (R22). tx_clk early costs
 hold from tx_clk to core_clk and setup from core_clk to tx_clk, and tx_clk
 late the other two.
 
-.. table:: Slack of the tx_clk and core_clk crossings without the allowance (R20)
+.. table:: Slack of the tx_clk and core_clk crossings without the allowance (R22)
 
    ======  ==============  ==============  ==============  ==============  ============  ============
    Corner  tx to core      tx to core      core to tx      core to tx      tx_clk may    tx_clk may
            setup (ps)      hold (ps)       setup (ps)      hold (ps)       lead (ps)     lag (ps)
    ======  ==============  ==============  ==============  ==============  ============  ============
-   SS      97.85           134.62          208.64          140.81          134.62        97.85
-   TT      263.46          93.67           333.46          87.65           93.67         87.65
-   FF      355.78          69.29           400.16          58.65           69.29         58.65
+   SS      134.71          122.86          189.22          124.76          122.86        124.76
+   TT      281.43          81.60           316.98          80.12           81.60         80.12
+   FF      362.71          54.08           383.63          57.50           54.08         57.50
    ======  ==============  ==============  ==============  ==============  ============  ============
 
-Hold at FF binds, and the chip's 40 ps leaves 29.3 ps (tx_clk leading) and
-18.7 ps (tx_clk lagging) to spare there. At SS the ECO's new path from
-tx_toggle to the hand-over load enable sets the lag, 97.9 ps against
-140.8 ps in release 1.2. The allowance cost 594 hold buffers
-on the crossing ends, where the repair placed them: 330 on 75 endpoints from
-tx_clk to core_clk and 264 on 45 endpoints the other way, against 79 in
-release 1.1 (R18, R19).
+Hold at FF binds, and the chip's 40 ps leaves 14.1 ps (tx_clk leading) and
+17.5 ps (tx_clk lagging) to spare there. The allowance cost 578 hold buffers
+on the crossing ends, where the repair placed them: 411 on 133 endpoints
+from tx_clk to core_clk and 167 on 45 endpoints the other way (R22).
 
 2.3 Insertion delay
 -------------------
 
 Each clock pin carries the delay of the block's own tree to its registers.
 The Liberty models give it as minimum and maximum clock tree paths, and the
-table below lists them for a rising edge with 20 ps of slew at the pin (R20
-models, within 0.01 ps of those of R19). The port budgets of section 4.1 are measured from
-the mean arrival at the block's registers, so the chip must clock the
-registers that talk to the block's ports with about the same latency. A top
-register clocked at the pin with no latency of its own missed hold into
-ref_valid by 162.6 ps at SS in the integration top of the read-back (R19).
+table below lists them for a rising edge with 20 ps of slew at the pin (R22
+models). The port budgets of section 4.1 are measured from the mean arrival
+at the block's registers, so the chip must clock the registers that talk to
+the block's ports with about the same latency. A top register clocked at
+the pin with no latency of its own missed hold into ref_valid by 149.7 ps at
+SS in the integration top of the read-back (R22).
 
-.. table:: Clock insertion delay in the models (R20)
+.. table:: Clock insertion delay in the models (R22)
 
    ==========  ==================  ==================  ==================
    Clock       SS min / max (ps)   TT min / max (ps)   FF min / max (ps)
    ==========  ==================  ==================  ==================
-   core_clk    274.9 / 332.3       207.0 / 253.5       168.7 / 209.7
-   tx_clk      307.8 / 317.9       234.8 / 242.4       193.4 / 200.1
-   orx_clk     288.8 / 310.7       219.2 / 237.0       179.4 / 195.2
-   pclk        295.6 / 302.7       225.4 / 230.3       184.6 / 188.6
+   core_clk    263.6 / 321.6       204.1 / 248.4       168.8 / 210.2
+   tx_clk      281.5 / 297.7       214.8 / 227.0       176.2 / 186.4
+   orx_clk     280.8 / 301.2       216.8 / 230.2       179.5 / 189.3
+   pclk        293.9 / 301.0       223.2 / 228.5       181.6 / 185.9
    ==========  ==================  ==================  ==================
 
 On the same layout the project's own clock check measured the core_clk tree
-at 355.7 ps of insertion and 42.9 ps of skew at SS, with the port's driving
-buffer, against limits of 380 ps and 60 ps and a goal of 45 ps (R20). The
-core_clk skew is 37.4 ps at TT and 34.3 ps at FF.
+at 345.9 ps of insertion and 45.3 ps of skew at SS, with the port's driving
+buffer, against limits of 380 ps and 60 ps and a goal of 45 ps, which the
+skew misses by 0.3 ps (R22). The core_clk skew is 35.3 ps at TT and 34.2 ps
+at FF.
 
 3. Resets
 =========
@@ -233,24 +228,24 @@ be left unread there.
 -------------
 
 The pins lie on the edges listed in the table below, beside the logic that
-serves them. The spans are the pin centres along the edge in the R11 layout,
-as the R12 abstract gives them, measured from the south-west corner. Every
+serves them. The spans are the pin centres along the edge in the R22 layout,
+as its abstract gives them, measured from the south-west corner. Every
 signal pin is 0.084 um deep and 0.024 um wide along its edge.
 
-.. table:: Pin edges (R11)
+.. table:: Pin edges (R22)
 
    ======  =====  ================================================  ====================
    Edge    Layer  Ports                                             Span along edge (um)
    ======  =====  ================================================  ====================
-   west    M4     coef_data, coef_index, coef_set, coef_wr          55.2 to 59.3
-   west    M4     ref_valid, ref_data                               86.1 to 98.1
-   east    M4     orx_data, orx_valid                               72.6 to 91.5
+   west    M4     coef_data, coef_index, coef_wr, coef_set          55.2 to 63.3
+   west    M4     ref_valid, ref_data                               94.5 to 98.1
+   east    M4     orx_data, orx_valid                               58.3 to 67.9
    south   M5     scan_in, scan_en, test_mode                       11.4 to 54.6
-   south   M5     penable, pwdata, prdata, paddr, pwrite, pslverr,  56.9 to 94.6
+   south   M5     penable, pwdata, prdata, paddr, pwrite, pslverr,  56.9 to 92.2
                   psel, pready, presetn, irq
-   south   M5     scan_out                                          117.9 to 124.9
-   north   M5     tx_rst_n, tx_clk, pclk, core_clk, scan_clk,       92.7 to 96.6
-                  orx_clk, core_rst_n, orx_rst_n
+   south   M5     scan_out                                          125.4 to 132.4
+   north   M5     tx_clk, pclk, core_clk, scan_clk, core_rst_n,     91.3 to 98.3
+                  orx_clk, tx_rst_n, orx_rst_n
    ======  =====  ================================================  ====================
 
 5. Power
@@ -264,7 +259,7 @@ the table below. Its own grid runs M1 and M2 rails, M5 straps and an M8 and M9
 mesh, and the M9 straps of the mesh are the block's supply pins. The
 abstract obstructs M1 to M9 over the whole outline, so the chip routes no
 signal and no grid of its own across the block and feeds the supplies at
-these straps. The strap counts and pitches below are those of the R12
+these straps. The strap counts and pitches below are those of the R22
 abstract.
 
 .. table:: Supply pins
@@ -286,8 +281,9 @@ Static IR drop inside the block was analysed with ideal supplies at every M9
 strap, so the chip grid must feed every strap of both rails. The standard
 cells took the power of the sustained accumulation workload, the block's full
 load. The SRAM macros took the internal power that their typical views give
-on the workload, 88.4 mW, plus the powers of the sign-off limits, 43 mW in
-all, given in the table below (R11).
+on the workload plus the powers of the sign-off limits, 43 mW in all, given
+in the table below. The macros come to 131.4 mW together in the power check
+(R22).
 
 .. table:: Macro powers added from the sign-off limits
 
@@ -301,18 +297,20 @@ all, given in the table below (R11).
    ======================  =======  =========  =================
 
 The measured figures are given in the table below, from sign-off and the
-project's idle-power check on the R20 layout. The drop is measured from the
-M9 pins down at TT (0.70 V), so the chip's drop from its bumps to those pins
-adds to it, and the two together must stay within the chip's own limit.
+project's idle-power check. The workload power is that of R22, and the idle
+power and the drop come from R23 on the same layout. The drop is measured
+from the M9 pins down at TT (0.70 V), so the chip's drop from its bumps to
+those pins adds to it, and the two together must stay within the chip's own
+limit.
 
-.. table:: Power and drop (R20)
+.. table:: Power and drop (R22, R23)
 
    ========================================  ==========================================
    Figure                                    Value
    ========================================  ==========================================
-   Power on the workload, TT                 170.3 mW, macros at their stated figures
-   Idle power, armed against accumulating    8.5% (3.35 of 39.24 mW, standard cells, TT)
-   Idle power at SS and FF                   13.2% (SS) and 8.2% (FF)
+   Power on the workload, TT                 170.0 mW, macros at their stated figures
+   Idle power, armed against accumulating    8.4% (3.25 of 38.94 mW, standard cells, TT)
+   Idle power at SS and FF                   13.1% (SS) and 8.0% (FF)
    Static IR drop, VDD                       2.08% (14.5 mV) against 3%
    Static IR drop, VSS                       2.17% (15.2 mV) against 3%
    ========================================  ==========================================
@@ -327,7 +325,7 @@ Two static pins select the mode, as the table below shows. In shift mode the
 root multiplexer of each domain selects scan_clk, so scan_clk reaches every
 flop through its own domain's tree, every clock gate is held open and every
 reset synchronizer output is held inactive. scan_en is distributed by a
-buffer tree and has a pin capacitance of 3.57 fF at SS (R19 model).
+buffer tree and has a pin capacitance of 5.08 fF at SS (R22 model).
 
 .. table:: Modes
 
@@ -356,46 +354,46 @@ neighbours must ignore them until then.
 ----------
 
 The block carries full scan on 24 chains, scan_in[k] to scan_out[k], with
-17,179 scan flops in all (R11). Flops were stitched by location after the
+17,191 scan flops in all (R22). Flops were stitched by location after the
 first global placement, one clock tree after the other, so the domains that
-hold few flops have short chains of their own. A full load takes 796 scan_clk
+hold few flops have short chains of their own. A full load takes 797 scan_clk
 cycles. The order of every chain, from scan_in to scan_out, is in
 ``tamarind_dpd_scan_chains.json`` of the views. The scan flop of ASAP7 has
 only an inverted output, and a chain marked inverting delivers at scan_out
 the complement of what was shifted in. No chain ends in, and no lockup latch
-is fed by, the first stage of a synchronizer or one of the 203 flops that
-launch into another clock's synchronizer (R11). The chains are listed in the
+is fed by, the first stage of a synchronizer or one of the 159 flops that
+launch into another clock's synchronizer (R22). The chains are listed in the
 table below.
 
-.. table:: Scan chains (R11)
+.. table:: Scan chains (R22)
 
    =====  ======  ============================  =======  =========
    Chain  Length  Clock trees, in order         Lockups  Inverting
    =====  ======  ============================  =======  =========
-   0      796     clk_solver                    0        no
-   1      164     clk_orx                       0        no
+   0      797     clk_solver                    0        yes
+   1      796     clk_fe                        0        no
    2      796     clk_fe                        0        no
    3      796     clk_lanes                     0        no
-   4      795     clk_fe                        0        yes
-   5      795     clk_fe                        0        yes
+   4      796     clk_fe                        0        no
+   5      796     clk_fe                        0        no
    6      796     clk_fe                        0        no
    7      796     clk_fe                        0        no
    8      796     clk_fe                        0        no
    9      796     clk_fe                        0        no
-   10     796     clk_solver                    0        no
-   11     796     clk_solver, clk_core          1        no
+   10     797     clk_solver                    0        yes
+   11     797     clk_solver, clk_core          1        yes
    12     200     clk_tx                        0        no
-   13     796     clk_core                      0        no
-   14     796     clk_solver                    0        no
-   15     796     clk_core, clk_lanes           1        no
-   16     796     clk_solver                    0        no
-   17     796     clk_solver                    0        no
-   18     101     clk_apb                       0        yes
+   13     797     clk_core                      0        yes
+   14     797     clk_solver                    0        yes
+   15     797     clk_core, clk_lanes           1        yes
+   16     797     clk_solver                    0        yes
+   17     101     clk_apb                       0        yes
+   18     797     clk_solver                    0        yes
    19     796     clk_fe, clk_lanes             1        no
-   20     796     clk_fe                        0        no
+   20     164     clk_orx                       0        no
    21     796     clk_lanes                     0        no
-   22     796     clk_lanes                     0        no
-   23     796     clk_lanes                     0        no
+   22     797     clk_lanes                     0        yes
+   23     797     clk_lanes                     0        yes
    =====  ======  ============================  =======  =========
 
 6.3 Lockup latches
@@ -406,19 +404,20 @@ latch (DLLx1_ASAP7_75t_L), clocked by the tree it leaves and open while that
 clock is low, so that the trees may differ in insertion delay by up to half a
 scan_clk period. The three latches are listed in the table below.
 
-.. table:: Lockup latches (R11)
+.. table:: Lockup latches (R22)
 
    =============  =====  ===================  ====================
    Latch          Chain  After flop number    From tree, to tree
    =============  =====  ===================  ====================
-   scan_lockup_1  11     683                  clk_solver, clk_core
-   scan_lockup_2  15     610                  clk_core, clk_lanes
-   scan_lockup_3  19     239                  clk_fe, clk_lanes
+   scan_lockup_1  11     678                  clk_solver, clk_core
+   scan_lockup_2  15     603                  clk_core, clk_lanes
+   scan_lockup_3  19     249                  clk_fe, clk_lanes
    =============  =====  ===================  ====================
 
-The project's shift check moved 3,840 bits through the 24 chains of the R11
-netlist with no wrong bit, once with the reset pins held high and once with
-them held low. Shift-mode setup slack at SS was +4.48 ns in sign-off (R11).
+The project's shift check moved 3,840 bits through the 24 chains of the
+release netlist with no wrong bit (R23), once with the reset pins held high
+and once with them held low. Shift-mode setup slack at
+SS is +4.48 ns in sign-off (R22).
 
 7. Views
 ========
@@ -427,14 +426,9 @@ them held low. Shift-mode setup slack at SS was +4.48 ns in sign-off (R11).
 ---------
 
 ``make views`` writes the hand-off views of the final layout into
-``build/views`` and ``make views-readback`` reads them back. For the ECO
-layout of release 1.3 the same targets run in the patched copy
-(``make eco-views``, ``make eco-views-readback``), which writes the views
-into ``build/eco/src/build/views``. In the build folder of the release 1.3
-run, the views, the read-back and the damaged copies took 14 min 15 s
-together on one core with one thread, beside the sign-off of the same run
-(R20). The files are
-listed in the table below.
+``build/views`` and ``make views-readback`` reads them back. The time that
+the views, the read-back and the damaged copies take together was not
+measured on R22. The files are listed in the table below.
 
 .. table:: Hand-off views
 
@@ -461,14 +455,12 @@ from the func mode constraints without the driving cell of the inputs, which
 would otherwise count the slow library's buffer into every arc, and without
 the OCV derates. The model writer puts the derates into setup and hold arcs
 but not into clock-to-output arcs, so no arc carries them now, and the chip
-must derate the block's cell as it derates any hard macro. Applied with
-``set_timing_derate -cell_delay`` on the block's cell, 0.95 and 1.05 moved
-the coef_wr setup and hold slack at SS by 24.1 and 23.3 ps. Check arcs need
-a margin of their own, because ``-cell_check`` scales a negative setup arc
-the wrong way. The block's own 5% derates moved its input arcs by 18 to
-26 ps at SS and 11 to 15 ps at FF. The SRAM macros have typical views only,
-so the models at SS and FF are estimates wherever a macro is on the path.
-Their header says so.
+must derate the block's cell as it derates any hard macro, with
+``set_timing_derate -cell_delay`` on the block's cell. Check arcs need a
+margin of their own, because ``-cell_check`` scales a negative setup arc the
+wrong way. How far such derates move the port slacks of the R22 models was
+not measured. The SRAM macros have typical views only, so the models at SS
+and FF are estimates wherever a macro is on the path. Their header says so.
 
 The SDC files are the constraints of ``constraints/`` as read on the layout
 at SS and written back with every helper resolved, so they need no sign-off
@@ -476,7 +468,7 @@ installation. They carry the clock-path transition limit of section 2.1, and
 the func SDC carries the tx/core pin-skew allowance of section 2.2 and the
 OCV derates of sign-off. The shift SDC differs from the project's in two
 points, both needed for OpenROAD to time it. It holds scan_en at 1 on the SE
-pin of every scan flop (17,179 pins) instead of at the port, because the
+pin of every scan flop (17,191 pins) instead of at the port, because the
 ASAP7 clock gate passes no rising edge in OpenROAD once a constant reaches
 its test enable, and it gives scan_en the tester budget of scan_in, since
 the gates' test enables are then timed endpoints. Its tester budgets take as
@@ -500,12 +492,12 @@ path to or from its chain. Its compare step times a top that instantiates
 each model at SS and FF and the flat netlist with its SPEF under the same
 port constraints, and fails when the slack of any of ten ports differs by
 more than 2 ps. The check arcs are read at a table point, the clock-to-output
-arcs are interpolated only in load, and a derate of a few percent moves
-these ports by 10 to 25 ps, so 2 ps is tight enough to catch one. Its
-results on the views of release 1.3, written in the build folder of the
-release run, are given in the table below.
+arcs are interpolated only in load, and a derate of 5% on the clock tree
+paths alone (263.6 to 321.6 ps for core_clk at SS) is 13 to 16 ps, so 2 ps
+is tight enough to catch one. Its results on the views of R22, written in
+the development build folder, are given in the table below.
 
-.. table:: Read-back of the views (R20)
+.. table:: Read-back of the views (R22)
 
    ==============================  ================================================================
    Step                            Result
@@ -516,33 +508,32 @@ release run, are given in the table below.
    corner, in an integration top   edge, 450 arcs, 28 pins without arcs (penable and the scan
                                    pins), a check path through ref_valid, orx_valid, coef_wr
                                    and pready at max and min
-   GDS                             232 cells under one top cell, bounding box equal to the LEF
+   GDS                             239 cells under one top cell, bounding box equal to the LEF
                                    outline, 253 pin labels, only the four SRAM cells empty
-   Scan chains                     24 chains, 17,179 flops and 3 lockups, every scan flop of the
+   Scan chains                     24 chains, 17,191 flops and 3 lockups, every scan flop of the
                                    netlist on exactly one chain
    func SDC and SPEF, SS           no unmatched object, 0 unconstrained endpoints, setup
-                                   +7.46 ps, hold +21.12 ps, chip may skew tx_clk 134.62 ps
-                                   early and 97.85 ps late
-   func SDC and SPEF, TT           setup +195.48 ps, hold +13.84 ps, tx_clk 93.67 ps early and
-                                   87.65 ps late
-   func SDC and SPEF, FF           setup +235.29 ps, hold +9.73 ps, tx_clk 69.29 ps early and
-                                   58.65 ps late
+                                   +9.65 ps, hold +20.02 ps, chip may skew tx_clk 122.86 ps
+                                   early and 124.76 ps late
+   func SDC and SPEF, TT           setup +166.29 ps, hold +14.55 ps, tx_clk 81.60 ps early and
+                                   80.12 ps late
+   func SDC and SPEF, FF           setup +204.32 ps, hold +9.68 ps, tx_clk 54.08 ps early and
+                                   57.50 ps late
    shift SDC and SPEF, SS          no unmatched object, 0 unconstrained endpoints, setup
-                                   +4.55 ns, hold +21.12 ps, 24 scan_in and 24 scan_out timed,
-                                   worst +6.43 ns setup and +39.26 ps hold at a scan port
-   Models against flat timing      ten ports at SS and FF, worst difference 1.27 ps (SS,
+                                   +4.48 ns, hold +20.02 ps, 24 scan_in and 24 scan_out timed,
+                                   worst +6.41 ns setup and +25.24 ps hold at a scan port
+   Models against flat timing      ten ports at SS and FF, worst difference 1.04 ps (SS,
                                    orx_data[0] hold)
    ==============================  ================================================================
 
-Each of fourteen damaged copies of the views (``make views-readback-damaged``)
-failed the read-back (R20). Five of them came with release 1.2: the shift SDC with scan_en
-held at the port, the shift SDC without the budget of one scan_out, the SS
-model with the coef_wr arcs 30 ps late, the func SDC without the pin-skew
+Each of the fourteen damaged copies of the views
+(``make views-readback-damaged``) failed the read-back (R22). Among them are the shift SDC with scan_en held
+at the port, the shift SDC without the budget of one scan_out, the SS model
+with the coef_wr arcs 30 ps late, the func SDC without the pin-skew
 allowance, and the func SDC with the tx_clk tree 50 ps late, read at FF. The
 read-back's timing comes from OpenROAD on the hand-off netlist and SPEF, not
-from sign-off, whose extraction differs. Sign-off gave +12.8 ps of setup
-at SS and +8.4 ps of hold at FF on the same layout (R20), as on release 1.2
-(R19).
+from sign-off, whose extraction differs. Sign-off gave +14.1 ps of setup
+at SS and +7.2 ps of hold at FF on the same layout (R22).
 
 8. Known weaknesses
 ===================
@@ -550,31 +541,30 @@ at SS and +8.4 ps of hold at FF on the same layout (R20), as on release 1.2
 The items below do not fail sign-off, but they bound what the chip may
 assume of the block.
 
-- The core_clk tree has 2.1 ps of margin at SS against the 45 ps goal. Its
-  skew is 42.9 ps (R20), and the lanes branch sets both ends of it. In shift
-  mode scan_clk spans the same trees. The skew rests on a trim of the routed
-  tree, and the trials of runs R15 and R18 gave 41.3 to 68.0 ps for small
-  changes of the tree steps or of the constraints.
+- The core_clk tree misses the 45 ps goal at SS by 0.3 ps and has 14.7 ps of
+  margin against the 60 ps limit. Its skew is 45.3 ps (R22), and the lanes
+  branch sets both ends of it. In shift mode scan_clk spans the same trees,
+  52.5 ps at SS (R22). The skew rests on a trim of the routed tree, and the
+  trials of runs R15 and R18 gave 41.3 to 68.0 ps for small changes of the
+  tree steps or of the constraints.
 - The worst clock-path transition inside the block is 67.2 ps at SS against
-  the 68 ps limit, at the clock input of clockgate$_71 (R20).
-- The block's trees use 19.7 ps of their 20 ps share of the tx/core window at
-  SS (R20). The tx_clk delay buffers behind its root multiplexer come in
-  steps of about 25 ps, so the tx arrivals cannot be placed closer to the
-  middle of the core crossing registers with them.
-- Hold at FF has little margin. The hold repair inserted 7,230 hold buffers,
-  3.83% of the cell area against 7%, 594 of them on the tx/core crossings for
+  the 68 ps limit, at the clock pin of
+  ``u_lanes.u_term_file.phi[1][16]$_DFFE_PP_`` (R22).
+- The block's trees use 18.1 ps of their 20 ps share of the tx/core window
+  at FF and 16.5 ps at SS (R22). The tx_clk delay buffers behind its root
+  multiplexer come in steps of about 25 ps, so the tx arrivals cannot be
+  placed closer to the middle of the core crossing registers with them.
+- Hold at FF has little margin. The hold repair inserted 6,705 hold buffers,
+  3.57% of the cell area against 7%, 578 of them on the tx/core crossings for
   the chip's pin-skew allowance, and the worst hold slack in sign-off is
-  +8.4 ps at FF (R20). It rests on the typical-only SRAM views, as in R11,
-  where the worst end was the write address of a lane bank macro.
-- The global router ends with 1 gcell edge over its reserve, the repairs
-  after it leave 18, and 8 remain in the guides handed to detailed routing
-  (R19). Detailed routing is clean. A density cap in the middle band with
-  shorter grid via stacks brought global route down to 2 edges but left 7 in
-  the guides (R10), and was not taken. Guides from a full route after the
-  repairs left 7 instead of 15, and shorter stacks 3, but they moved
-  placement and broke the core_clk skew limit (R13). Neither was taken.
+  +7.2 ps at FF (R22). The worst end is the scan input of a flop in the
+  lane 3 multiplier. The next, 0.1 ps above it, is the write data of the
+  lane 1 bank macro, which rests on the typical-only SRAM views.
+- The global router ends with 2 gcell edges over its reserve, the repairs
+  after it leave 2, and 2 remain in the guides handed to detailed routing
+  (R22). Detailed routing is clean (R22).
 - The mutant check catches 26 of 30 mutants (86.7% against a bar of 85%)
-  and 16 of 20 in the control logic (80% against 70%, R11), so one more
+  and 16 of 20 in the control logic (80% against 70%, R22), so one more
   survivor would fail it. Of the eight survivors, five are proved equivalent,
   the one in the solver's pair adder among them (testbench notes, section
   5.1). The other three change only the power or state that no output reads,
@@ -596,33 +586,28 @@ assume of the block.
   platform's extraction rules have one model.
 - OpenROAD passes no rising edge through an ASAP7 clock gate once a constant
   1 reaches its enable or test enable. The shift SDC of the views therefore
-  holds scan_en at the 17,179 SE pins of the scan flops, so it names this
+  holds scan_en at the 17,191 SE pins of the scan flops, so it names this
   netlist's instances and is 1.6 MB long, and a chip top that holds scan_en
   at the block's port unclocks every gated register again (section 6.1).
   scan_en is timed there as a tester input into the gates' test enables,
   which sign-off does not check.
 - The SRAM cells of the GDS are empty, because the ASAP7 macros have no
   layout. The chip's GDS merge must leave them empty too.
-- The IR margin is 0.83 points of the 3% (VSS, 2.17%, R19, as in R11), with
-  the worst drop of both rails at the lane 3 bank macro in R11. The macro power in the
-  analysis rests on typical views and the limits' figures, so the drop is
-  an estimate.
-- Idle power at SS is 13.2% against 15% (R20), 1.8 points of margin. At TT,
-  the corner of sign-off's power check, it is 8.5%.
+- The IR margin is 0.83 points of the 3% (VSS, 2.17%, R23), with the
+  worst drop of both rails at the lane 3 bank macro. The macro power in the analysis rests
+  on typical views and the limits' figures, so the drop is an estimate.
+- Idle power at SS is 13.1% against 15% (R23), 1.9 points of margin. At
+  TT, the corner of sign-off's power check, it is 8.4%.
 - The multicycle paths of the two tx/core hand-overs are proved formally in
-  func mode on the RTL only, not on the netlist (``make eco-formal-handoff``, run
-  by ``make ci``). Both sides are proved for any restart of tx_clk on the
-  RTL of release 1.3 (section 2.2). The proofs leave out the single-cycle crossings (hand_toggle,
+  func mode on the RTL only, not on the netlist (``make formal-handoff``, run
+  by ``make ci``). Both sides are proved for any restart of tx_clk
+  (section 2.2). The proofs leave out the single-cycle crossings (hand_toggle,
   tx_alive, tx_toggle, coef_wr, hand_valid, capture_arm) and the memory
   contents, and they do not check that the constraints match these registers
   in the netlist. The unit testbenches of the reference capture and the
   coefficient output assert the two-cycle rule at every core edge in
   simulation, and the latter also checks that hand_valid changes only in its
   load slot or falls in a core reset or a stop of tx_clk.
-- The ECO's path from tx_toggle to the hand-over load enable is a
-  single-cycle crossing with +57.8 ps of setup at SS with the allowance in
-  OpenROAD on the ECO layout (R20), and it now sets how late the chip may
-  bring tx_clk at SS (97.9 ps, section 2.2).
 - A send that tx_clk cuts right after index 22 is loaded can write index 23
   at the restart, so the forward path applies the set while the block
   reports ERROR[3] and keeps the set stale (Tamarind-DPD interface, section
@@ -630,11 +615,12 @@ assume of the block.
 - The equivalence proof covers func mode only. The scan clock multiplexers
   are fixed to their functional clock in the copies that the equivalence
   checker reads, and glitches and crossings are not checked there.
-- The rtl check of sign-off proves every output and 14,569 of 17,190
-  registers' next states equal to the RTL. The other 2,621 compare points
-  rest on 64 random runs of 20,000 cycles (R11). Like the equivalence proof
+- The rtl check of sign-off proves every output and 50,935 of its 53,532
+  compare points equal to the RTL. The other 2,597 rest on 20,000 random
+  cycles (R23), among them the partial products of the band filter's
+  multipliers. Like the equivalence proof
   it compares func mode only and leaves scan_out out.
-- The DRC deck of sign-off ran on 74 of the die's 368 windows, and 39,718
-  markers in 15 rules that stock blocks break too were not judged (R11).
+- The DRC deck of sign-off ran on 74 of the die's 368 windows, and 37,349
+  markers in 12 rules that stock blocks break too were not judged (R23).
 - No run of the testbench toggles scan_clk. Shift mode is simulated only by
   the project's shift check on the netlist.
