@@ -15,19 +15,16 @@ at SS (0.63 V, 100 C) and has two modes, func and shift. What is seen at its
 ports and registers is given in the Tamarind-DPD interface, and its design in
 the Tamarind-DPD specification.
 
-The views described here are those of release 1.4 (commit 1d55171), laid
+The views described here are those of release 1.4 (commit ab04650), laid
 out by the flow from synthesis. They were written from the final database
-of the release run R23 and read back in its build folder, and they equal
-file for file those of R22, the same layout built in the development build
-folder. Each figure names the run that gave it, and R22 and R23 give the
-same figures wherever both measured them. ``make signoff
-SIGNOFF_ARGS=--release`` from a clean checkout rebuilt the layout, and every
-check of sign-off passed on it in both modes but the planted faults, of
-which one was never planted because its recipe asked for a scan flop that
-the new chains do not have (R23). Every one of the project's own checks
-passed. Release 1.4 is signed off only once a whole release run with the
-mended recipe passes, so these views are not yet those of a signed-off
-release. Section 8 lists the weaknesses that remain.
+of the release run R25 and read back in its build folder, and they equal
+file for file those of R22 and R23, the same layout built from the same flow
+inputs. Each figure names the run that gave it, and R22, R23 and R25 give
+the same figures wherever they measured them. ``make signoff
+SIGNOFF_ARGS=--release`` from a clean checkout rebuilt the layout and gave
+SIGNOFF PASS in both modes, the twelve planted faults included, and every
+one of the project's own checks passed (R25). Section 8 lists the
+weaknesses that remain.
 
 2. Clocks
 =========
@@ -298,12 +295,12 @@ in the table below. The macros come to 131.4 mW together in the power check
 
 The measured figures are given in the table below, from sign-off and the
 project's idle-power check. The workload power is that of R22, and the idle
-power and the drop come from R23 on the same layout. The drop is measured
+power and the drop come from R25 on the same layout (R23 gave the same). The drop is measured
 from the M9 pins down at TT (0.70 V), so the chip's drop from its bumps to
 those pins adds to it, and the two together must stay within the chip's own
 limit.
 
-.. table:: Power and drop (R22, R23)
+.. table:: Power and drop (R22, R25)
 
    ========================================  ==========================================
    Figure                                    Value
@@ -415,7 +412,7 @@ scan_clk period. The three latches are listed in the table below.
    =============  =====  ===================  ====================
 
 The project's shift check moved 3,840 bits through the 24 chains of the
-release netlist with no wrong bit (R23), once with the reset pins held high
+release netlist with no wrong bit (R25), once with the reset pins held high
 and once with them held low. Shift-mode setup slack at
 SS is +4.48 ns in sign-off (R22).
 
@@ -593,10 +590,10 @@ assume of the block.
   which sign-off does not check.
 - The SRAM cells of the GDS are empty, because the ASAP7 macros have no
   layout. The chip's GDS merge must leave them empty too.
-- The IR margin is 0.83 points of the 3% (VSS, 2.17%, R23), with the
+- The IR margin is 0.83 points of the 3% (VSS, 2.17%, R25), with the
   worst drop of both rails at the lane 3 bank macro. The macro power in the analysis rests
   on typical views and the limits' figures, so the drop is an estimate.
-- Idle power at SS is 13.1% against 15% (R23), 1.9 points of margin. At
+- Idle power at SS is 13.1% against 15% (R25), 1.9 points of margin. At
   TT, the corner of sign-off's power check, it is 8.4%.
 - The multicycle paths of the two tx/core hand-overs are proved formally in
   func mode on the RTL only, not on the netlist (``make formal-handoff``, run
@@ -617,10 +614,10 @@ assume of the block.
   checker reads, and glitches and crossings are not checked there.
 - The rtl check of sign-off proves every output and 50,935 of its 53,532
   compare points equal to the RTL. The other 2,597 rest on 20,000 random
-  cycles (R23), among them the partial products of the band filter's
+  cycles (R25), among them the partial products of the band filter's
   multipliers. Like the equivalence proof
   it compares func mode only and leaves scan_out out.
 - The DRC deck of sign-off ran on 74 of the die's 368 windows, and 37,349
-  markers in 12 rules that stock blocks break too were not judged (R23).
+  markers in 12 rules that stock blocks break too were not judged (R25).
 - No run of the testbench toggles scan_clk. Shift mode is simulated only by
   the project's shift check on the netlist.

@@ -38,6 +38,7 @@ R20    2026-12-26  5         82,192   sign-off     +12.8       0          +8.4  
 R21    2026-12-26  5         82,192   sign-off     +12.8       0          +8.4      1         0, deck 0    65% of 33,295 core
 R22    2026-12-26  5         82,274   routed       +14.1       0          +7.2      2         0            66% of 33,295 core
 R23    2026-12-26  5         82,274   sign-off     +14.1       0          +7.2      2         0, deck 0    66% of 33,295 core
+R25    2026-12-26  5         82,274   sign-off     +14.1       0          +7.2      2         0, deck 0    66% of 33,295 core
 =====  ==========  ========  =======  ===========  ==========  =========  ========  ========  ===========  ====================
 
 The function checks of sign-off are recorded in R03 (r03_function_checks.rst).
@@ -65,7 +66,9 @@ sign-off, own checks and views, and one clock-trim trial), R23
 (r23_release.rst, the whole sign-off of release 1.4 with --release, which
 failed on one planted fault whose recipe stopped before planting it, and the
 views written in its build folder; R24 in the same record re-ran the faults
-after the recipe fix), and R08
+after the recipe fix), R25 (r25_release.rst, the whole sign-off of
+release 1.4 with --release from a commit with the mended recipe, SIGNOFF
+PASS, and the views written in its build folder), and R08
 (r08_views.rst) for the hand-off views of R06, R12 (r12_views.rst) for those
 of R11 and R17 (r17_views.rst) for those of release 1.1, the layout of R16,
 which ran no flow. The main figures of the last whole
@@ -73,4 +76,4 @@ sign-off run are in signoff.csv, written by sign-off itself in R11, renewed
 on the release 1.1 layout by its placement, routing, power, slack, clocks,
 electrical, parasitics and corners checks (R15), found unchanged by the
 record check in R16, renewed on the release 1.2 layout in the same way (R18)
-and compared by the record checks of R19 to R23.
+and compared by the record checks of R19 to R25.

@@ -17,57 +17,51 @@ decaps. Standard cells are coloured by their top-level unit, and cells that
 synthesis left without a hierarchical name take the unit of the cells they
 connect to. The macros are labelled by role.
 
-**Status: release 1.4 not yet signed off; release 1.3 stays the
-signed-off release.** Release 1.4 holds two changes of the RTL against release 1.2, and
-is laid out anew by the flow from synthesis. The coefficient hand-over loads
-only in a slot whose tx_clk edge has come, so tx_clk may stop and come back
-in any phase of its divider (design review, D8). Release 1.3 made this
-change as an ECO on release 1.2's layout. The band filter holds its order
-sums in 37 bits, so the largest legal sum of 16 products, +2^35, rounds to
-+32767 instead of wrapping and saturating to -32768 (specification, sections
-4.2.2 and 4.2.4).
+**Status: release 1.4 is signed off (SIGNOFF PASS, run R25).** Release
+1.4 holds two changes of the RTL against release 1.2, and is laid out anew
+by the flow from synthesis. The coefficient hand-over loads only in a slot
+whose tx_clk edge has come, so tx_clk may stop and come back in any phase of
+its divider (design review, D8). Release 1.3 made this change as an ECO on
+release 1.2's layout. The band filter holds its order sums in 37 bits, so the
+largest legal sum of 16 products, +2^35, rounds to +32767 instead of
+wrapping and saturating to -32768 (specification, sections 4.2.2 and 4.2.4).
 
 One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit
-1d55171, beside the locked limits and with an empty build folder, rebuilt the
-layout of R22 byte for byte and passed 29 checks of sign-off (record 23 of
-23 included) and all nine of the project's own checks, but ended with
-SIGNOFF FAIL on 2026-12-26 (run R23, `runs/r23_release.rst`). Its faults
-check caught 11 of its 12 planted faults. The twelfth, two scan links
-swapped, was never planted, because its recipe picked flop 400 of chain 17,
-which has 101 flops in this layout, and a fault whose build fails counts as
-not caught. The recipe was fixed at commit 0f31bcf, and the eleven faults that are not
-release-only were then all caught on the R23 layout (R24, `signoff run
---only faults`, which is no sign-off). A whole `make
-signoff SIGNOFF_ARGS=--release` of a commit that holds the fix has not been
-run, and release 1.4 is signed off only when one passes. The hand-off views
-were written from the final database and read back in the build folder of
-R23. Two goals of the project's own are also missed (section 2). The
-core_clk skew is 45.3 ps at SS against the goal of 45 ps (the limit is
-60 ps), and global route leaves 2 gcell edges over its reserve. The second
-stands in `signoff/pending` as a row of the project's own, which sign-off
-does not judge.
+ab04650, beside the locked limits and with an empty build folder, gave
+SIGNOFF PASS on 2026-12-26 (run R25, `runs/r25_release.rst`): 30 checks
+passed, the lock, the twelve planted faults and the record check (23 of 23)
+among them, and frozen, antenna, rebuilt and levels do not apply. All nine
+of the project's own checks passed in the same run. R25 rebuilt the layout
+of R22 and R23 byte for byte (the GDS only equal by `strmcmp`). The
+hand-off views were written from the final database and read back in the
+build folder of R25 (15 of 15 steps, 14 of 14 damaged copies caught). Two
+goals of the project's own are missed (section 2). The core_clk skew is
+45.3 ps at SS against the goal of 45 ps (the limit is 60 ps), and global
+route leaves 2 gcell edges over its reserve. The second stands in
+`signoff/pending` as a row of the project's own, which sign-off does not
+judge.
 
 The table gives each target of the specification against the figure of the
-release layout, with the script or sign-off check that measured it. R22 and
-R23 are the same layout. The runs are listed in `runs/table.rst`.
+release layout, with the script or sign-off check that measured it. R22, R23
+and R25 are the same layout. The runs are listed in `runs/table.rst`.
 
 | Target | Limit | Result | Measured by | Run |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, both modes | slack >= 0 | +14.1 ps worst (func; shift +4,481.2 ps) | sign-off `slack` | R22, R23 |
-| Hold at SS, TT, FF, both modes | slack >= 0 | +7.2 ps worst (FF) | sign-off `slack` | R22, R23 |
-| Clock skew per domain, every corner and mode | <= 60 ps, core_clk goal 45 ps | core_clk 45.3 ps at SS (35.3 TT, 34.2 FF); tx 11.4 ps; scan_clk in shift 52.5 ps across all trees | `make check-clocks` (`checks/clock_tree.tcl`) | R22, R23 |
-| core_clk insertion delay | <= 380 ps | 345.9 ps at SS | `make check-clocks` (`checks/clock_tree.tcl`) | R22, R23 |
-| tx_clk against core_clk at the crossing registers | <= 60 ps, of which 20 ps for the block's trees (specification, section 9.3) | 16.5 ps at SS (16.2 TT, 18.1 FF) | `make check-clocks` (`checks/clock_tree.tcl`) | R22, R23 |
-| Chip's tx_clk to core_clk pin skew, each way, every corner | >= 40 ps (specification, section 9.3) | 122.9 / 124.8 ps at SS, 81.6 / 80.1 TT, 54.1 / 57.5 FF (tx_clk leading / lagging) | `make views-readback` (`checks/views_sdc.tcl`) | R22, R23 |
-| Clock-path transition, every clock, corner and mode | <= 68 ps (specification, section 9.7) | 67.2 ps at SS, 54.5 TT, 54.6 FF | `make check-slew` (`checks/clock_slew.tcl`), sign-off `electrical` | R22, R23 |
-| Hold buffers | < 7% of cell area | 3.57% (6,705 buffers, 578 of them on the tx/core crossings) | `make check-hold` (`checks/hold_buffers.py`), `make report-hold-stages` | R22, R23 |
-| Idle power, armed against accumulating | <= 15% | 8.4% TT, 13.1% SS, 8.0% FF (extracted) | `make check-power` (`checks/idle_power.py`) | R23 |
-| SLVT share | <= 25% of cells | 17.14% | `make check-slvt` (`checks/slvt_share.py`) | R22, R23 |
-| Static IR drop | <= 3% per rail | 2.08% VDD (14.5 mV), 2.17% VSS (15.2 mV) | sign-off `ir` | R23 |
-| Throughput | ceil(324 / LANES) cycles per sample | 65 at LANES = 5 | sign-off `bench`, test=workload | R22, R23 |
-| Size | about 82,000 cells | 82,274 synthesized | sign-off `size` | R22, R23 |
-| Outline | 1.5:1 at 62% starting utilization | 223.398 x 149.04 um core (fixed at RTL freeze) | outline of RTL freeze (specification, section 10.1), `make check-floorplan` | R05, R23 |
-| Mutants | >= 26 of 30, control >= 14 of 20 | 26 of 30, control 16 of 20 | sign-off `mutants` | R22, R23 |
+| Setup at SS, 5% OCV, both modes | slack >= 0 | +14.1 ps worst (func; shift +4,481.2 ps) | sign-off `slack` | R22, R25 |
+| Hold at SS, TT, FF, both modes | slack >= 0 | +7.2 ps worst (FF) | sign-off `slack` | R22, R25 |
+| Clock skew per domain, every corner and mode | <= 60 ps, core_clk goal 45 ps | core_clk 45.3 ps at SS (35.3 TT, 34.2 FF); tx 11.4 ps; scan_clk in shift 52.5 ps across all trees | `make check-clocks` (`checks/clock_tree.tcl`) | R22, R25 |
+| core_clk insertion delay | <= 380 ps | 345.9 ps at SS | `make check-clocks` (`checks/clock_tree.tcl`) | R22, R25 |
+| tx_clk against core_clk at the crossing registers | <= 60 ps, of which 20 ps for the block's trees (specification, section 9.3) | 16.5 ps at SS (16.2 TT, 18.1 FF) | `make check-clocks` (`checks/clock_tree.tcl`) | R22, R25 |
+| Chip's tx_clk to core_clk pin skew, each way, every corner | >= 40 ps (specification, section 9.3) | 122.9 / 124.8 ps at SS, 81.6 / 80.1 TT, 54.1 / 57.5 FF (tx_clk leading / lagging) | `make views-readback` (`checks/views_sdc.tcl`) | R22, R25 |
+| Clock-path transition, every clock, corner and mode | <= 68 ps (specification, section 9.7) | 67.2 ps at SS, 54.5 TT, 54.6 FF | `make check-slew` (`checks/clock_slew.tcl`), sign-off `electrical` | R22, R25 |
+| Hold buffers | < 7% of cell area | 3.57% (6,705 buffers, 578 of them on the tx/core crossings) | `make check-hold` (`checks/hold_buffers.py`), `make report-hold-stages` | R22, R25 |
+| Idle power, armed against accumulating | <= 15% | 8.4% TT, 13.1% SS, 8.0% FF (extracted) | `make check-power` (`checks/idle_power.py`) | R25 |
+| SLVT share | <= 25% of cells | 17.14% | `make check-slvt` (`checks/slvt_share.py`) | R22, R25 |
+| Static IR drop | <= 3% per rail | 2.08% VDD (14.5 mV), 2.17% VSS (15.2 mV) | sign-off `ir` | R25 |
+| Throughput | ceil(324 / LANES) cycles per sample | 65 at LANES = 5 | sign-off `bench`, test=workload | R22, R25 |
+| Size | about 82,000 cells | 82,274 synthesized | sign-off `size` | R22, R25 |
+| Outline | 1.5:1 at 62% starting utilization | 223.398 x 149.04 um core (fixed at RTL freeze) | outline of RTL freeze (specification, section 10.1), `make check-floorplan` | R05, R25 |
+| Mutants | >= 26 of 30, control >= 14 of 20 | 26 of 30, control 16 of 20 | sign-off `mutants` | R22, R25 |
 
 ## 1 Closed
 
@@ -76,17 +70,17 @@ the table above.
 
 | Item | Measured by | Run |
 |---|---|---|
-| Every check of the whole sign-off in both modes with `--release` but faults (29 passed, drc, lvs, gatesim, rtl, equiv, crossings, lock and record included); faults 11 of 12 (see above) | `make signoff SIGNOFF_ARGS=--release` | R23 |
-| The layout of a clean checkout equals the development build's byte for byte (DEF, netlist, SPEF, database) | stage checksums (`runs/r23_release.rst`) | R22, R23 |
-| No router DRC violation, open or short | sign-off `routing` | R22, R23 |
-| Scan shift of 3,840 bits through the 24 chains, with the reset pins high and low, no wrong bit | `make check-scan` (`checks/scan_shift.py`) | R23 |
-| No control output unknown after the minimum resets, four-state simulation of the RTL and the final netlist | `make check-xcheck` | R23 |
-| Each own check fails on a planted fault: eleven of twelve in R23, the release-only idle-power fault included, and the scan-link fault after its recipe was fixed | sign-off `faults` | R23, R24 |
-| Hand-off views written from the final database in the build folder of the release run and read back, 15 of 15 steps | `make views-readback` | R22, R23 |
-| The views' func SDC leaves the chip at least 40 ps of tx_clk to core_clk pin skew each way at SS, TT and FF | `make views-readback` (`checks/views_sdc.tcl`) | R22, R23 |
-| The views' shift SDC leaves no endpoint unclocked and times all 24 scan_in and 24 scan_out ports | `make views-readback` (`checks/views_sdc.tcl`) | R22, R23 |
-| No arc of the timing models carries an OCV derate, and the models agree with flat timing of the netlist within 2 ps at ten ports at SS and FF | `make views-readback` (`checks/views_compare.tcl`) | R22, R23 |
-| Each of fourteen damaged copies of the views fails the read-back | `make views-readback-damaged` | R22, R23 |
+| Every check of the whole sign-off in both modes with `--release` (30 passed, drc, lvs, gatesim, rtl, equiv, crossings, lock, faults 12 of 12 and record included) | `make signoff SIGNOFF_ARGS=--release` | R25 |
+| The layout of a clean checkout equals the development build's byte for byte (DEF, netlist, SPEF, database) | stage checksums (`runs/r25_release.rst`) | R22, R23, R25 |
+| No router DRC violation, open or short | sign-off `routing` | R22, R25 |
+| Scan shift of 3,840 bits through the 24 chains, with the reset pins high and low, no wrong bit | `make check-scan` (`checks/scan_shift.py`) | R25 |
+| No control output unknown after the minimum resets, four-state simulation of the RTL and the final netlist | `make check-xcheck` | R25 |
+| Each own check fails on a planted fault, twelve of twelve, the release-only idle-power fault and the scan-link fault included | sign-off `faults` | R25 |
+| Hand-off views written from the final database in the build folder of the release run and read back, 15 of 15 steps | `make views-readback` | R22, R25 |
+| The views' func SDC leaves the chip at least 40 ps of tx_clk to core_clk pin skew each way at SS, TT and FF | `make views-readback` (`checks/views_sdc.tcl`) | R22, R25 |
+| The views' shift SDC leaves no endpoint unclocked and times all 24 scan_in and 24 scan_out ports | `make views-readback` (`checks/views_sdc.tcl`) | R22, R25 |
+| No arc of the timing models carries an OCV derate, and the models agree with flat timing of the netlist within 2 ps at ten ports at SS and FF | `make views-readback` (`checks/views_compare.tcl`) | R22, R25 |
+| Each of fourteen damaged copies of the views fails the read-back | `make views-readback-damaged` | R22, R25 |
 | The largest band filter sum (every tap -2 - 2j against order words of -1 - 1j, +2^35 in Q) gives u_o = +32767 j and the set of the model, 0x10577FAAB at index 0; both tests fail with 36-bit sums (0x10AAA0555) | case peak_sum in `tests/unit/front_end/run.sh` and in bench run test=signals (alone with +test=peak_sum), sign-off `bench` | R22, RTL |
 | Every accumulator and rounding stage of the front end, the lanes and the solver's conversions holds its true extremes (specification, sections 4.2.2 to 4.2.5, 5.6 and 11.4) | `tests/unit/widths/run.sh` (in `tests/unit/run_all.sh`) | RTL |
 | tx_clk may stop and come back in any phase of its divider (design review, D8): the hand-over proofs pass for a restart in any phase | `make formal-handoff` (in `make ci`) | RTL |
@@ -96,17 +90,12 @@ the table above.
 
 ## 2 Open
 
-The remaining weaknesses are listed below. Release 1.4 misses one sign-off
-check, which is the first item. `signoff/pending` holds one row of the
+The remaining weaknesses are listed below. Sign-off passes on release 1.4
+(R25); the items are goals of the project's own, limits of what the checks
+cover and known faults of the documents. `signoff/pending` holds one row of the
 project's own, the global-route overflow (`global_route_overflow`), which
 sign-off does not judge.
 
-- The release run R23 ended with SIGNOFF FAIL, because the scan-link fault's
-  recipe (`tests/cases/scan/swap_links.py`) asked for a flop position that
-  chain 17 of the new layout does not have, so that fault was never planted.
-  The recipe now takes positions as fractions of a chain's length, and
-  fails with a clear message on a position outside the chain (0f31bcf). A
-  whole release run of a commit with the fix is still to be made.
 - core_clk skew is 45.3 ps at SS against the project's goal of 45 ps and the
   limit of 60 ps (R22). Both ends lie in the lanes: the sum_i registers of
   lane 0 at 300.6 ps and the bank macros of lanes 3 and 4 at 343.3 to
@@ -182,23 +171,24 @@ sign-off does not judge.
 
 ## 3 Releases and the figures' commit
 
-Release 1.4 is not yet signed off. On 2026-12-26 one `make signoff
-SIGNOFF_ARGS=--release` from a clean clone of commit 1d55171, beside the
-locked limits and with an empty build folder, passed 29 checks, gave OWN
-CHECKS PASS (9 of 9) and met every figure of the targets table, but gave
-SIGNOFF FAIL on the faults check (11 of 12, run R23). Its layout is byte for
-byte that of R22, which was built from the same flow inputs in the
-development build folder, and its record check compared its figures with
-`runs/signoff.csv`, which stays as renewed in R18 because no figure moved by
-more than its tolerance. `make views`, `make views-readback` (15 of 15
-steps) and `make views-readback-damaged` (14 of 14 caught) ran in the same
-clone and build folder on the final stages of R23. The scan-link fault's
-recipe was fixed at 0f31bcf, which changes no input of the flow, and the
-faults check alone then caught all eleven faults that are not release-only
-on the R23 layout (R24). The idle-power fault, the only release-only one,
-was caught in R23.
+Release 1.4 is commit ab04650, the signed-off release. On 2026-12-26 one
+`make signoff SIGNOFF_ARGS=--release` from a clean clone of that commit,
+beside the locked limits and with an empty build folder, gave SIGNOFF PASS
+(30 checks, the lock, the twelve planted faults and the record check
+included) and OWN CHECKS PASS (9 of 9) and met every figure of the targets
+table (run R25). Its layout is byte for byte that of R22, which was built
+from the same flow inputs in the development build folder, and of R23. Its
+record check compared its figures with `runs/signoff.csv`, which stays as
+renewed in R18 because no figure moved by more than its tolerance. `make
+views`, `make views-readback` (15 of 15 steps) and `make
+views-readback-damaged` (14 of 14 caught) ran in the same clone and build
+folder on the final stages of R25. An earlier release run of the same
+layout from commit 1d55171 (R23) gave SIGNOFF FAIL, because the scan-link
+fault's recipe asked for flop 400 of chain 17, which has 101 flops in this
+layout, so that fault was never planted; the recipe takes positions as
+fractions of a chain's length since commit 0f31bcf.
 
-Release 1.3 is commit 102ba43, the signed-off release. It is release 1.2's
+Release 1.3 is commit 102ba43. It is release 1.2's
 layout with the hand-over change as a functional ECO, signed off on 2026-12-26 with SIGNOFF PASS on
 its own configuration (31 checks, frozen included, run R21). The ECO's
 patches and scripts stay in the repository, outside the build and CI:
@@ -275,9 +265,10 @@ The earlier runs are recorded in the commits listed in the table below.
 | R19 | release 1.2, whole `make signoff` with `--release` from a clean checkout of 7e72988, and its views | 6738bfa |
 | R20 | release 1.3, the hand-over ECO on release 1.2's layout, whole `make signoff` with `--release` from a clean checkout of 102ba43 (one planted fault short of disk), and its views | fe8b674 |
 | R21 | release 1.3, R20 repeated with more free disk, and its views | 40bd032 |
-| R22 | release 1.4 layout from synthesis in the development build, partial sign-off, own checks and views, and one clock-trim trial | this commit |
-| R23 | release 1.4, whole `make signoff` with `--release` from a clean checkout of 1d55171 (SIGNOFF FAIL, faults 11 of 12), and its views | this commit |
-| R24 | the non-release faults of sign-off on the R23 layout after the scan-link recipe fix | this commit |
+| R22 | release 1.4 layout from synthesis in the development build, partial sign-off, own checks and views, and one clock-trim trial | ab04650 |
+| R23 | release 1.4, whole `make signoff` with `--release` from a clean checkout of 1d55171 (SIGNOFF FAIL, faults 11 of 12), and its views | ab04650 |
+| R24 | the non-release faults of sign-off on the R23 layout after the scan-link recipe fix | ab04650 |
+| R25 | release 1.4, whole `make signoff` with `--release` from a clean checkout of ab04650 (SIGNOFF PASS), and its views | this commit |
 
 ## 4 Tools needed
 
@@ -310,9 +301,9 @@ The other entry points are given in the table below.
 
 | Command | Result |
 |---|---|
-| `make signoff` | builds the layout through GDS from a clean checkout, runs the whole `signoff` with the project's own checks beside it (clock trees, clock slew, hold buffers, SLVT share, scan shift, reset X-check, idle power at TT, SS and FF, floorplan, and the full testbench sweeps on the RTL) and ends with their table; R23 took 3 h 41 min with six checks at a time |
+| `make signoff` | builds the layout through GDS from a clean checkout, runs the whole `signoff` with the project's own checks beside it (clock trees, clock slew, hold buffers, SLVT share, scan shift, reset X-check, idle power at TT, SS and FF, floorplan, and the full testbench sweeps on the RTL) and ends with their table; R25 took 3 h 37 min with six checks at a time |
 | `make views` | writes the hand-off views into `build/views`: GDS, LEF, Liberty and SPEF for SS, TT and FF, the scan-inserted netlist, the scan chain order and the SDC of both modes |
-| `make views-readback` | reads the views back as the chip team would, with the tx/core pin-skew allowance, the shift-mode scan ports and a comparison of the models with flat timing (runs R12, R14, R17, R19 to R23; R19, R21 and R23 in the build folder of the release run) |
+| `make views-readback` | reads the views back as the chip team would, with the tx/core pin-skew allowance, the shift-mode scan ports and a comparison of the models with flat timing (runs R12, R14, R17, R19 to R23 and R25; R19, R21, R23 and R25 in the build folder of the release run) |
 | `make views-readback-damaged` | shows each step of the read-back failing on a damaged copy of the views |
 | `make picture` | draws `doc/layout.png` from the final layout |
 
