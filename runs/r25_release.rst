@@ -143,6 +143,7 @@ Not checked
 
 The core_clk skew misses the project's goal of 45 ps by 0.3 ps, and global
 route leaves 2 gcell edges over its reserve (pending row of the project's
-own); sign-off judges neither. ``.ci/run`` was not run on a clean clone of
-ab04650 during R25; the last CI pass on record is that of the landing of
-ab04650 itself.
+own); sign-off judges neither. ``.ci/run`` did not run beside R25. After R25 it ran
+on a clean clone of commit 86c85e4 (ab04650 with this record and the
+document changes), under ``env -i`` with an empty HOME, from 21:37 to 22:19
+UTC, and ended with exit code 0 in 42 min 25 s.
