@@ -1134,8 +1134,10 @@ of one addition is free, but the grouping given in section 6.4 is fixed.
 6.2.2 Conversions
 ~~~~~~~~~~~~~~~~~
 
-The conversions in the table below are used. Only the last can round. The
-coefficient word is specified in the Tamarind-DPD interface, section 7.1.
+The conversions in the table below are used. The bank-word and
+coefficient-out conversions can round, and the coefficient-in conversion is
+exact. The coefficient word is specified in the Tamarind-DPD interface,
+section 7.1.
 
 .. table:: Solver conversions
 

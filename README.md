@@ -158,10 +158,6 @@ sign-off does not judge.
   (`tests/unit/widths/exhaustive/run.sh`, 12 min on two cores). The wide
   multiplier is simulated only over the operands that the basis generator
   gives it.
-- Specification section 6.2.2 says that only the last solver conversion can
-  round. A bank word above 2^24 in magnitude is rounded to binary32 as well
-  (RNE, as the table says), which the sums of section 11.4 reach. The design
-  is right and the sentence is left as it stands.
 - The equivalence proof covers functional mode only: the scan clock
   multiplexers are fixed to their functional clock in the copies that the
   equivalence checker reads, and glitches and crossings are not checked
